@@ -25,7 +25,7 @@ package hos_pkg;
   localparam int GROUP_BITS = 3;
 
   // Bank
-  localparam int QUEUE_DEPTH = 8;
+  localparam int QUEUE_DEPTH = 4;
   localparam int OFFERS = 3;
   localparam int CHANNELS = 2;
 

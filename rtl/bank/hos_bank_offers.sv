@@ -1,0 +1,150 @@
+// Offers of free slots to the commit front end
+//
+// The bank keeps three offers, each a free slot in its own sub-bank with that
+// slot's generation. An allocate names one of them in commit_slot, and the
+// offer is refilled in the same cycle so that a fresh one is out the next
+// cycle. Refills come from a candidate per sub-bank, the lowest free row that
+// no offer holds, which is searched one cycle ahead to keep the 64-row search
+// off the refill path. A candidate can therefore equal an offer made in the
+// cycle before, and is skipped while it does.
+
+module hos_bank_offers
+  import hos_pkg::*;
+(
+  input  logic                                  clk,
+  input  logic                                  rst,
+
+  input  logic                                  commit_valid,
+  input  logic                                  commit_alloc,
+  input  logic [SLOT_BITS-1:0]                  commit_slot,
+  input  logic [SUB_BANKS*ROWS-1:0]             allocated,
+
+  output logic [SUB_BANKS-1:0][ROW_BITS-1:0]    candidate_row,
+  input  logic [SUB_BANKS-1:0][GEN_BITS-1:0]    candidate_generation,
+
+  output logic [OFFERS-1:0]                     port_valid,
+  output logic [OFFERS-1:0][SLOT_BITS-1:0]      port_slot,
+  output logic [OFFERS-1:0][GEN_BITS-1:0]       offer_generation
+);
+
+  localparam int SUB_BANK_BITS = SLOT_BITS - ROW_BITS;
+
+  logic [OFFERS-1:0]                      offer_valid;
+  logic [OFFERS-1:0][SLOT_BITS-1:0]       offer_slot;
+  logic [SUB_BANKS-1:0]                   candidate_valid;
+  logic [SUB_BANKS-1:0]                   search_valid;
+  logic [SUB_BANKS-1:0][ROW_BITS-1:0]     search_row;
+  logic [SUB_BANKS-1:0]                   candidate_offered;
+  logic [OFFERS-1:0]                      consumed;
+  logic [OFFERS-1:0]                      keep;
+  logic [SUB_BANKS-1:0]                   held;
+  logic [SUB_BANKS-1:0]                   taken;
+  logic [OFFERS-1:0]                      next_valid;
+  logic [OFFERS-1:0][SLOT_BITS-1:0]       next_slot;
+  logic [OFFERS-1:0][GEN_BITS-1:0]        next_generation;
+
+  function automatic logic [SUB_BANK_BITS-1:0] subbank_after(input logic [SUB_BANK_BITS-1:0] subbank, input logic [SUB_BANK_BITS-1:0] step);
+    return subbank + step;
+  endfunction
+
+  // Candidate search
+  always_comb begin
+    for (int s = 0; s < SUB_BANKS; s++) begin
+      logic [ROWS-1:0] free;
+      free = ~allocated[s*ROWS +: ROWS];
+      for (int k = 0; k < OFFERS; k++) begin
+        if (offer_valid[k] && offer_slot[k][ROW_BITS +: SUB_BANK_BITS] == SUB_BANK_BITS'(s)) begin
+          free[offer_slot[k][ROW_BITS-1:0]] = 1'b0;
+        end
+      end
+      search_valid[s] = |free;
+      search_row[s] = '0;
+      for (int r = ROWS - 1; r >= 0; r--) begin
+        if (free[r]) begin
+          search_row[s] = ROW_BITS'(r);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      candidate_valid <= '0;
+    end else begin
+      candidate_valid <= search_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    candidate_row <= search_row;
+  end
+
+  // Consumed and kept offers
+  always_comb begin
+    held = '0;
+    for (int k = 0; k < OFFERS; k++) begin
+      consumed[k] = commit_valid & commit_alloc & offer_valid[k] & (commit_slot == offer_slot[k]);
+      keep[k] = offer_valid[k] & ~consumed[k];
+      if (keep[k]) begin
+        held[offer_slot[k][ROW_BITS +: SUB_BANK_BITS]] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < SUB_BANKS; s++) begin
+      candidate_offered[s] = 1'b0;
+      for (int k = 0; k < OFFERS; k++) begin
+        if (offer_valid[k] && offer_slot[k] == {SUB_BANK_BITS'(s), candidate_row[s]}) begin
+          candidate_offered[s] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // Refill, lowest offer first
+  // Each offer tries the sub-banks after its last one first, which spreads
+  // the allocates over the four write queues.
+  always_comb begin
+    taken = held | ~candidate_valid | candidate_offered;
+    for (int k = 0; k < OFFERS; k++) begin
+      next_valid[k] = keep[k];
+      next_slot[k] = offer_slot[k];
+      next_generation[k] = offer_generation[k];
+      if (!keep[k]) begin
+        for (int step = SUB_BANKS; step >= 1; step--) begin
+          if (!taken[subbank_after(offer_slot[k][ROW_BITS +: SUB_BANK_BITS], SUB_BANK_BITS'(step))]) begin
+            next_valid[k] = 1'b1;
+            next_slot[k] = {subbank_after(offer_slot[k][ROW_BITS +: SUB_BANK_BITS], SUB_BANK_BITS'(step)), candidate_row[subbank_after(offer_slot[k][ROW_BITS +: SUB_BANK_BITS], SUB_BANK_BITS'(step))]};
+            next_generation[k] = candidate_generation[subbank_after(offer_slot[k][ROW_BITS +: SUB_BANK_BITS], SUB_BANK_BITS'(step))];
+          end
+        end
+        if (next_valid[k]) begin
+          taken[next_slot[k][ROW_BITS +: SUB_BANK_BITS]] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // Offer k leaves reset in sub-bank k, so that the first refills take different sub-banks
+  // The ports get their own copy of valid and slot, so that the search and
+  // refill logic does not load the flops that drive the partition pins.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      offer_valid <= '0;
+      port_valid <= '0;
+      offer_generation <= '0;
+      for (int k = 0; k < OFFERS; k++) begin
+        offer_slot[k] <= {SUB_BANK_BITS'(k), ROW_BITS'(0)};
+        port_slot[k] <= {SUB_BANK_BITS'(k), ROW_BITS'(0)};
+      end
+    end else begin
+      offer_valid <= next_valid;
+      port_valid <= next_valid;
+      offer_slot <= next_slot;
+      port_slot <= next_slot;
+      offer_generation <= next_generation;
+    end
+  end
+
+endmodule
