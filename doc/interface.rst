@@ -151,7 +151,8 @@ Every transferred request gets exactly one response on the group of its sort
 lane, with its lane and tag. The register file cannot hold responses back.
 Responses of different requests may come in any order, even within one lane.
 A stale request returns ``gather_stale`` = 1 and zero data, and does not
-release anything.
+release anything. While ``gather_valid[g]`` is 0, the group's other outputs
+keep the values of its last record (all zero after reset).
 
 Without contention, a request transferred in cycle 0 gives ``gather_valid`` in
 cycle 8. The bound is 10 cycles.
@@ -285,8 +286,8 @@ Revision A0 and B0 arbiters
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each sub-bank's SRAM has one port. In revision A0 a read wins over a write,
-except that writes go first while the head read's slot matches a queued
-write. A0 can therefore hold a write back as long as reads keep coming, which
+except that a read waits for every write to its slot that was queued before
+the read was checked. Writes that arrive later do not hold it. A0 can therefore hold a write back as long as reads keep coming, which
 holds the lane's updates back through the credits but loses nothing. In
 revision B0 a write that has lost its sub-bank three cycles in a row wins on
 the next cycle. Neither rule is visible at the ports except as latency, and

@@ -1,0 +1,254 @@
+Hit-object store: design specification
+=======================================
+
+The hit-object store (HOS) holds the committed hit records of one streaming
+multiprocessor while shader execution reordering moves rays between lanes. The
+traversal unit commits a record and gets a handle back; the sort unit later
+sends the handle, and the record comes out at the register-file lane group
+that the sort unit chose. Every streaming multiprocessor of the chip (144 of
+them) has one store. The block runs at 1.1 GHz in ASAP7.
+
+What is seen at the ports and ring registers, and every ordering rule, is
+specified in the *Hit-object store: interface specification*. This
+document describes how the design meets it: the levels, the pipeline, the
+clocks and resets, the floorplan and the budgets.
+
+Levels
+------
+
+===========  ==========  ======  =================  =====================================================
+Level        Module      Placed  Cells (plan)       Contents
+===========  ==========  ======  =================  =====================================================
+top          hos_top     1       9,000 own          commit front end, gather front end, ring node, clock
+                                                    muxes, reset synchronizers, status counters
+bank         hos_bank    4       21,000 each        four 64x256 SRAMs, read and write queue per sub-bank,
+                                                    four arbiters, free-slot bitmap and offers, generation
+                                                    tags, read-modify-write, 4-to-2 output stage
+crossbar     hos_xbar    1       28,000             five-entry buffer per bank channel, single-cycle
+                                                    allocator, 8x8 switch, output registers
+===========  ==========  ======  =================  =====================================================
+
+The bank and the crossbar are hardened partitions with their own layouts,
+timing views and sign-off. The top places them as macros and routes over
+them. The cell counts measured at synthesis are in the README and in the run
+records.
+
+Sizes
+~~~~~
+
+========================  =====  ==============================================
+Constant (``hos_pkg``)    Value  Meaning
+========================  =====  ==============================================
+GEN_BITS                  12     generation bits per slot and handle
+HANDLE_BITS               22     bank 2, sub-bank 2, row 6, generation 12
+QUEUE_DEPTH               4      read and write queue entries per sub-bank
+OFFERS                    3      free slots offered by each bank
+XBAR_BUFFER_DEPTH         5      entries per bank channel in the crossbar
+========================  =====  ==============================================
+
+QUEUE_DEPTH may be set from 4 to 12. It moves the bank's size more than any
+other constant, because the write queues (QUEUE_DEPTH entries of about 272
+bits in each of four sub-banks) are most of the bank's flops.
+
+Commit path
+-----------
+
+Each commit lane has two two-entry skid buffers, one for allocates and one for
+updates, so that their readies (``commit_alloc_ready``,
+``commit_update_ready``) are registers. A ready that depended on the commit of
+the same cycle would leave 909 - 455 - 410 - 30 = 14 ps for the logic. Keeping
+the two kinds apart also means that allocates held back by a full store never
+block an update.
+
+The front end keeps a credit for each entry of each sub-bank's write queue (16
+counters) and spends one on every commit that leaves a buffer. The bank
+returns one credit for every entry that leaves its write queue, whether the
+write was issued to the SRAM or dropped as stale.
+
+Each bank offers three free slots in different sub-banks, each with its
+current generation. An allocate takes an offer from the next enabled bank in
+round-robin order whose offer has a write credit, and the handle is formed
+from the bank number, the offered slot and its generation. The refill loop is
+four cycles:
+
+====  ===========================================================
+Edge  Event (allocate leaves its buffer in cycle L)
+====  ===========================================================
+L+1   top dispatch register drives the bank's commit port
+L+2   bank port register; slot marked allocated, offer refilled
+L+3   new offer in the bank's offer register
+L+4   new offer in the front end's copy, usable again
+====  ===========================================================
+
+Twelve offers, each usable once every four cycles, give three allocates per
+cycle against the two required. Updates are sent in transfer order across both
+lanes, so a younger update waits while an older one waits for its credit. At
+most one commit goes to a bank per cycle and at most one leaves each lane per
+cycle. The handle or update completion is on the response port in cycle L+2.
+
+Gather path
+-----------
+
+==========  ======  =================================================================
+Edge        Level   Stage
+==========  ======  =================================================================
+1           top     request captured in the lane's skid register
+2           top     dispatch register (bank, channel and credit chosen in cycle 1)
+3           bank    request port register
+4           bank    generation checked in cycle 3, entry written to the read queue
+5           bank    arbiter issues the read, SRAM captures the address
+6           bank    SRAM data through the 4-to-2 stage into the channel register
+7           xbar    record captured in the channel's input buffer
+8           xbar    allocated and switched into the lane group's output register
+==========  ======  =================================================================
+
+A request transferred in cycle 0 gives its record at the pins in cycle 8,
+against the bound of 10. The dispatch register at edge 2 was added to the
+plan's pipeline so that the top's eight-lane selection and the wire to the
+bank do not share one cycle. Two cycles stay in reserve.
+
+The commit of an allocate reaches its bank at edge L+2, and the earliest
+gather of the returned handle is transferred in cycle L+2 and checked at the
+bank in cycle L+5, so a fresh handle never overtakes its record. The same
+margin makes a completed update visible to every gather transferred from the
+cycle of its completion on.
+
+Bank
+~~~~
+
+The bank checks the generation of both requests and of the commit in the cycle
+after they arrive, in the order channel 0, channel 1, commit, with forwarding
+between them. A release advances the slot's generation at the check; the slot
+rejoins the free pool when its read has been issued to the SRAM. A stale
+request continues with a stale mark and all-zero data, so that every request
+gets exactly one response.
+
+Each sub-bank has one arbiter, because the SRAM has one port. In revision A0 a
+read wins over a write, except that a read waits for the writes to its slot
+that were queued before it was checked. Each read-queue entry records those
+writes as a bit per write-queue entry when it is written, and the bits clear
+as the writes issue, so later writes never hold it. A partial update takes two SRAM cycles (read,
+then merge and write) and holds its sub-bank for both. At most two reads issue
+per bank in a cycle, because the output stage has two channels, and each read
+takes a channel with a crossbar credit when it issues.
+
+Crossbar
+~~~~~~~~
+
+Each bank channel has a five-entry input buffer. The credit loop is five
+cycles: read issue (edge 5), channel register (6), buffer (7), grant (8), and
+the credit in the bank's port register (9) before the next issue. Four entries
+would give 6.4 records per cycle. Each cycle the allocator gives each lane
+group to at most one channel head, with rotating priority per group, and the
+switched record is registered at the group's output.
+
+Clocks, resets and modes
+------------------------
+
+==========  ========  ==========  ===================================
+Clock       Port      Period      Registers
+==========  ========  ==========  ===================================
+clk         clk       909 ps      core, every partition
+ring_clk    ring_clk  5.0 ns      ring node
+scan_clk    scan_clk  10.0 ns     every flop, in shift mode
+==========  ========  ==========  ===================================
+
+The clocks are asynchronous to each other. Two clock-mux wrappers at the top
+select ``scan_clk`` for both domains when ``test_mode`` is 1. Mode ``func``
+has ``test_mode`` and ``scan_en`` at 0, and mode ``shift`` has both at 1.
+Uncertainty is 30 ps for setup and 8 ps for hold, with 5% on-chip variation.
+Setup is signed off at SS (0.63 V, 100 C), hold at SS and FF.
+
+``rst_n`` and ``ring_rst_n`` are asynchronous and active low. ASAP7's scan
+flops have no asynchronous reset, so both are synchronized at the top into
+synchronous resets, and the core reset is pipelined by one register into each
+partition, which registers it again at its port.
+
+The ring node keeps its registers in the ring domain. The status snapshot
+crosses to it, and the control value crosses to the core, each as held data
+behind a toggle synchronizer. Both ends of each crossing must restart
+together, so the ring-side control register, the toggles and the status
+shadow are reset by the core reset synchronized into the ring domain, not by
+``ring_rst_n``. The interface specification gives what each reset alone does.
+
+Clock gates (a wrapper on ICGx1_ASAP7_75t_R, with ``scan_en`` as test enable)
+gate the write-queue entries, the channel and output registers, and the
+crossbar buffers.
+
+Scan is full. Flops are swapped for their scan twins after the floorplan and
+stitched by location after a first global placement, in chains of at most
+about 2,000 flops, balanced within a level, with no chain ending on a
+synchronizer's first stage. Partition scan ports are declared in the RTL. The
+top's ``scan_in`` and ``scan_out`` pins sit on the north edge.
+
+Port budgets
+------------
+
+=================  ============================================  ==================
+Interface          Ports                                         Budget (func)
+=================  ============================================  ==================
+commit             commit_* from and to the traversal unit       in 455, out 410 ps
+gather request     sort_*                                        in 365, out 365 ps
+gather response    gather_* to the register file                 out 320 ps
+ring               ring_*                                        45% of 5 ns
+scan               scan_in, scan_out (shift)                     40% of 10 ns
+=================  ============================================  ==================
+
+Drivers are BUFx4_ASAP7_75t_R and loads 5 fF. Every partition port is
+registered on both sides, and each partition's constraints give its ports 70%
+of the period outside (636 ps), which leaves 273 ps inside for the flop and
+its wire to the pin. Between two partition flops the top wire then has about
+909 - 30 - 2 x 273 = 333 ps, enough for the 450 um from the east bank to the
+crossbar with repeaters. The partition budget file lists every crossing.
+
+Floorplan
+---------
+
+The top outline is a rectangle of about 2.2:1. The four banks stand in a row
+along the north edge, west to east. The crossbar sits in the south-west corner
+under the lane-group pins, and the top's own logic fills the south strip east
+of it, over the commit and sort pins. Every plain channel, between banks and
+between the bank row and the strip, is 12 um wide.
+
+The south edge carries lane groups 0 to 7 from the west corner, each group's
+bits contiguous with the least significant bit first, then the commit and
+sort buses. The north edge carries the ring, clock, reset, test and scan pins.
+The pin-order file gives the exact order.
+
+Each bank places its SRAMs in two columns of two that face a central channel,
+with the west column mirrored so that every pin side faces inward. The 4-to-2
+mux, the read-modify-write merge and the SRAM address logic sit in that
+channel, and each write queue sits beside the SRAM that it feeds. Tag state
+sits in the north rows, and the channel registers along the south edge,
+toward the crossbar.
+
+The crossbar is bit-sliced. Its inputs are interleaved on its north edge (bit
+i of all eight channels together), so each slice switches one bit of all
+eight outputs, and only the outputs travel sideways to their group's span on
+the south edge.
+
+Signals and supplies stop at M5 in the banks, M6 in the crossbar and M7 at the
+top. The top carries the commit buses over the banks on M6 and M7 and crosses
+the crossbar on M7 only. The 3% static IR-drop limit per rail is split as 1.5%
+at the top and 1.5% inside each partition, with 4 mW taken for each SRAM.
+
+Area budget
+-----------
+
+=========  ====================  ===========  =========================================
+Level      Standard cells (plan)  Utilization  Core
+=========  ====================  ===========  =========================================
+bank       6,000 um2             52%          6,000 / 0.52 + 6,224 of macros = 17,762 um2
+crossbar   6,800 um2             50%          13,600 um2
+top        1,600 um2             not set      the rest of the die
+=========  ====================  ===========  =========================================
+
+Areas are placed areas: the synthesized area plus about 15% for scan, the
+clock tree and repair. Utilization is the standard-cell area (taps included,
+fill and decap not) over the core area less the macros. The SRAMs need 50 ps
+of hold on 264 inputs each at every corner, so their clock pins are to be
+clocked ahead of the bank's registers by a planned skew, with delay cells for
+the remainder (budget about 1,000 per bank).
+
+The SRAM's timing view is typical only. Every figure that depends on it is an
+estimate.

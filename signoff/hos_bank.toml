@@ -1,0 +1,25 @@
+include = "signoff/hos_bank.limits.toml"
+design = "designs/hos_bank.json"
+
+[files]
+synth = "build/synth/hos_bank/netlist.v"
+def = "build/hos_bank/6_final.def"
+gds = "build/hos_bank/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hos_bank.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hos_bank.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["model/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the layout flow after synthesis"

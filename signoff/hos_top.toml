@@ -1,0 +1,43 @@
+include = "signoff/hos_top.limits.toml"
+design = "designs/hos_top.json"
+
+[files]
+synth = "build/synth/hos_top/netlist.v"
+def = "build/hos_top/6_final.def"
+gds = "build/hos_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hos_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hos_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["model/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "hos_bank"
+lef = "build/hos_bank/hos_bank.lef"
+gds = "build/hos_bank/6_final.gds"
+lib = { slow = "build/hos_bank/hos_bank_SS.lib", typical = "build/hos_bank/hos_bank_TT.lib", fast = "build/hos_bank/hos_bank_FF.lib" }
+
+[[macro]]
+name = "hos_xbar"
+lef = "build/hos_xbar/hos_xbar.lef"
+gds = "build/hos_xbar/6_final.gds"
+lib = { slow = "build/hos_xbar/hos_xbar_SS.lib", typical = "build/hos_xbar/hos_xbar_TT.lib", fast = "build/hos_xbar/hos_xbar_FF.lib" }
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "both resets are asynchronous outside pins, synchronized at the top into each domain"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the layout flow after synthesis"
