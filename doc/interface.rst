@@ -155,7 +155,7 @@ release anything. While ``gather_valid[g]`` is 0, the group's other outputs
 keep the values of its last record (all zero after reset).
 
 Without contention, a request transferred in cycle 0 gives ``gather_valid`` in
-cycle 8. The bound is 10 cycles.
+cycle 9. The bound is 10 cycles.
 
 Ring, to the register ring (``ring_clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

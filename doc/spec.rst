@@ -95,33 +95,57 @@ Edge        Level   Stage
 1           top     request captured in the lane's skid register
 2           top     dispatch register (bank, channel and credit chosen in cycle 1)
 3           bank    request port register
-4           bank    generation checked in cycle 3, entry written to the read queue
-5           bank    arbiter issues the read, SRAM captures the address
-6           bank    SRAM data through the 4-to-2 stage into the channel register
-7           xbar    record captured in the channel's input buffer
-8           xbar    allocated and switched into the lane group's output register
+4           bank    slot table read in cycle 3 and registered with the request
+5           bank    generation checked in cycle 4, entry written to the read queue
+6           bank    arbiter issues the read, SRAM captures the address
+7           bank    SRAM data through the 4-to-2 stage into the channel register
+8           xbar    record captured in the channel's input buffer
+9           xbar    allocated and switched into the lane group's output register
 ==========  ======  =================================================================
 
-A request transferred in cycle 0 gives its record at the pins in cycle 8,
+A request transferred in cycle 0 gives its record at the pins in cycle 9,
 against the bound of 10. The dispatch register at edge 2 was added to the
 plan's pipeline so that the top's eight-lane selection and the wire to the
-bank do not share one cycle. Two cycles stay in reserve.
+bank do not share one cycle. The table read at edge 4 was added after the
+first synthesis, because the 256-entry lookup, the compare and the stale
+forwarding did not fit in one cycle. One cycle stays in reserve.
 
 The commit of an allocate reaches its bank at edge L+2, and the earliest
-gather of the returned handle is transferred in cycle L+2 and checked at the
-bank in cycle L+5, so a fresh handle never overtakes its record. The same
-margin makes a completed update visible to every gather transferred from the
-cycle of its completion on.
+gather of the returned handle is transferred in cycle L+2, reads the table in
+cycle L+5 and is checked in cycle L+6, so a fresh handle never overtakes its
+record. Commits pass through the table-read stage together with the requests,
+so the same margin makes a completed update visible to every gather
+transferred from the cycle of its completion on.
 
 Bank
 ~~~~
 
-The bank checks the generation of both requests and of the commit in the cycle
-after they arrive, in the order channel 0, channel 1, commit, with forwarding
-between them. A release advances the slot's generation at the check; the slot
-rejoins the free pool when its read has been issued to the SRAM. A stale
-request continues with a stale mark and all-zero data, so that every request
-gets exactly one response.
+The bank reads the slot table for both requests and for the commit in the
+cycle in which they arrive at the port registers, and registers the state
+and generation of the addressed row in each of the four sub-banks. Each port
+has its own copies of the row register, one per sub-bank, so that no select
+drives more than 64 entries. In the next cycle the bank checks the handles in
+the order channel 0, channel 1, commit. A release advances the slot's
+generation at the check, and any later use of the old handle in the same
+cycle (channel 1 or the commit) is stale. The slot rejoins the free pool when
+its read has been issued to the SRAM. A stale request continues with a stale
+mark and all-zero data, so that every request gets exactly one response.
+
+The new generation is written into the table one cycle after the check, so
+the registered table read misses the releases checked in the two cycles
+before. The check treats a handle whose slot was released in those two cycles
+as stale. This is exact, because the next generation of a slot is handed out
+only after the slot has been freed and offered again, which takes several
+cycles more. For example, a release on channel 0 checked in cycle 4 and a
+gather of the same handle in the port register in cycle 4 (checked in cycle
+5) or cycle 5 (checked in cycle 6) both return stale, although neither table
+read saw the new generation.
+
+Allocates still set the slot's state in the port-register cycle, because the
+refilled offer must be in the offer register in the next cycle. Each offer's
+candidate is searched in two cycles ahead of the refill, first within each
+block of eight rows and then across the blocks, and a candidate that equals a
+standing offer is skipped.
 
 Each sub-bank has one arbiter, because the SRAM has one port. In revision A0 a
 read wins over a write, except that a read waits for the writes to its slot
@@ -136,8 +160,10 @@ Crossbar
 ~~~~~~~~
 
 Each bank channel has a five-entry input buffer. The credit loop is five
-cycles: read issue (edge 5), channel register (6), buffer (7), grant (8), and
-the credit in the bank's port register (9) before the next issue. Four entries
+cycles: read issue (edge 6), channel register (7), buffer (8), grant (9), and
+the credit in the bank's port register (10) before the next issue. The
+table-read stage sits before the read queue and is not part of this loop, so
+the loop and the buffer depth are unchanged by it. Four entries
 would give 6.4 records per cycle. Each cycle the allocator gives each lane
 group to at most one channel head, with rotating priority per group, and the
 switched record is registered at the group's output.
@@ -172,8 +198,8 @@ shadow are reset by the core reset synchronized into the ring domain, not by
 ``ring_rst_n``. The interface specification gives what each reset alone does.
 
 Clock gates (a wrapper on ICGx1_ASAP7_75t_R, with ``scan_en`` as test enable)
-gate the write-queue entries, the channel and output registers, and the
-crossbar buffers.
+gate the write-queue entries, the bank's commit data in the check stage, the
+channel and output registers, and the crossbar buffers.
 
 Scan is full. Flops are swapped for their scan twins after the floorplan and
 stitched by location after a first global placement, in chains of at most

@@ -1,10 +1,10 @@
 // Bank partition of the hit-object store
 //
 // The bank holds 256 slots in four sub-banks of 64 rows, each sub-bank one
-// single-port SRAM with its own read and write queues. Requests and commits
-// are checked against the slot generations in the cycle after they reach the
-// port registers and queued in the next, so a request that passes the port
-// register in cycle t is on the channel outputs in cycle t+3 when nothing
+// single-port SRAM with its own read and write queues. The slot table is read
+// in the port-register cycle, the handles are checked in the next cycle and
+// the requests and commits are queued at its end, so a request in the port
+// register in cycle t is on the channel outputs in cycle t+4 when nothing
 // waits. Free slots go back to the front end as three offers, and every queue
 // entry that leaves returns a credit.
 
@@ -69,6 +69,23 @@ module hos_bank
   logic [CHANNELS-1:0][LANE_BITS-1:0]           request_lane_q;
   logic [CHANNELS-1:0][TAG_BITS-1:0]            request_tag_q;
   logic [CHANNELS-1:0]                          channel_credit_q;
+  logic [CHANNELS:0][SUB_BANKS-1:0][ROW_BITS-1:0] lookup_row;
+
+  logic                                         check_commit_valid;
+  logic                                         check_commit_alloc;
+  logic [SLOT_BITS-1:0]                         check_commit_slot;
+  logic [GEN_BITS-1:0]                          check_commit_generation;
+  logic [WORDS-1:0]                             check_commit_mask;
+  logic [RECORD_BITS-1:0]                       check_commit_data;
+  logic                                         check_commit_clk;
+
+  logic [CHANNELS-1:0]                          check_request_valid;
+  logic [CHANNELS-1:0][SLOT_BITS-1:0]           check_request_slot;
+  logic [CHANNELS-1:0][GEN_BITS-1:0]            check_request_generation;
+  logic [CHANNELS-1:0]                          check_request_release;
+  logic [CHANNELS-1:0][GROUP_BITS-1:0]          check_request_group;
+  logic [CHANNELS-1:0][LANE_BITS-1:0]           check_request_lane;
+  logic [CHANNELS-1:0][TAG_BITS-1:0]            check_request_tag;
 
   logic [CHANNELS-1:0]                          request_stale;
   logic [CHANNELS-1:0][ROW_BITS-1:0]            request_row;
@@ -136,25 +153,74 @@ module hos_bank
     request_tag_q <= request_tag;
   end
 
+  // Row copies for the table read, one per port and sub-bank
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SUB_BANKS; s++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        lookup_row[c][s] <= request_slot[c*SLOT_BITS +: ROW_BITS];
+      end
+      lookup_row[CHANNELS][s] <= commit_slot[ROW_BITS-1:0];
+    end
+  end
+
+  // Check stage
+  // The commit's mask and data sit behind a clock gate, so that the 264 flops
+  // clock only when a commit arrives.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      check_commit_valid <= 1'b0;
+      check_request_valid <= '0;
+    end else begin
+      check_commit_valid <= commit_valid_q;
+      check_request_valid <= request_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    check_commit_alloc <= commit_alloc_q;
+    check_commit_slot <= commit_slot_q;
+    check_commit_generation <= commit_generation_q;
+    check_request_slot <= request_slot_q;
+    check_request_generation <= request_generation_q;
+    check_request_release <= request_release_q;
+    check_request_group <= request_group_q;
+    check_request_lane <= request_lane_q;
+    check_request_tag <= request_tag_q;
+  end
+
+  hos_clock_gate u_check_gate (
+    .clock       (clk),
+    .enable      (commit_valid_q),
+    .test_enable (scan_en),
+    .gated_clock (check_commit_clk)
+  );
+
+  always_ff @(posedge check_commit_clk) begin
+    check_commit_mask <= commit_mask_q;
+    check_commit_data <= commit_data_q;
+  end
+
   // Handle check
   hos_bank_tags u_tags (
-    .clk                 (clk),
-    .rst                 (reset_tags),
-    .request_valid       (request_valid_q),
-    .request_slot        (request_slot_q),
-    .request_generation  (request_generation_q),
-    .request_release     (request_release_q),
-    .request_stale       (request_stale),
-    .commit_valid        (commit_valid_q),
-    .commit_alloc        (commit_alloc_q),
-    .commit_slot         (commit_slot_q),
-    .commit_generation   (commit_generation_q),
-    .commit_stale        (commit_stale),
-    .free_valid          (free_valid),
-    .free_row            (free_row),
-    .lookup_row          (candidate_row),
-    .lookup_generation   (candidate_generation),
-    .allocated           (allocated)
+    .clk                  (clk),
+    .rst                  (reset_tags),
+    .lookup_slot          ({commit_slot_q, request_slot_q}),
+    .lookup_row           (lookup_row),
+    .request_valid        (check_request_valid),
+    .request_slot         (check_request_slot),
+    .request_generation   (check_request_generation),
+    .request_release      (check_request_release),
+    .request_stale        (request_stale),
+    .commit_slot          (check_commit_slot),
+    .commit_generation    (check_commit_generation),
+    .commit_stale         (commit_stale),
+    .allocate             (commit_valid_q & commit_alloc_q),
+    .allocate_slot        (commit_slot_q),
+    .free_valid           (free_valid),
+    .free_row             (free_row),
+    .candidate_row        (candidate_row),
+    .candidate_generation (candidate_generation),
+    .allocated            (allocated)
   );
 
   // Offers
@@ -165,7 +231,7 @@ module hos_bank
     .commit_alloc          (commit_alloc_q),
     .commit_slot           (commit_slot_q),
     .allocated             (allocated),
-    .candidate_row         (candidate_row),
+    .lookup_row            (candidate_row),
     .candidate_generation  (candidate_generation),
     .port_valid            (offer_valid),
     .port_slot             (offer_slot_q),
@@ -178,24 +244,24 @@ module hos_bank
   // Queue selection
   for (genvar s = 0; s < SUB_BANKS; s++) begin : g_route
     for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
-      assign read_push[s][c] = request_valid_q[c] & (request_slot_q[c][ROW_BITS +: SUB_BANK_BITS] == SUB_BANK_BITS'(s));
+      assign read_push[s][c] = check_request_valid[c] & (check_request_slot[c][ROW_BITS +: SUB_BANK_BITS] == SUB_BANK_BITS'(s));
     end
-    assign write_push[s] = commit_valid_q & (commit_slot_q[ROW_BITS +: SUB_BANK_BITS] == SUB_BANK_BITS'(s));
+    assign write_push[s] = check_commit_valid & (check_commit_slot[ROW_BITS +: SUB_BANK_BITS] == SUB_BANK_BITS'(s));
   end
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_request_row
-    assign request_row[c] = request_slot_q[c][ROW_BITS-1:0];
+    assign request_row[c] = check_request_slot[c][ROW_BITS-1:0];
   end
 
   // An allocate writes the whole record, and a stale update is queued to be dropped
-  assign write_mask = commit_alloc_q ? {WORDS{1'b1}} : commit_mask_q;
-  assign write_drop = ~commit_alloc_q & commit_stale;
+  assign write_mask = check_commit_alloc ? {WORDS{1'b1}} : check_commit_mask;
+  assign write_drop = ~check_commit_alloc & commit_stale;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       stale_update <= 1'b0;
     end else begin
-      stale_update <= commit_valid_q & write_drop;
+      stale_update <= check_commit_valid & write_drop;
     end
   end
 
@@ -207,14 +273,14 @@ module hos_bank
     .read_push      (read_push[0]),
     .read_row       (request_row),
     .read_stale     (request_stale),
-    .read_release   (request_release_q),
-    .read_group     (request_group_q),
-    .read_lane      (request_lane_q),
-    .read_tag       (request_tag_q),
+    .read_release   (check_request_release),
+    .read_group     (check_request_group),
+    .read_lane      (check_request_lane),
+    .read_tag       (check_request_tag),
     .write_push     (write_push[0]),
-    .write_row      (commit_slot_q[ROW_BITS-1:0]),
+    .write_row      (check_commit_slot[ROW_BITS-1:0]),
     .write_mask     (write_mask),
-    .write_data     (commit_data_q),
+    .write_data     (check_commit_data),
     .write_drop     (write_drop),
     .read_grant     (read_grant[0]),
     .read_request   (read_request[0]),
@@ -236,14 +302,14 @@ module hos_bank
     .read_push      (read_push[1]),
     .read_row       (request_row),
     .read_stale     (request_stale),
-    .read_release   (request_release_q),
-    .read_group     (request_group_q),
-    .read_lane      (request_lane_q),
-    .read_tag       (request_tag_q),
+    .read_release   (check_request_release),
+    .read_group     (check_request_group),
+    .read_lane      (check_request_lane),
+    .read_tag       (check_request_tag),
     .write_push     (write_push[1]),
-    .write_row      (commit_slot_q[ROW_BITS-1:0]),
+    .write_row      (check_commit_slot[ROW_BITS-1:0]),
     .write_mask     (write_mask),
-    .write_data     (commit_data_q),
+    .write_data     (check_commit_data),
     .write_drop     (write_drop),
     .read_grant     (read_grant[1]),
     .read_request   (read_request[1]),
@@ -265,14 +331,14 @@ module hos_bank
     .read_push      (read_push[2]),
     .read_row       (request_row),
     .read_stale     (request_stale),
-    .read_release   (request_release_q),
-    .read_group     (request_group_q),
-    .read_lane      (request_lane_q),
-    .read_tag       (request_tag_q),
+    .read_release   (check_request_release),
+    .read_group     (check_request_group),
+    .read_lane      (check_request_lane),
+    .read_tag       (check_request_tag),
     .write_push     (write_push[2]),
-    .write_row      (commit_slot_q[ROW_BITS-1:0]),
+    .write_row      (check_commit_slot[ROW_BITS-1:0]),
     .write_mask     (write_mask),
-    .write_data     (commit_data_q),
+    .write_data     (check_commit_data),
     .write_drop     (write_drop),
     .read_grant     (read_grant[2]),
     .read_request   (read_request[2]),
@@ -294,14 +360,14 @@ module hos_bank
     .read_push      (read_push[3]),
     .read_row       (request_row),
     .read_stale     (request_stale),
-    .read_release   (request_release_q),
-    .read_group     (request_group_q),
-    .read_lane      (request_lane_q),
-    .read_tag       (request_tag_q),
+    .read_release   (check_request_release),
+    .read_group     (check_request_group),
+    .read_lane      (check_request_lane),
+    .read_tag       (check_request_tag),
     .write_push     (write_push[3]),
-    .write_row      (commit_slot_q[ROW_BITS-1:0]),
+    .write_row      (check_commit_slot[ROW_BITS-1:0]),
     .write_mask     (write_mask),
-    .write_data     (commit_data_q),
+    .write_data     (check_commit_data),
     .write_drop     (write_drop),
     .read_grant     (read_grant[3]),
     .read_request   (read_request[3]),

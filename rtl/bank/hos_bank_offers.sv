@@ -4,9 +4,10 @@
 // slot's generation. An allocate names one of them in commit_slot, and the
 // offer is refilled in the same cycle so that a fresh one is out the next
 // cycle. Refills come from a candidate per sub-bank, the lowest free row that
-// no offer holds, which is searched one cycle ahead to keep the 64-row search
-// off the refill path. A candidate can therefore equal an offer made in the
-// cycle before, and is skipped while it does.
+// no offer holds. The search runs in two cycles ahead of the refill, first
+// within each block of eight rows and then across the blocks, to keep it off
+// the refill path. A candidate can therefore equal an offer made in the two
+// cycles before, and is skipped while it does.
 
 module hos_bank_offers
   import hos_pkg::*;
@@ -19,7 +20,7 @@ module hos_bank_offers
   input  logic [SLOT_BITS-1:0]                  commit_slot,
   input  logic [SUB_BANKS*ROWS-1:0]             allocated,
 
-  output logic [SUB_BANKS-1:0][ROW_BITS-1:0]    candidate_row,
+  output logic [SUB_BANKS-1:0][ROW_BITS-1:0]    lookup_row,
   input  logic [SUB_BANKS-1:0][GEN_BITS-1:0]    candidate_generation,
 
   output logic [OFFERS-1:0]                     port_valid,
@@ -28,10 +29,18 @@ module hos_bank_offers
 );
 
   localparam int SUB_BANK_BITS = SLOT_BITS - ROW_BITS;
+  localparam int BLOCK_ROWS = 8;
+  localparam int BLOCK_ROW_BITS = $clog2(BLOCK_ROWS);
+  localparam int BLOCKS = ROWS / BLOCK_ROWS;
 
   logic [OFFERS-1:0]                      offer_valid;
   logic [OFFERS-1:0][SLOT_BITS-1:0]       offer_slot;
   logic [SUB_BANKS-1:0]                   candidate_valid;
+  logic [SUB_BANKS-1:0][ROW_BITS-1:0]     candidate_row;
+  logic [SUB_BANKS-1:0][BLOCKS-1:0]                 block_free;
+  logic [SUB_BANKS-1:0][BLOCKS-1:0][BLOCK_ROW_BITS-1:0] block_row;
+  logic [SUB_BANKS-1:0][BLOCKS-1:0]                 block_valid;
+  logic [SUB_BANKS-1:0][BLOCKS-1:0][BLOCK_ROW_BITS-1:0] block_row_q;
   logic [SUB_BANKS-1:0]                   search_valid;
   logic [SUB_BANKS-1:0][ROW_BITS-1:0]     search_row;
   logic [SUB_BANKS-1:0]                   candidate_offered;
@@ -47,7 +56,7 @@ module hos_bank_offers
     return subbank + step;
   endfunction
 
-  // Candidate search
+  // Candidate search, lowest free row of each block
   always_comb begin
     for (int s = 0; s < SUB_BANKS; s++) begin
       logic [ROWS-1:0] free;
@@ -57,11 +66,38 @@ module hos_bank_offers
           free[offer_slot[k][ROW_BITS-1:0]] = 1'b0;
         end
       end
-      search_valid[s] = |free;
+      for (int b = 0; b < BLOCKS; b++) begin
+        block_free[s][b] = |free[b*BLOCK_ROWS +: BLOCK_ROWS];
+        block_row[s][b] = '0;
+        for (int r = BLOCK_ROWS - 1; r >= 0; r--) begin
+          if (free[b*BLOCK_ROWS + r]) begin
+            block_row[s][b] = BLOCK_ROW_BITS'(r);
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      block_valid <= '0;
+    end else begin
+      block_valid <= block_free;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    block_row_q <= block_row;
+  end
+
+  // Candidate search, lowest block
+  always_comb begin
+    for (int s = 0; s < SUB_BANKS; s++) begin
+      search_valid[s] = |block_valid[s];
       search_row[s] = '0;
-      for (int r = ROWS - 1; r >= 0; r--) begin
-        if (free[r]) begin
-          search_row[s] = ROW_BITS'(r);
+      for (int b = BLOCKS - 1; b >= 0; b--) begin
+        if (block_valid[s][b]) begin
+          search_row[s] = {BLOCK_ROW_BITS'(b), block_row_q[s][b]};
         end
       end
     end
@@ -75,8 +111,11 @@ module hos_bank_offers
     end
   end
 
+  // The table read gets its own copy of the row, which keeps its 64-entry
+  // select off the flops that the refill compares.
   always_ff @(posedge clk) begin
     candidate_row <= search_row;
+    lookup_row <= search_row;
   end
 
   // Consumed and kept offers
