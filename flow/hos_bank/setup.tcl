@@ -1,0 +1,38 @@
+# Bank partition, placed four times at the top
+
+set design hos_bank
+set root [file normalize [file dirname [info script]]/../..]
+source $root/flow/lib/stage.tcl
+
+set results [expr {[info exists ::env(RESULTS_DIR)] ? $::env(RESULTS_DIR) : "$root/build/$design"}]
+set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$root/build/synth/$design/netlist.v"}]
+set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "$root/constraints/$design.func.sdc"}]
+file mkdir $results/reports
+
+# Outline: 2244 sites by 606 rows of core, 1.08 um to the die edge on every side
+set site_width 0.054
+set row_height 0.27
+set margin 1.08
+set core_width [expr {2244 * $site_width}]
+set core_height [expr {606 * $row_height}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+
+# Macro columns, flush with the west and east core edges, stacked without rows
+# between them. south_height is the core below the south macros.
+set macro_width 33.25
+set macro_height 46.8
+set south_height 35.0
+set macro_halo_x 2.16
+set macro_halo_y 1.08
+
+set signal_layers M2-M5
+set pin_layer M5
+
+# Supply straps: vertical M5 pairs, which are also the block's pins
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+
+set scan_chains 5
+set scan_port_edge south
+
+set place_density 0.60

@@ -1,0 +1,8 @@
+source [file dirname [info script]]/setup.tcl
+source $root/flow/lib/scan.tcl
+
+open_stage 1_floorplan
+
+swap_scan_flops scan_en
+
+save_stage 1_scan

@@ -1,0 +1,97 @@
+# Checks that stop a stage
+
+# Any warning while the constraints are read fails: most are a name that
+# matches nothing, which would drop the constraint without a trace.
+proc read_sdc_checked {sdc} {
+  utl::teeStringBegin
+  read_sdc $sdc
+  set text [utl::teeStringEnd]
+  set warnings [regexp -all -inline {\[(?:WARNING|ERROR) STA-[0-9]+\][^\n]*} $text]
+  if {[llength $warnings] > 0} {
+    error "constraints: [llength $warnings] warnings in $sdc, first: [lindex $warnings 0]"
+  }
+}
+
+proc check_unplaced_ports {} {
+  set unplaced {}
+  foreach port [[ord::get_db_block] getBTerms] {
+    if {[$port getFirstPinPlacementStatus] in {NONE UNPLACED}} {
+      lappend unplaced [$port getName]
+    }
+  }
+  if {[llength $unplaced] > 0} {
+    error "pins: [llength $unplaced] ports unplaced, such as [lrange $unplaced 0 4]"
+  }
+}
+
+proc check_endpoints {report} {
+  check_setup -verbose -unconstrained_endpoints -no_clock > $report
+  if {[file size $report] > 0} {
+    error "timing: unconstrained endpoints or unclocked registers, see $report"
+  }
+}
+
+# Inside the core, on the manufacturing grid, fixed and clear of each other
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set grid [expr {round([[ord::get_db_tech] getManufacturingGrid])}]
+  set core [$block getCoreArea]
+  set faults {}
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "LOCKED"} {
+      lappend faults "$name is [$inst getPlacementStatus]"
+    }
+    lassign [$inst getOrigin] x y
+    if {$x % $grid || $y % $grid} {
+      lappend faults "$name at $x $y is off the manufacturing grid"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "$name lies outside the core"
+    }
+    foreach other $boxes {
+      lassign $other other_name x0 y0 x1 y1
+      if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+        lappend faults "$name overlaps $other_name"
+      }
+    }
+    lappend boxes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  if {[llength $faults] > 0} {
+    error "macros: [join $faults {; }]"
+  }
+  return [llength $boxes]
+}
+
+# Every supply pin on its net, and each net's grid in one piece. Before
+# legalization the cells are off the rails, so only the grid is traced.
+proc check_supplies {nets {legal 1}} {
+  set faults {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [$iterm getSigType]
+      if {$type ne "POWER" && $type ne "GROUND"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        lappend faults "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $faults] > 0} {
+    error "supplies: [llength $faults] supply pins unconnected, such as [lrange $faults 0 4]"
+  }
+  foreach net $nets {
+    if {$legal} {
+      check_power_grid -net $net
+    } else {
+      check_power_grid -net $net -floorplanning
+    }
+  }
+}

@@ -1,0 +1,65 @@
+# Ports in a set order along a north or south edge
+
+# x ranges in um that a strap pair covers, widened by its spacing. pdngen
+# takes the offset to the centre of the first strap.
+proc strap_spans {strap core_x0 core_x1} {
+  set width [dict get $strap width]
+  set spacing [dict get $strap spacing]
+  set spans {}
+  for {set centre [expr {$core_x0 + [dict get $strap offset]}]} {$centre < $core_x1} {set centre [expr {$centre + [dict get $strap pitch]}]} {
+    lappend spans [list [expr {$centre - $width / 2 - $spacing}] [expr {$centre + 1.5 * $width + 2 * $spacing}]]
+  }
+  return $spans
+}
+
+proc free_tracks {layer_name x0 x1 spans} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set unit [$block getDbUnitsPerMicron]
+  set tracks {}
+  foreach x [[$block findTrackGrid $layer] getGridX] {
+    set um [expr {double($x) / $unit}]
+    if {$um < $x0 || $um > $x1} {
+      continue
+    }
+    set covered 0
+    foreach span $spans {
+      if {$um >= [lindex $span 0] && $um <= [lindex $span 1]} {
+        set covered 1
+        break
+      }
+    }
+    if {!$covered} {
+      lappend tracks $um
+    }
+  }
+  return $tracks
+}
+
+# Spreads ports evenly, in list order from west to east, over the free tracks
+# between x0 and x1.
+proc place_edge_pins {ports edge layer x0 x1 spans} {
+  global die_height
+  set tracks [free_tracks $layer $x0 $x1 $spans]
+  set count [llength $ports]
+  if {$count > [llength $tracks]} {
+    error "pins: $count ports on $edge between $x0 and $x1 um, but only [llength $tracks] tracks"
+  }
+  set y [expr {$edge eq "north" ? $die_height : 0}]
+  suppress_message PPL 70
+  set index 0
+  foreach port $ports {
+    set x [lindex $tracks [expr {int(($index + 0.5) * [llength $tracks] / $count)}]]
+    place_pin -pin_name $port -layer $layer -location [list $x $y] -force_to_die_boundary
+    incr index
+  }
+}
+
+# Bit names of a bus, least significant first
+proc bus_bits {name lsb width} {
+  set bits {}
+  for {set bit $lsb} {$bit < $lsb + $width} {incr bit} {
+    lappend bits "$name\[$bit\]"
+  }
+  return $bits
+}

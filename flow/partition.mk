@@ -1,0 +1,69 @@
+# Partitions: floorplan, scan, power grid and placement, and the views that
+# the top level reads. Each stage saves an .odb and a DEF under build/LEVEL.
+
+PARTITIONS := hos_bank hos_xbar
+PARTITION_LIB := $(wildcard flow/lib/*.tcl)
+PICTURE_TOOL ?= openroad
+
+# $(call partition_stage,LEVEL,SCRIPT,RESULTS) runs flow/LEVEL/SCRIPT.tcl
+partition_stage = mkdir -p $(3)/logs && \
+  RESULTS_DIR=$(abspath $(3)) $(call pnr_run,flow/$(1)/$(2).tcl,$(3)/logs/$(2).log) \
+  || { tail -n 20 $(3)/logs/$(2).log; exit 1; }
+
+define partition_rules
+$(1)_OUT := $$(BUILD)/$(1)
+$(1)_INPUTS := flow/$(1)/setup.tcl $$(PARTITION_LIB) constraints/$(1).func.sdc
+
+$$($(1)_OUT)/1_floorplan.odb: build/synth/$(1)/netlist.v flow/$(1)/floorplan.tcl constraints/pin_order.csv $$($(1)_INPUTS)
+	$$(call partition_stage,$(1),floorplan,$$($(1)_OUT))
+
+$$($(1)_OUT)/1_scan.odb: $$($(1)_OUT)/1_floorplan.odb flow/$(1)/scan.tcl $$($(1)_INPUTS)
+	$$(call partition_stage,$(1),scan,$$($(1)_OUT))
+
+$$($(1)_OUT)/1_pdn.odb: $$($(1)_OUT)/1_scan.odb flow/$(1)/pdn.tcl $$($(1)_INPUTS)
+	$$(call partition_stage,$(1),pdn,$$($(1)_OUT))
+
+$$($(1)_OUT)/2_gpl.odb: $$($(1)_OUT)/1_pdn.odb flow/$(1)/global_place.tcl $$($(1)_INPUTS)
+	$$(call partition_stage,$(1),global_place,$$($(1)_OUT))
+
+$$($(1)_OUT)/3_place.odb: $$($(1)_OUT)/2_gpl.odb flow/$(1)/place.tcl $$($(1)_INPUTS)
+	$$(call partition_stage,$(1),place,$$($(1)_OUT))
+
+$$($(1)_OUT)/3_place.def: $$($(1)_OUT)/3_place.odb
+
+# Each corner's view in a session of its own
+$$($(1)_OUT)/$(1)_%.lib: $$($(1)_OUT)/3_place.odb flow/lib/abstract.tcl
+	mkdir -p $$($(1)_OUT)/logs && PARTITION=$(1) CORNER=$$* RESULTS_DIR=$$(abspath $$($(1)_OUT)) \
+	  $$(call pnr_run,flow/lib/abstract.tcl,$$($(1)_OUT)/logs/views_$$*.log) \
+	  || { tail -n 20 $$($(1)_OUT)/logs/views_$$*.log; exit 1; }
+
+$$($(1)_OUT)/$(1).lef: $$($(1)_OUT)/$(1)_ss.lib
+
+$$($(1)_OUT)/3_place.png: $$($(1)_OUT)/3_place.def flow/lib/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$$< PICTURE_PNG=$$(abspath $$@) \
+	  $$(PICTURE_TOOL) -exit -no_init -no_splash flow/lib/picture.tcl > $$($(1)_OUT)/logs/picture.log 2>&1
+
+.PHONY: place-$(1) abstract-$(1) picture-$(1)
+place-$(1): $$($(1)_OUT)/3_place.odb
+abstract-$(1): $$($(1)_OUT)/$(1).lef $$(foreach corner,ss tt ff,$$($(1)_OUT)/$(1)_$$(corner).lib)
+picture-$(1): $$($(1)_OUT)/3_place.png
+endef
+
+$(foreach partition,$(PARTITIONS),$(eval $(call partition_rules,$(partition))))
+
+# CI: the bank from a fresh floorplan through global placement with scan
+# stitched, in a folder of its own. The stage scripts fail on an unconstrained
+# endpoint, a constraint that matches nothing, an illegal macro or an
+# unconnected supply.
+.PHONY: ci-place-hos_bank
+ci-place-hos_bank: build/synth/hos_bank/netlist.v
+	rm -rf $(BUILD)/hos_bank/ci
+	$(call partition_stage,hos_bank,floorplan,$(BUILD)/hos_bank/ci)
+	$(call partition_stage,hos_bank,scan,$(BUILD)/hos_bank/ci)
+	$(call partition_stage,hos_bank,pdn,$(BUILD)/hos_bank/ci)
+	$(call partition_stage,hos_bank,global_place,$(BUILD)/hos_bank/ci)
+
+# Local utilization of the bank's north rows, channel and south rows
+.PHONY: utilization-hos_bank
+utilization-hos_bank: $(BUILD)/hos_bank/3_place.odb flow/hos_bank/local_utilization.tcl
+	$(call partition_stage,hos_bank,local_utilization,$(BUILD)/hos_bank)
