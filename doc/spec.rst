@@ -168,6 +168,20 @@ would give 6.4 records per cycle. Each cycle the allocator gives each lane
 group to at most one channel head, with rotating priority per group, and the
 switched record is registered at the group's output.
 
+The allocator starts from flops. Each buffer keeps its head's group request as
+an eight-bit one-hot register (``head_request_q``, zero when the buffer is
+empty), which is worked out a cycle ahead from the entries, the read pointer,
+the arriving record and the pop. The payload mux reads the entries through its
+own copy of the read pointer (``payload_pointer_q``). The allocator is built
+twice, as ``u_allocator_west`` and ``u_allocator_east``, with the same inputs
+and reset, so their priority state and grants are always equal. The west copy
+selects data bits 0 to 127 of every group together with valid, stale, lane and
+tag, and the east copy selects bits 128 to 255, so each grant spans only half
+of the width. The head register is correct only while the bank keeps to its
+credits, which it must do anyway. Note that ``in_valid`` and ``in_group`` reach
+the head register through about five gates, so these two ports are the
+exception to the rule that a partition port meets a flop directly.
+
 Clocks, resets and modes
 ------------------------
 

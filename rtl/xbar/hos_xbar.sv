@@ -2,7 +2,8 @@
 // five-entry buffer, and every cycle the allocator gives each lane group to at
 // most one channel head. The granted heads are switched as plain AND-OR columns
 // into the groups' output registers, and every entry that leaves a buffer
-// returns a credit to its bank.
+// returns a credit to its bank. The allocator is built twice, once for each
+// half of the switch's width, so that no grant has to cross the whole die.
 module hos_xbar
   import hos_pkg::*;
 (
@@ -33,7 +34,8 @@ module hos_xbar
 
   logic [BANK_CHANNELS-1:0][GROUPS-1:0]       head_request;
   logic [BANK_CHANNELS-1:0][PAYLOAD_BITS-1:0] head_payload;
-  logic [GROUPS-1:0][BANK_CHANNELS-1:0]       grant;
+  logic [GROUPS-1:0][BANK_CHANNELS-1:0]       grant_west;
+  logic [GROUPS-1:0][BANK_CHANNELS-1:0]       grant_east;
   logic [BANK_CHANNELS-1:0]                   pop;
 
   // Scan chains are stitched after placement
@@ -67,17 +69,27 @@ module hos_xbar
   end
 
   // Allocation
-  hos_xbar_allocator u_allocator (
+  // The two copies have the same inputs, reset and priority state, so their
+  // grants are always equal. The west copy drives bits 0 to 127 of every group
+  // with valid, stale, lane and tag, and the east copy bits 128 to 255.
+  hos_xbar_allocator u_allocator_west (
     .clock   (clk),
     .reset   (reset_q),
     .request (head_request),
-    .grant   (grant)
+    .grant   (grant_west)
+  );
+
+  hos_xbar_allocator u_allocator_east (
+    .clock   (clk),
+    .reset   (reset_q),
+    .request (head_request),
+    .grant   (grant_east)
   );
 
   always_comb begin
     pop = '0;
     for (int g = 0; g < GROUPS; g++) begin
-      pop = pop | grant[g];
+      pop = pop | grant_west[g];
     end
   end
 
@@ -89,7 +101,8 @@ module hos_xbar
       .clock        (clk),
       .reset        (reset_q),
       .test_enable  (scan_en),
-      .select       (grant[g]),
+      .select_west  (grant_west[g]),
+      .select_east  (grant_east[g]),
       .head_payload (head_payload),
       .out_valid    (gather_valid[g]),
       .out_payload  (out_payload)
