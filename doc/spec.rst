@@ -275,13 +275,13 @@ at the top and 1.5% inside each partition, with 4 mW taken for each SRAM.
 Area budget
 -----------
 
-=========  ====================  ===========  =========================================
+=========  =====================  ===========  =========================================
 Level      Standard cells (plan)  Utilization  Core
-=========  ====================  ===========  =========================================
-bank       6,000 um2             52%          6,000 / 0.52 + 6,224 of macros = 17,762 um2
-crossbar   6,800 um2             50%          13,600 um2
-top        1,600 um2             not set      the rest of the die
-=========  ====================  ===========  =========================================
+=========  =====================  ===========  =========================================
+bank       6,000 um2              52%          6,000 / 0.52 + 6,224 of macros = 17,762 um2
+crossbar   6,800 um2              50%          13,600 um2
+top        1,600 um2              not set      the rest of the die
+=========  =====================  ===========  =========================================
 
 Areas are placed areas: the synthesized area plus about 15% for scan, the
 clock tree and repair. Utilization is the standard-cell area (taps included,
