@@ -1,0 +1,84 @@
+# Top level of the hit-object store
+
+set design hos_top
+set root [file normalize [file dirname [info script]]/../..]
+source $root/flow/lib/stage.tcl
+
+proc setting {name default} {
+  return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
+}
+
+set results [setting RESULTS_DIR $root/build/$design]
+set netlist [setting NETLIST $root/build/synth/$design/netlist.v]
+set sdc [setting SDC $root/constraints/$design.func.sdc]
+set pin_order [setting PIN_ORDER $root/constraints/pin_order.csv]
+file mkdir $results/reports
+
+# Partition views; without Liberty the stages run untimed
+set bank_lef [setting BANK_LEF $root/build/hos_bank/hos_bank.lef]
+set xbar_lef [setting XBAR_LEF $root/build/hos_xbar/hos_xbar.lef]
+set bank_lib [setting BANK_LIB $root/build/hos_bank/hos_bank_ss.lib]
+set xbar_lib [setting XBAR_LIB $root/build/hos_xbar/hos_xbar_ss.lib]
+set timing [setting TOP_TIMING 1]
+
+set signal_layers M2-M7
+
+# Supply straps: M5 in the strip, M6 across the banks, M7 across the whole die
+set strap_m5 {width 0.12 spacing 0.072 pitch 10.8 offset 0.3}
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set strap_m7 {width 0.544 spacing 0.16 pitch 10.8 offset 2.0}
+
+proc read_top_liberty {} {
+  global timing bank_lib xbar_lib
+  if {$timing} {
+    read_kit_liberty ss
+    read_liberty $bank_lib
+    read_liberty $xbar_lib
+  }
+}
+
+proc read_top_constraints {} {
+  global timing sdc
+  if {$timing} {
+    read_sdc_checked $sdc
+    set_kit_dont_use
+    set_kit_estimates
+  }
+}
+
+proc open_top_netlist {} {
+  global bank_lef xbar_lef netlist design
+  read_kit_lef
+  read_lef $bank_lef
+  read_lef $xbar_lef
+  read_top_liberty
+  read_verilog $netlist
+  link_design $design
+  read_top_constraints
+}
+
+proc open_top_stage {stage} {
+  global results
+  read_top_liberty
+  read_db $results/$stage.odb
+  read_top_constraints
+}
+
+# Instances of one master, in the order of their names
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  return [lmap pair [lsort -dictionary -index 0 $found] {lindex $pair 1}]
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}

@@ -1,0 +1,80 @@
+# Top level of the hit-object store: pins, floorplan, power grid and placement
+
+TOP_BUILD := build/hos_top
+TOP_FLOW := flow/hos_top
+TOP_LIB_SCRIPTS := $(TOP_FLOW)/setup.tcl $(wildcard flow/lib/*.tcl)
+TOP_NETLIST ?= build/synth/hos_top/netlist.v
+TOP_SDC ?= constraints/hos_top.func.sdc
+PIN_ORDER := constraints/pin_order.csv
+
+# Partition views, written by the partition flow after placement
+BANK_LEF ?= build/hos_bank/hos_bank.lef
+XBAR_LEF ?= build/hos_xbar/hos_xbar.lef
+BANK_LIB ?= build/hos_bank/hos_bank_ss.lib
+XBAR_LIB ?= build/hos_xbar/hos_xbar_ss.lib
+
+TOP_ENV = RESULTS_DIR=$(abspath $(TOP_BUILD)) NETLIST=$(abspath $(TOP_NETLIST)) SDC=$(abspath $(TOP_SDC)) \
+  PIN_ORDER=$(abspath $(PIN_ORDER)) BANK_LEF=$(abspath $(BANK_LEF)) XBAR_LEF=$(abspath $(XBAR_LEF)) \
+  BANK_LIB=$(abspath $(BANK_LIB)) XBAR_LIB=$(abspath $(XBAR_LIB))
+
+# One stage: script, stage name. A stage that fails after saving loses its
+# database, so that make runs it again, and keeps its DEF and reports to look at.
+top_stage = mkdir -p $(TOP_BUILD)/logs && \
+  $(TOP_ENV) $(call pnr_run,$(1),$(TOP_BUILD)/logs/$(2).log) \
+  || { rm -f $(TOP_BUILD)/$(2).odb; tail -n 30 $(TOP_BUILD)/logs/$(2).log; exit 1; }
+
+.PHONY: pin-order check-pin-order place-hos_top picture check-floorplan check-floorplan-ci check-floorplan-bad-case
+
+pin-order: scripts/pin_order.py rtl/hos_pkg.sv
+	python3 scripts/pin_order.py
+
+check-pin-order:
+	python3 scripts/pin_order.py --check
+
+$(TOP_BUILD)/1_floorplan.odb: $(TOP_FLOW)/floorplan.tcl $(TOP_LIB_SCRIPTS) $(TOP_NETLIST) $(TOP_SDC) \
+    $(BANK_LEF) $(XBAR_LEF) $(BANK_LIB) $(XBAR_LIB)
+	$(call top_stage,$(TOP_FLOW)/floorplan.tcl,1_floorplan)
+
+$(TOP_BUILD)/1_pins.odb: $(TOP_BUILD)/1_floorplan.odb $(TOP_FLOW)/pins.tcl $(PIN_ORDER)
+	$(call top_stage,$(TOP_FLOW)/pins.tcl,1_pins)
+
+$(TOP_BUILD)/1_pdn.odb: $(TOP_BUILD)/1_pins.odb $(TOP_FLOW)/pdn.tcl
+	$(call top_stage,$(TOP_FLOW)/pdn.tcl,1_pdn)
+
+$(TOP_BUILD)/3_place.odb $(TOP_BUILD)/3_place.def &: $(TOP_BUILD)/1_pdn.odb $(TOP_FLOW)/place.tcl
+	$(call top_stage,$(TOP_FLOW)/place.tcl,3_place)
+
+place-hos_top: $(TOP_BUILD)/3_place.def
+
+# Picture of the placed top, drawn without a display
+picture: doc/layout_top.png
+
+doc/layout_top.png: $(TOP_BUILD)/3_place.def $(TOP_FLOW)/picture.tcl
+	mkdir -p $(TOP_BUILD)/logs
+	BANK_LEF=$(BANK_LEF) XBAR_LEF=$(XBAR_LEF) PICTURE_DEF=$< PICTURE_PNG=$(TOP_BUILD)/3_place.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(TOP_FLOW)/picture.tcl \
+	  > $(TOP_BUILD)/logs/picture.log 2>&1
+	convert $(TOP_BUILD)/3_place.png -colors 16 $@
+	test $$(stat -c %s $@) -lt 300000
+
+# Floorplan and scan targets of every level
+FLOORPLAN_CHECK := python3 scripts/check_floorplan.py --pin-order $(PIN_ORDER) \
+  --settings hos_top --settings hos_bank --settings hos_xbar
+
+check-floorplan: check-pin-order $(TOP_BUILD)/3_place.def build/hos_bank/3_place.def build/hos_xbar/3_place.def
+	$(FLOORPLAN_CHECK) --lef $(BANK_LEF) --lef $(XBAR_LEF) \
+	  --def hos_top=$(TOP_BUILD)/3_place.def --def hos_bank=build/hos_bank/3_place.def \
+	  --def hos_xbar=build/hos_xbar/3_place.def \
+	  --chains hos_bank=build/hos_bank/scan_chains.txt --chains hos_xbar=build/hos_xbar/scan_chains.txt
+
+# CI places the bank alone, through global placement
+check-floorplan-ci:
+	$(FLOORPLAN_CHECK) --def hos_bank=build/hos_bank/ci/2_gpl.def --chains hos_bank=build/hos_bank/ci/scan_chains.txt
+
+# The check must fail on a strip channel of 16 um
+check-floorplan-bad-case:
+	mkdir -p $(TOP_BUILD)
+	! python3 scripts/check_floorplan.py --no-kit --lef tests/cases/floorplan_partitions.lef \
+	  --def hos_top=tests/cases/floorplan_channel_16um.def > $(TOP_BUILD)/floorplan_bad_case.log 2>&1
+	cat $(TOP_BUILD)/floorplan_bad_case.log
+	grep -q "FAIL hos_top channels: over 12.0 um: strip to bank 0 16.000 um" $(TOP_BUILD)/floorplan_bad_case.log
