@@ -372,9 +372,11 @@ stale_update          out    1     one pulse per update dropped as stale
 ====================  =====  ====  ====================================================
 
 Request channel 0 always carries the lower sort lane of the two. The front end
-sends an allocate only into a slot that the bank offered, and never into an
-offer that it has used until that offer has changed in its own copy four
-cycles later. The bank accepts a commit and two requests every cycle; the
+sends an allocate only into a slot that the bank offered. An offer named by
+an allocate in the bank's port register in cycle t is invalid in the offer
+register from cycle t+1, and the bank refills one invalid offer per cycle. The
+front end blocks an offer that it has used for three cycles, after which its
+copy shows the offer invalid or refilled. The bank accepts a commit and two requests every cycle; the
 front end's credits keep the queues from overflowing. The crossbar's credits
 (five per channel) keep its buffers from overflowing.
 

@@ -69,22 +69,36 @@ Each bank offers three free slots in different sub-banks, each with its
 current generation. An allocate takes an offer from the next enabled bank in
 round-robin order whose offer has a write credit, and the handle is formed
 from the bank number, the offered slot and its generation. The refill loop is
-four cycles:
+five cycles:
 
-====  ===========================================================
+====  ==================================================================
 Edge  Event (allocate leaves its buffer in cycle L)
-====  ===========================================================
+====  ==================================================================
 L+1   top dispatch register drives the bank's commit port
-L+2   bank port register; slot marked allocated, offer refilled
-L+3   new offer in the bank's offer register
-L+4   new offer in the front end's copy, usable again
-====  ===========================================================
+L+2   bank port register; slot marked allocated, used offer cleared
+L+3   used offer invalid in the bank's offer register; refill chosen
+L+4   refilled offer in the bank's offer register, and the used offer
+      invalid in the front end's copy
+L+5   refilled offer in the front end's copy, usable again
+====  ==================================================================
 
-Twelve offers, each usable once every four cycles, give three allocates per
-cycle against the two required. Updates are sent in transfer order across both
-lanes, so a younger update waits while an older one waits for its credit. At
-most one commit goes to a bank per cycle and at most one leaves each lane per
-cycle. The handle or update completion is on the response port in cycle L+2.
+The front end blocks a used offer in cycles L+1 to L+3. From L+4 it reads the
+offer from its copy again, and an invalid offer is not used. The bank refills
+at most one offer per cycle, the lowest-numbered invalid one, and starts the
+refill from registers only: the offer registers and the candidates. It takes
+a sub-bank that no valid offer holds, trying the sub-banks after the offer's
+last one first. One bank therefore takes at most three allocates in five
+cycles, and twelve offers give 2.4 allocates per cycle against the two
+required. After a reset the three offers of a bank appear one per cycle, on
+the fourth, fifth and sixth cycle after the bank's reset input falls.
+
+The refill is kept out of the cycle in which the used offer is matched,
+because the two together missed the clock by 96 ps after placement.
+
+Updates are sent in transfer order across both lanes, so a younger update
+waits while an older one waits for its credit. At most one commit goes to a
+bank per cycle and at most one leaves each lane per cycle. The handle or
+update completion is on the response port in cycle L+2.
 
 Gather path
 -----------
@@ -141,11 +155,13 @@ gather of the same handle in the port register in cycle 4 (checked in cycle
 5) or cycle 5 (checked in cycle 6) both return stale, although neither table
 read saw the new generation.
 
-Allocates still set the slot's state in the port-register cycle, because the
-refilled offer must be in the offer register in the next cycle. Each offer's
-candidate is searched in two cycles ahead of the refill, first within each
-block of eight rows and then across the blocks, and a candidate that equals a
-standing offer is skipped.
+Allocates still set the slot's state in the port-register cycle, so the
+allocated bit is set at the same edge at which the used offer turns invalid,
+and the candidate search never sees the slot free. Each sub-bank's candidate
+is searched in two cycles ahead of the refill, first within each block of
+eight rows and then across the blocks. A candidate can therefore equal an
+offer made in the two cycles before. It is never used, because that offer is
+still valid and holds its sub-bank.
 
 Each sub-bank has one arbiter, because the SRAM has one port. In revision A0 a
 read wins over a write, except that a read waits for the writes to its slot

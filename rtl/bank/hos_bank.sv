@@ -100,6 +100,7 @@ module hos_bank
   logic [SUB_BANKS-1:0]                         write_push;
   logic [WORDS-1:0]                             write_mask;
   logic                                         write_drop;
+  logic                                         stale_update_n;
 
   logic [SUB_BANKS-1:0]                         read_request;
   logic [SUB_BANKS-1:0]                         read_grant;
@@ -257,13 +258,17 @@ module hos_bank
   assign write_mask = check_commit_alloc ? {WORDS{1'b1}} : check_commit_mask;
   assign write_drop = ~check_commit_alloc & commit_stale;
 
+  // The flop holds the inverted pulse, so that the QN output of the kit's scan
+  // flop drives the pin without an inverter.
   always_ff @(posedge clk) begin
     if (reset) begin
-      stale_update <= 1'b0;
+      stale_update_n <= 1'b1;
     end else begin
-      stale_update <= check_commit_valid & write_drop;
+      stale_update_n <= ~(check_commit_valid & write_drop);
     end
   end
+
+  assign stale_update = ~stale_update_n;
 
   // Sub-banks
   hos_bank_subbank u_subbank0 (

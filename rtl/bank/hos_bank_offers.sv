@@ -1,13 +1,19 @@
 // Offers of free slots to the commit front end
 //
 // The bank keeps three offers, each a free slot in its own sub-bank with that
-// slot's generation. An allocate names one of them in commit_slot, and the
-// offer is refilled in the same cycle so that a fresh one is out the next
-// cycle. Refills come from a candidate per sub-bank, the lowest free row that
-// no offer holds. The search runs in two cycles ahead of the refill, first
-// within each block of eight rows and then across the blocks, to keep it off
-// the refill path. A candidate can therefore equal an offer made in the two
-// cycles before, and is skipped while it does.
+// slot's generation. An allocate that names an offer clears its valid bit, and
+// in the following cycles the lowest invalid offer is refilled, one per cycle,
+// from a sub-bank that no valid offer holds. Candidates are the lowest free row
+// of each sub-bank that no offer holds, searched in two cycles ahead of the
+// refill, first within each block of eight rows and then across the blocks.
+//
+// An allocated slot is never offered again before it is freed. Its offer
+// masks it from the search until the edge at which the allocate clears the
+// offer, and its allocated bit, set at that same edge, masks it from then on.
+// A candidate from a search that ran before the slot was offered is used at
+// most one cycle after the offer is made, while the offer (valid for at least
+// three cycles, because the commit comes back through registers on both sides
+// of the port) still holds its sub-bank, so it is never chosen.
 
 module hos_bank_offers
   import hos_pkg::*;
@@ -43,11 +49,12 @@ module hos_bank_offers
   logic [SUB_BANKS-1:0][BLOCKS-1:0][BLOCK_ROW_BITS-1:0] block_row_q;
   logic [SUB_BANKS-1:0]                   search_valid;
   logic [SUB_BANKS-1:0][ROW_BITS-1:0]     search_row;
-  logic [SUB_BANKS-1:0]                   candidate_offered;
   logic [OFFERS-1:0]                      consumed;
-  logic [OFFERS-1:0]                      keep;
+  logic [OFFERS-1:0][SUB_BANK_BITS-1:0]   offer_subbank;
   logic [SUB_BANKS-1:0]                   held;
-  logic [SUB_BANKS-1:0]                   taken;
+  logic [SUB_BANKS-1:0]                   open;
+  logic [OFFERS-1:0][SUB_BANK_BITS-1:0]   choice;
+  logic [OFFERS-1:0]                      refill;
   logic [OFFERS-1:0]                      next_valid;
   logic [OFFERS-1:0][SLOT_BITS-1:0]       next_slot;
   logic [OFFERS-1:0][GEN_BITS-1:0]        next_generation;
@@ -112,60 +119,61 @@ module hos_bank_offers
   end
 
   // The table read gets its own copy of the row, which keeps its 64-entry
-  // select off the flops that the refill compares.
+  // select off the flops that the refill reads.
   always_ff @(posedge clk) begin
     candidate_row <= search_row;
     lookup_row <= search_row;
   end
 
-  // Consumed and kept offers
+  // Consumed offers
+  // An allocate only clears its offer, and the refill follows in a later
+  // cycle, because the slot compare and the refill did not fit in one cycle.
+  always_comb begin
+    for (int k = 0; k < OFFERS; k++) begin
+      consumed[k] = commit_valid & commit_alloc & offer_valid[k] & (commit_slot == offer_slot[k]);
+    end
+  end
+
+  // Sub-banks open for a refill
   always_comb begin
     held = '0;
     for (int k = 0; k < OFFERS; k++) begin
-      consumed[k] = commit_valid & commit_alloc & offer_valid[k] & (commit_slot == offer_slot[k]);
-      keep[k] = offer_valid[k] & ~consumed[k];
-      if (keep[k]) begin
-        held[offer_slot[k][ROW_BITS +: SUB_BANK_BITS]] = 1'b1;
+      offer_subbank[k] = offer_slot[k][ROW_BITS +: SUB_BANK_BITS];
+      if (offer_valid[k]) begin
+        held[offer_subbank[k]] = 1'b1;
       end
     end
   end
 
-  always_comb begin
-    for (int s = 0; s < SUB_BANKS; s++) begin
-      candidate_offered[s] = 1'b0;
-      for (int k = 0; k < OFFERS; k++) begin
-        if (offer_valid[k] && offer_slot[k] == {SUB_BANK_BITS'(s), candidate_row[s]}) begin
-          candidate_offered[s] = 1'b1;
-        end
-      end
-    end
-  end
+  assign open = candidate_valid & ~held;
 
-  // Refill, lowest offer first
+  // Refill of the lowest invalid offer
   // Each offer tries the sub-banks after its last one first, which spreads
   // the allocates over the four write queues.
   always_comb begin
-    taken = held | ~candidate_valid | candidate_offered;
+    logic found;
+    found = 1'b0;
     for (int k = 0; k < OFFERS; k++) begin
-      next_valid[k] = keep[k];
-      next_slot[k] = offer_slot[k];
-      next_generation[k] = offer_generation[k];
-      if (!keep[k]) begin
-        for (int step = SUB_BANKS; step >= 1; step--) begin
-          if (!taken[subbank_after(offer_slot[k][ROW_BITS +: SUB_BANK_BITS], SUB_BANK_BITS'(step))]) begin
-            next_valid[k] = 1'b1;
-            next_slot[k] = {subbank_after(offer_slot[k][ROW_BITS +: SUB_BANK_BITS], SUB_BANK_BITS'(step)), candidate_row[subbank_after(offer_slot[k][ROW_BITS +: SUB_BANK_BITS], SUB_BANK_BITS'(step))]};
-            next_generation[k] = candidate_generation[subbank_after(offer_slot[k][ROW_BITS +: SUB_BANK_BITS], SUB_BANK_BITS'(step))];
-          end
-        end
-        if (next_valid[k]) begin
-          taken[next_slot[k][ROW_BITS +: SUB_BANK_BITS]] = 1'b1;
+      choice[k] = offer_subbank[k];
+      for (int step = SUB_BANKS; step >= 1; step--) begin
+        if (open[subbank_after(offer_subbank[k], SUB_BANK_BITS'(step))]) begin
+          choice[k] = subbank_after(offer_subbank[k], SUB_BANK_BITS'(step));
         end
       end
+      refill[k] = !offer_valid[k] && !found && (|open);
+      found = found || !offer_valid[k];
     end
   end
 
-  // Offer k leaves reset in sub-bank k, so that the first refills take different sub-banks
+  always_comb begin
+    for (int k = 0; k < OFFERS; k++) begin
+      next_valid[k] = (offer_valid[k] & ~consumed[k]) | refill[k];
+      next_slot[k] = refill[k] ? {choice[k], candidate_row[choice[k]]} : offer_slot[k];
+      next_generation[k] = refill[k] ? candidate_generation[choice[k]] : offer_generation[k];
+    end
+  end
+
+  // Offer k leaves reset naming sub-bank k, where its rotation starts
   // The ports get their own copy of valid and slot, so that the search and
   // refill logic does not load the flops that drive the partition pins.
   always_ff @(posedge clk) begin

@@ -382,7 +382,7 @@ module hos_commit_frontend
   assign bank_commit_mask = dispatch_mask;
   assign bank_commit_data = dispatch_data;
 
-  // An offer stays blocked until the bank's refill is in the copy
+  // A used offer stays blocked until the copy shows it invalid or refilled
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < BANKS; bank++) begin
       for (int offer = 0; offer < OFFERS; offer++) begin
