@@ -22,13 +22,13 @@ model = ["model/fakeram7_64x256.sv"]
 name = "hos_bank"
 lef = "build/hos_bank/hos_bank.lef"
 gds = "build/hos_bank/6_final.gds"
-lib = { slow = "build/hos_bank/hos_bank_SS.lib", typical = "build/hos_bank/hos_bank_TT.lib", fast = "build/hos_bank/hos_bank_FF.lib" }
+lib = { slow = "build/hos_bank/hos_bank_ss.lib", typical = "build/hos_bank/hos_bank_tt.lib", fast = "build/hos_bank/hos_bank_ff.lib" }
 
 [[macro]]
 name = "hos_xbar"
 lef = "build/hos_xbar/hos_xbar.lef"
 gds = "build/hos_xbar/6_final.gds"
-lib = { slow = "build/hos_xbar/hos_xbar_SS.lib", typical = "build/hos_xbar/hos_xbar_TT.lib", fast = "build/hos_xbar/hos_xbar_FF.lib" }
+lib = { slow = "build/hos_xbar/hos_xbar_ss.lib", typical = "build/hos_xbar/hos_xbar_tt.lib", fast = "build/hos_xbar/hos_xbar_ff.lib" }
 
 [[crossing]]
 scheme = "reset"

@@ -19,3 +19,20 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the layout flow after synthesis"
+
+# Partition ports, 70% of the period outside (partition budget file)
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.636]
+output_ns = [0.0, 0.636]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 7.0]
+output_ns = [0.0, 7.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
