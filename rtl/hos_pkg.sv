@@ -26,6 +26,7 @@ package hos_pkg;
 
   // Bank
   localparam int QUEUE_DEPTH = 4;
+  localparam int READ_QUEUE_DEPTH = 6;
   localparam int OFFERS = 3;
   localparam int CHANNELS = 2;
 
@@ -41,7 +42,7 @@ package hos_pkg;
   // Scan chains per level
   localparam int BANK_SCAN_CHAINS = 5;
   localparam int XBAR_SCAN_CHAINS = 7;
-  localparam int TOP_OWN_SCAN_CHAINS = 2;
+  localparam int TOP_OWN_SCAN_CHAINS = 3;
   localparam int TOP_SCAN_CHAINS = BANKS * BANK_SCAN_CHAINS + XBAR_SCAN_CHAINS + TOP_OWN_SCAN_CHAINS;
 
 endpackage

@@ -58,8 +58,10 @@ module hos_bank_issue
   end
 
   // Crossbar credits
+  // A credit is spent in the cycle it comes back, so that five entries cover
+  // the five-cycle loop through the crossbar.
   for (genvar c = 0; c < CHANNELS; c++) begin : g_credit
-    assign channel_open[c] = credits[c] != '0;
+    assign channel_open[c] = (credits[c] != '0) | credit_return[c];
 
     always_ff @(posedge clk) begin
       if (rst) begin

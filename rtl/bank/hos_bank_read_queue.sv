@@ -9,7 +9,7 @@
 module hos_bank_read_queue
   import hos_pkg::*;
 #(
-  parameter int DEPTH = QUEUE_DEPTH,
+  parameter int DEPTH = READ_QUEUE_DEPTH,
   parameter int WRITE_DEPTH = QUEUE_DEPTH
 ) (
   input  logic                                  clk,

@@ -37,7 +37,7 @@ module hos_gather_frontend
   localparam int BANK_BITS = HANDLE_BITS - HANDLE_BANK_LSB;
   localparam int SUB_BANK_BITS = SLOT_BITS - ROW_BITS;
   localparam int TARGET_BITS = BANK_BITS + SUB_BANK_BITS;
-  localparam int CREDIT_BITS = $clog2(QUEUE_DEPTH + 1);
+  localparam int CREDIT_BITS = $clog2(READ_QUEUE_DEPTH + 1);
   localparam int ENTRY_BITS = 1 + TAG_BITS + LANE_BITS + HANDLE_BITS;
 
   // A second credit is checked while two requests wait in the dispatch
@@ -140,7 +140,7 @@ module hos_gather_frontend
     for (int bank = 0; bank < BANKS; bank++) begin
       for (int sub_bank = 0; sub_bank < SUB_BANKS; sub_bank++) begin
         if (rst) begin
-          credit_count[bank][sub_bank] <= CREDIT_BITS'(QUEUE_DEPTH);
+          credit_count[bank][sub_bank] <= CREDIT_BITS'(READ_QUEUE_DEPTH);
           credit_level[bank][sub_bank] <= '1;
           credit_pending[bank][sub_bank] <= '0;
         end else begin
