@@ -51,7 +51,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=warps",
+      "+test=conflicts",
+      "+test=stale",
+      "+test=wrap",
+      "+test=full",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=registers",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ],
     "instance": "dut.u_xbar",
     "timescale": "1ns/1ps"

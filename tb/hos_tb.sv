@@ -1,0 +1,1541 @@
+// Self-checking testbench of hos_top against the reference model.
+`timescale 1ns / 1ps
+
+module hos_tb;
+
+  import hos_pkg::*;
+  import hos_ref_pkg::*;
+
+  localparam logic [RING_NODE_BITS-1:0] NODE_ID = 8'h5a;
+  localparam int IDS = 1 << (LANE_BITS + TAG_BITS);
+  localparam int POOLS = BANKS * SUB_BANKS;
+
+  // Clocks
+  real period_ns = 0.909;
+  real clk_high_ns;
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic scan_clk = 1'b0;
+
+  // Resets and test pins
+  logic rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [TOP_SCAN_CHAINS-1:0] scan_in = '0;
+  logic [TOP_SCAN_CHAINS-1:0] scan_out;
+
+  // Commit
+  logic [COMMIT_LANES-1:0] commit_valid = '0;
+  logic [COMMIT_LANES-1:0] commit_update = '0;
+  logic [COMMIT_LANES*HANDLE_BITS-1:0] commit_handle = '0;
+  logic [COMMIT_LANES*WORDS-1:0] commit_mask = '0;
+  logic [COMMIT_LANES*RECORD_BITS-1:0] commit_data = '0;
+  logic [COMMIT_LANES-1:0] commit_alloc_ready;
+  logic [COMMIT_LANES-1:0] commit_update_ready;
+  logic [COMMIT_LANES-1:0] commit_resp_valid;
+  logic [COMMIT_LANES-1:0] commit_resp_update;
+  logic [COMMIT_LANES*HANDLE_BITS-1:0] commit_resp_handle;
+
+  // Gather requests
+  logic [SORT_LANES-1:0] sort_valid = '0;
+  logic [SORT_LANES*HANDLE_BITS-1:0] sort_handle = '0;
+  logic [SORT_LANES*LANE_BITS-1:0] sort_lane = '0;
+  logic [SORT_LANES*TAG_BITS-1:0] sort_tag = '0;
+  logic [SORT_LANES-1:0] sort_release = '0;
+  logic [SORT_LANES-1:0] sort_ready;
+
+  // Gather responses
+  logic [GROUPS-1:0] gather_valid;
+  logic [GROUPS-1:0] gather_stale;
+  logic [GROUPS*LANE_BITS-1:0] gather_lane;
+  logic [GROUPS*TAG_BITS-1:0] gather_tag;
+  logic [GROUPS*RECORD_BITS-1:0] gather_data;
+
+  // Ring
+  logic ring_in_valid = 1'b0;
+  logic ring_in_write = 1'b0;
+  logic ring_in_resp = 1'b0;
+  logic [RING_NODE_BITS-1:0] ring_in_node = '0;
+  logic [RING_ADDR_BITS-1:0] ring_in_addr = '0;
+  logic [RING_DATA_BITS-1:0] ring_in_data = '0;
+  logic ring_out_valid;
+  logic ring_out_write;
+  logic ring_out_resp;
+  logic [RING_NODE_BITS-1:0] ring_out_node;
+  logic [RING_ADDR_BITS-1:0] ring_out_addr;
+  logic [RING_DATA_BITS-1:0] ring_out_data;
+  logic [RING_NODE_BITS-1:0] ring_node_id = NODE_ID;
+
+  hos_top dut (.*);
+
+  // Clock generation
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk_high_ns = $rtoi(period_ns * 500.0) / 1000.0;
+    forever begin
+      clk = 1'b1;
+      #(clk_high_ns);
+      clk = 1'b0;
+      #(period_ns - clk_high_ns);
+    end
+  end
+
+  // The ring clock starts off phase so that its edges wander against clk
+  initial begin
+    #1.37;
+    forever begin
+      ring_clk = 1'b1;
+      #2.5;
+      ring_clk = 1'b0;
+      #2.5;
+    end
+  end
+
+  initial begin
+    forever begin
+      scan_clk = 1'b1;
+      #5.0;
+      scan_clk = 1'b0;
+      #5.0;
+    end
+  end
+
+  hos_model model = new();
+  string test_name = "workload";
+  bit trace = 1'b0;
+
+  function automatic void fail(string text);
+    model.fail(text);
+  endfunction
+
+  // Stimulus queues, presented by the driver
+  hos_allocation allocate_queue[COMMIT_LANES][$];
+  hos_update update_queue[COMMIT_LANES][$];
+  hos_request sort_queue[SORT_LANES][$];
+  bit sort_presented[SORT_LANES] = '{default: 1'b0};
+  bit id_busy[SORT_LANES][IDS] = '{default: '{default: 1'b0}};
+  int id_next[SORT_LANES] = '{default: 0};
+  bit commit_turn[COMMIT_LANES] = '{default: 1'b0};
+
+  // Live handles by bank and sub-bank, oldest first
+  handle_t pool[POOLS][$];
+  longint pool_time[POOLS][$];
+  handle_t dead[$];
+
+  // Cycle accounting
+  longint cycle = 0;
+  event tick;
+  longint allocate_transfers = 0;
+  longint update_transfers = 0;
+  longint gather_transfers = 0;
+  int sort_transfers_now = 0;
+  logic [SORT_LANES-1:0] sort_ready_now = '0;
+  int commit_transfers_now = 0;
+  bit measure = 1'b0;
+  longint measured_gathers = 0;
+  longint measured_commits = 0;
+  int measured_latency = 0;
+  bit reset_quiet = 1'b0;
+  bit monitor_on = 1'b0;
+  bit record_valid = 1'b0;
+  logic [GROUPS-1:0] valid_history[longint];
+  logic [BANKS-1:0] banks_seen = '0;
+
+  // Core driver and monitor. Outputs are registers, so they are sampled at the falling edge as the register
+  // file would see them at the next rising edge. Tests run on tick and may answer a response in the cycle it
+  // appears, and the inputs change 1 ps later, half a period from the capturing edge.
+  initial begin : core_driver
+    forever begin
+      @(negedge clk);
+      cycle++;
+      if (monitor_on)
+        sample_core();
+      ->tick;
+      #0.001;
+      drive_core();
+    end
+  end
+
+  function automatic void pool_add(handle_t handle);
+    int index = handle[HANDLE_BITS-1 -: 4];
+    pool[index].push_back(handle);
+    pool_time[index].push_back(cycle);
+  endfunction
+
+  function automatic int pool_aged(int index, int age);
+    int count = 0;
+    while (count < pool[index].size() && pool_time[index][count] + age <= cycle)
+      count++;
+    return count;
+  endfunction
+
+  function automatic bit pool_take(int index, int age, output handle_t handle);
+    if (pool_aged(index, age) == 0)
+      return 0;
+    handle = pool[index].pop_front();
+    void'(pool_time[index].pop_front());
+    return 1;
+  endfunction
+
+  function automatic bit pool_pick(int index, int age, output handle_t handle);
+    int count = pool_aged(index, age);
+    if (count == 0)
+      return 0;
+    handle = pool[index][$urandom_range(count - 1)];
+    return 1;
+  endfunction
+
+  function automatic void pool_remove(handle_t handle);
+    int index = handle[HANDLE_BITS-1 -: 4];
+    for (int i = 0; i < pool[index].size(); i++)
+      if (pool[index][i] == handle) begin
+        pool[index].delete(i);
+        pool_time[index].delete(i);
+        return;
+      end
+  endfunction
+
+  function automatic void print_pools();
+    if (trace)
+      for (int index = 0; index < POOLS; index++)
+        $display("cycle %0d: bank %0d sub-bank %0d holds %0d live handles", cycle, index / SUB_BANKS,
+                 index % SUB_BANKS, pool[index].size());
+  endfunction
+
+  // A directed case that cannot be set up fails rather than passing on nothing
+  task automatic require_pool(int index, int count, string what);
+    if (pool[index].size() < count) begin
+      fail($sformatf("%s: bank %0d sub-bank %0d holds %0d live handles, %0d needed", what, index / SUB_BANKS,
+                     index % SUB_BANKS, pool[index].size(), count));
+      finish();
+    end
+  endtask
+
+  // Fullest sub-bank of a bank
+  function automatic int largest_pool(int bank);
+    int best = bank * SUB_BANKS;
+    for (int index = bank * SUB_BANKS; index < (bank + 1) * SUB_BANKS; index++)
+      if (pool[index].size() > pool[best].size())
+        best = index;
+    return best;
+  endfunction
+
+  function automatic int pool_total();
+    int total = 0;
+    for (int index = 0; index < POOLS; index++)
+      total += pool[index].size();
+    return total;
+  endfunction
+
+  function automatic bit pool_take_any(int age, output handle_t handle);
+    int start = $urandom_range(POOLS - 1);
+    for (int step = 0; step < POOLS; step++)
+      if (pool_take((start + step) % POOLS, age, handle))
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic bit pool_pick_any(int age, output handle_t handle);
+    int start = $urandom_range(POOLS - 1);
+    for (int step = 0; step < POOLS; step++)
+      if (pool_pick((start + step) % POOLS, age, handle))
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic void pool_clear();
+    for (int index = 0; index < POOLS; index++) begin
+      pool[index].delete();
+      pool_time[index].delete();
+    end
+    dead.delete();
+  endfunction
+
+  function automatic void sample_core();
+    hos_request request;
+    for (int lane = 0; lane < COMMIT_LANES; lane++)
+      if (commit_resp_valid[lane]) begin
+        handle_t handle = commit_resp_handle[lane*HANDLE_BITS +: HANDLE_BITS];
+        if (commit_resp_update[lane])
+          model.update_response(lane, handle, cycle);
+        else begin
+          model.allocate_response(lane, handle, cycle);
+          pool_add(handle);
+          banks_seen[handle_bank(handle)] = 1'b1;
+        end
+      end
+    for (int group = 0; group < GROUPS; group++)
+      if (gather_valid[group]) begin
+        logic [LANE_BITS-1:0] lane = gather_lane[group*LANE_BITS +: LANE_BITS];
+        logic [TAG_BITS-1:0] tag = gather_tag[group*TAG_BITS +: TAG_BITS];
+        void'(model.gather_response(group, lane, tag, gather_stale[group], gather_data[group*RECORD_BITS +: RECORD_BITS],
+                                    cycle, request));
+        if (request != null) begin
+          id_busy[group][{lane, tag}] = 1'b0;
+          if (measure) begin
+            measured_gathers++;
+            if (cycle - request.transfer > measured_latency)
+              measured_latency = int'(cycle - request.transfer);
+          end
+          if (request.release_slot && !gather_stale[group])
+            dead.push_back(request.handle);
+        end
+      end
+    if (record_valid)
+      valid_history[cycle] = gather_valid;
+    if (reset_quiet && (commit_alloc_ready != '0 || commit_update_ready != '0 || sort_ready != '0 ||
+                        gather_valid != '0 || commit_resp_valid != '0))
+      fail($sformatf("cycle %0d: output active during core reset (alloc_ready %b update_ready %b sort_ready %b gather_valid %b resp_valid %b)",
+                     cycle, commit_alloc_ready, commit_update_ready, sort_ready, gather_valid, commit_resp_valid));
+  endfunction
+
+  function automatic void drive_core();
+    commit_transfers_now = 0;
+    sort_transfers_now = 0;
+    sort_ready_now = sort_ready;
+    for (int lane = 0; lane < COMMIT_LANES; lane++) begin
+      bit have_allocate = allocate_queue[lane].size() != 0;
+      bit have_update = update_queue[lane].size() != 0;
+      bit take_update = have_update;
+      if (have_allocate && have_update) begin
+        if (commit_alloc_ready[lane] && commit_update_ready[lane])
+          take_update = commit_turn[lane];
+        else if (commit_update_ready[lane] || commit_alloc_ready[lane])
+          take_update = commit_update_ready[lane];
+        else
+          take_update = commit_turn[lane];
+      end
+      commit_valid[lane] = have_allocate || have_update;
+      commit_update[lane] = take_update;
+      if (take_update) begin
+        hos_update update = update_queue[lane][0];
+        commit_handle[lane*HANDLE_BITS +: HANDLE_BITS] = update.handle;
+        commit_mask[lane*WORDS +: WORDS] = update.mask;
+        commit_data[lane*RECORD_BITS +: RECORD_BITS] = update.data;
+        if (commit_update_ready[lane]) begin
+          void'(update_queue[lane].pop_front());
+          model.update_transferred(update, cycle);
+          update_transfers++;
+          commit_transfers_now++;
+          commit_turn[lane] = 1'b0;
+        end
+      end else if (have_allocate) begin
+        hos_allocation allocation = allocate_queue[lane][0];
+        commit_handle[lane*HANDLE_BITS +: HANDLE_BITS] = HANDLE_BITS'($urandom());
+        commit_mask[lane*WORDS +: WORDS] = WORDS'($urandom());
+        commit_data[lane*RECORD_BITS +: RECORD_BITS] = allocation.data;
+        if (commit_alloc_ready[lane]) begin
+          void'(allocate_queue[lane].pop_front());
+          model.allocate_transferred(allocation, cycle);
+          allocate_transfers++;
+          commit_transfers_now++;
+          commit_turn[lane] = 1'b1;
+          if (measure)
+            measured_commits++;
+        end
+      end
+    end
+
+    for (int lane = 0; lane < SORT_LANES; lane++) begin
+      sort_valid[lane] = 1'b0;
+      if (sort_queue[lane].size() != 0) begin
+        hos_request request = sort_queue[lane][0];
+        if (!sort_presented[lane])
+          for (int step = 0; step < IDS; step++) begin
+            int id = (id_next[lane] + step) % IDS;
+            if (!id_busy[lane][id]) begin
+              id_busy[lane][id] = 1'b1;
+              id_next[lane] = (id + 1) % IDS;
+              {request.lane, request.tag} = id[LANE_BITS+TAG_BITS-1:0];
+              sort_presented[lane] = 1'b1;
+              break;
+            end
+          end
+        if (sort_presented[lane]) begin
+          sort_valid[lane] = 1'b1;
+          sort_handle[lane*HANDLE_BITS +: HANDLE_BITS] = request.handle;
+          sort_lane[lane*LANE_BITS +: LANE_BITS] = request.lane;
+          sort_tag[lane*TAG_BITS +: TAG_BITS] = request.tag;
+          sort_release[lane] = request.release_slot;
+          if (sort_ready[lane]) begin
+            void'(sort_queue[lane].pop_front());
+            sort_presented[lane] = 1'b0;
+            model.gather_transferred(request, cycle);
+            gather_transfers++;
+            sort_transfers_now++;
+          end
+        end
+      end
+    end
+  endfunction
+
+  // Ring driver and monitor
+  typedef struct packed {
+    logic valid;
+    logic write;
+    logic resp;
+    logic [RING_NODE_BITS-1:0] node;
+    logic [RING_ADDR_BITS-1:0] addr;
+    logic [RING_DATA_BITS-1:0] data;
+  } packet_t;
+
+  packet_t ring_queue[$];
+  packet_t ring_seen;
+  packet_t ring_sent;
+  longint ring_cycle = 0;
+  event ring_tick;
+  logic [31:0] control = CONTROL_RESET;
+
+  initial begin : ring_driver
+    forever begin
+      @(negedge ring_clk);
+      ring_cycle++;
+      ring_seen = {ring_out_valid, ring_out_write, ring_out_resp, ring_out_node, ring_out_addr, ring_out_data};
+      ->ring_tick;
+      #0.001;
+      ring_sent = ring_queue.size() != 0 ? ring_queue.pop_front() : '0;
+      {ring_in_valid, ring_in_write, ring_in_resp, ring_in_node, ring_in_addr, ring_in_data} = ring_sent;
+    end
+  end
+
+  // Helpers
+
+  function automatic record_t random_record();
+    record_t record;
+    for (int w = 0; w < WORDS; w++)
+      record[w*32 +: 32] = $urandom();
+    return record;
+  endfunction
+
+  function automatic hos_allocation allocate(int lane);
+    hos_allocation allocation = new();
+    allocation.lane = lane;
+    allocation.data = random_record();
+    allocate_queue[lane].push_back(allocation);
+    return allocation;
+  endfunction
+
+  function automatic hos_update update(int lane, handle_t handle, mask_t mask);
+    hos_update entry = new();
+    entry.lane = lane;
+    entry.handle = handle;
+    entry.mask = mask;
+    entry.data = random_record();
+    update_queue[lane].push_back(entry);
+    return entry;
+  endfunction
+
+  function automatic hos_request gather(int lane, handle_t handle, bit release_slot, int expect_stale = -1);
+    hos_request request = new();
+    request.sort_lane = lane;
+    request.handle = handle;
+    request.release_slot = release_slot;
+    request.expect_stale = expect_stale;
+    sort_queue[lane].push_back(request);
+    return request;
+  endfunction
+
+  function automatic mask_t random_mask();
+    case ($urandom_range(7))
+      0: return '0;
+      1: return '1;
+      default: return mask_t'($urandom());
+    endcase
+  endfunction
+
+  // A handle of the same slot whose generation no allocate will reach during the test
+  function automatic handle_t far_handle(handle_t handle);
+    return make_handle(handle_slot(handle), (handle_generation(handle) + GEN_COUNT / 2) % GEN_COUNT);
+  endfunction
+
+  function automatic bit queues_empty();
+    for (int lane = 0; lane < COMMIT_LANES; lane++)
+      if (allocate_queue[lane].size() != 0 || update_queue[lane].size() != 0)
+        return 0;
+    for (int lane = 0; lane < SORT_LANES; lane++)
+      if (sort_queue[lane].size() != 0)
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic int sort_backlog();
+    int most = 0;
+    for (int lane = 0; lane < SORT_LANES; lane++)
+      if (sort_queue[lane].size() > most)
+        most = sort_queue[lane].size();
+    return most;
+  endfunction
+
+  task automatic cycles(int count);
+    repeat (count) @(tick);
+  endtask
+
+  task automatic ring_cycles(int count);
+    repeat (count) @(ring_tick);
+  endtask
+
+  task automatic drain(string what, int limit = 3000);
+    int waited = 0;
+    while (!(queues_empty() && model.idle())) begin
+      @(tick);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("cycle %0d: %s did not drain in %0d cycles (%0d gathers outstanding, allocate queues %0d %0d, update queues %0d %0d, sort backlog %0d)",
+                       cycle, what, limit, model.pending_gathers(), allocate_queue[0].size(), allocate_queue[1].size(),
+                       update_queue[0].size(), update_queue[1].size(), sort_backlog()));
+        finish();
+      end
+    end
+  endtask
+
+  // Give up on a step that has made no progress for a thousand cycles
+  task automatic check_progress(longint since, string what);
+    if (cycle > since + 1000) begin
+      fail($sformatf("cycle %0d: %s made no progress since cycle %0d", cycle, what, since));
+      finish();
+    end
+  endtask
+
+  // Allocate count records over both lanes and wait for their handles
+  task automatic fill(int count);
+    longint target = model.allocate_responses + count;
+    int sent = 0;
+    while (sent < count) begin
+      @(tick);
+      for (int lane = 0; lane < COMMIT_LANES; lane++)
+        if (sent < count && allocate_queue[lane].size() < 2) begin
+          void'(allocate(lane));
+          sent++;
+        end
+    end
+    drain("fill");
+    if (model.allocate_responses != target)
+      fail($sformatf("fill expected %0d handles, got %0d", count, model.allocate_responses - target + count));
+  endtask
+
+  // Release every live handle, eight lanes at a time
+  task automatic release_all();
+    handle_t handle;
+    while (pool_total() != 0) begin
+      @(tick);
+      for (int lane = 0; lane < SORT_LANES; lane++)
+        if (sort_queue[lane].size() < 2 && pool_take_any(0, handle))
+          void'(gather(lane, handle, 1'b1));
+    end
+    drain("release all");
+  endtask
+
+  // Ring access to this node: returns the response data
+  task automatic ring_access(bit write, int address, logic [31:0] data, output logic [31:0] value);
+    packet_t packet = {1'b1, write, 1'b0, NODE_ID, address[RING_ADDR_BITS-1:0], data};
+    @(ring_tick);
+    ring_queue.push_back(packet);
+    @(ring_tick);
+    if (!(ring_seen.valid && ring_seen.resp && ring_seen.write == write && ring_seen.node == NODE_ID &&
+          ring_seen.addr == address[RING_ADDR_BITS-1:0]))
+      fail($sformatf("ring cycle %0d: no response to %s of address %0d (seen %p)", ring_cycle,
+                     write ? "write" : "read", address, ring_seen));
+    value = ring_seen.data;
+  endtask
+
+  task automatic ring_read(int address, output logic [31:0] value);
+    ring_access(1'b0, address, 32'h0, value);
+  endtask
+
+  task automatic check_register(int address, string when);
+    logic [31:0] value;
+    longint low;
+    longint high;
+    ring_read(address, value);
+    model.register_range(address, control, low, high);
+    if (value < low || value > high)
+      fail($sformatf("ring cycle %0d: %s register %0d reads %0d (%08h), expected %0d to %0d", ring_cycle, when, address,
+                     value, value, low, high));
+  endtask
+
+  // Write CONTROL and wait until the core uses it
+  task automatic write_control(logic [31:0] value);
+    logic [31:0] seen;
+    ring_access(1'b1, REG_CONTROL, value, seen);
+    if (seen != (value & CONTROL_BITS))
+      fail($sformatf("ring cycle %0d: CONTROL write %08h answered %08h", ring_cycle, value, seen));
+    control = value & CONTROL_BITS;
+    model.allowed_banks = model.allowed_banks | control[7:4];
+    // The core takes the value within 8 ring cycles, and an allocate already on its way answers 2 cycles later
+    ring_cycles(8);
+    cycles(3);
+    model.allowed_banks = control[7:4];
+    model.count_enable = control[0];
+  endtask
+
+  // Settle, then read every register against the model
+  task automatic check_counters(string when);
+    drain(when);
+    ring_cycles(16);
+    model.classify_updates();
+    model.check_inferred();
+    for (int address = REG_CONTROL; address <= REG_STALE_UPDATES; address++)
+      check_register(address, when);
+  endtask
+
+  task automatic finish();
+    model.classify_updates();
+    $display("RESULT test %s: %0d allocates, %0d updates, %0d gathers (%0d stale), %0d cycles, largest latency %0d",
+             test_name, allocate_transfers, update_transfers, gather_transfers, model.stale_responses, cycle,
+             model.max_latency);
+    if (model.errors != 0)
+      $display("BENCH FAIL %s: %0d mismatches", test_name, model.errors);
+    else
+      $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // Reset sequences
+
+  task automatic start_up();
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    cycles(30);
+    #0.21 ring_rst_n = 1'b1;
+    #0.17 rst_n = 1'b1;
+    monitor_on = 1'b1;
+    wait_ready(0);
+    ring_cycles(4);
+  endtask
+
+  // Wait for every ready after the core reset and check the bound
+  task automatic wait_ready(longint released);
+    int waited = 0;
+    while (!(&commit_alloc_ready && &commit_update_ready && &sort_ready)) begin
+      @(tick);
+      waited++;
+      if (waited > 40) begin
+        fail($sformatf("cycle %0d: readies still low %0d cycles after reset", cycle, waited));
+        finish();
+      end
+    end
+    if (released != 0 && cycle - released > 12)
+      fail($sformatf("cycle %0d: readies rose %0d cycles after rst_n, bound 12", cycle, cycle - released));
+  endtask
+
+  // Assert rst_n away from the edges, drop everything in flight, check the quiet outputs
+  task automatic core_reset_assert();
+    #0.23 rst_n = 1'b0;
+    for (int lane = 0; lane < COMMIT_LANES; lane++) begin
+      allocate_queue[lane].delete();
+      update_queue[lane].delete();
+    end
+    for (int lane = 0; lane < SORT_LANES; lane++)
+      sort_queue[lane].delete();
+    cycles(6);
+    model.reset();
+    pool_clear();
+    foreach (id_busy[lane, id])
+      id_busy[lane][id] = 1'b0;
+    foreach (sort_presented[lane])
+      sort_presented[lane] = 1'b0;
+    control = CONTROL_RESET;
+    reset_quiet = 1'b1;
+  endtask
+
+  task automatic core_reset_release(output longint released);
+    @(tick);
+    #0.31 rst_n = 1'b1;
+    reset_quiet = 1'b0;
+    released = cycle;
+  endtask
+
+  // Background traffic of every kind, with stale handles mixed in
+  bit traffic_on = 1'b0;
+  int traffic_update_percent = 40;
+  int traffic_release_percent = 15;
+  int traffic_stale_percent = 10;
+  int traffic_gather_percent = 50;
+  int traffic_allocate_percent = 50;
+  int traffic_live_target = 300;
+
+  task automatic traffic();
+    handle_t handle;
+    while (traffic_on) begin
+      @(tick);
+      if (!traffic_on)
+        break;
+      for (int lane = 0; lane < COMMIT_LANES; lane++) begin
+        if (allocate_queue[lane].size() < 2 && pool_total() < traffic_live_target &&
+            $urandom_range(99) < traffic_allocate_percent)
+          void'(allocate(lane));
+        if (update_queue[lane].size() < 2 && $urandom_range(99) < traffic_update_percent) begin
+          if ($urandom_range(99) < traffic_stale_percent && dead.size() != 0)
+            void'(update(lane, dead[$urandom_range(dead.size() - 1)], random_mask()));
+          else if ($urandom_range(99) < traffic_stale_percent && pool_pick_any(0, handle))
+            void'(update(lane, far_handle(handle), random_mask()));
+          else if (pool_pick_any(2, handle))
+            void'(update(lane, handle, random_mask()));
+        end
+      end
+      for (int lane = 0; lane < SORT_LANES; lane++) begin
+        if (sort_queue[lane].size() >= 2 || $urandom_range(99) >= traffic_gather_percent)
+          continue;
+        if ($urandom_range(99) < traffic_stale_percent && dead.size() != 0)
+          void'(gather(lane, dead[$urandom_range(dead.size() - 1)], $urandom_range(3) == 0));
+        else if ($urandom_range(99) < traffic_release_percent && pool_take_any(2, handle))
+          void'(gather(lane, handle, 1'b1));
+        else if (pool_pick_any(2, handle))
+          void'(gather(lane, handle, 1'b0));
+      end
+    end
+  endtask
+
+  task automatic traffic_start();
+    traffic_on = 1'b1;
+    fork
+      traffic();
+    join_none
+  endtask
+
+  task automatic traffic_stop();
+    traffic_on = 1'b0;
+    @(tick);
+  endtask
+
+  bit rotate_sub_banks = 1'b1;
+  int next_sub_bank[BANKS] = '{default: 0};
+
+  // Pick the gathers of one cycle: two lanes per bank in two sub-banks, no two alike
+  task automatic plan_warp(int step, int releases, int age);
+    handle_t chosen[SORT_LANES];
+    int chosen_pool[SORT_LANES];
+    bit found[SORT_LANES];
+    bit release_slot[SORT_LANES];
+    for (int pair = 0; pair < SORT_LANES / 2; pair++) begin
+      int bank = (pair + step) % BANKS;
+      bit used[SUB_BANKS];
+      for (int half = 0; half < 2; half++) begin
+        int lane = 2 * pair + half;
+        int preferred = rotate_sub_banks ? next_sub_bank[bank] : half;
+        found[lane] = 0;
+        for (int offset = 0; offset < SUB_BANKS && !found[lane]; offset++) begin
+          int sub_bank = (preferred + offset) % SUB_BANKS;
+          int index = bank * SUB_BANKS + sub_bank;
+          if (!used[sub_bank] && pool_aged(index, age) > 1) begin
+            used[sub_bank] = 1;
+            found[lane] = 1;
+            chosen_pool[lane] = index;
+            // Under the read-first arbiter a sub-bank read in every cycle would hold its writes back
+            if (half == 0)
+              next_sub_bank[bank] = (sub_bank + 1) % SUB_BANKS;
+          end
+        end
+      end
+    end
+    // Release from the largest pools, to keep them balanced
+    for (int count = 0; count < releases; count++) begin
+      int best = -1;
+      for (int lane = 0; lane < SORT_LANES; lane++)
+        if (found[lane] && !release_slot[lane] &&
+            (best < 0 || pool[chosen_pool[lane]].size() > pool[chosen_pool[best]].size()))
+          best = lane;
+      if (best >= 0)
+        release_slot[best] = 1;
+    end
+    // Releases take the oldest handles first, so that no gather of the cycle names a released one
+    for (int lane = 0; lane < SORT_LANES; lane++)
+      if (found[lane] && release_slot[lane])
+        void'(pool_take(chosen_pool[lane], age, chosen[lane]));
+    for (int lane = 0; lane < SORT_LANES; lane++)
+      if (found[lane]) begin
+        if (!release_slot[lane])
+          void'(pool_pick(chosen_pool[lane], age, chosen[lane]));
+        void'(gather(lane, chosen[lane], release_slot[lane]));
+      end
+    if (trace)
+      $display("cycle %0d: sort_ready %b, sub-banks %0d %0d | %0d %0d | %0d %0d | %0d %0d", cycle, sort_ready,
+               chosen_pool[0], chosen_pool[1], chosen_pool[2], chosen_pool[3], chosen_pool[4], chosen_pool[5],
+               chosen_pool[6], chosen_pool[7]);
+  endtask
+
+  // Tests
+
+  // Sustained workload: two allocates and eight conflict-free gathers per cycle, two of them releases
+  task automatic test_workload();
+    int window = 2048;
+    real gather_rate;
+    real commit_rate;
+    fill(640);
+    for (int step = 0; step < window + 200; step++) begin
+      @(tick);
+      if (step == 100)
+        measure = 1;
+      if (step == window + 100)
+        measure = 0;
+      for (int lane = 0; lane < COMMIT_LANES; lane++)
+        if (allocate_queue[lane].size() < 2)
+          void'(allocate(lane));
+      if (sort_backlog() <= 1)
+        plan_warp(step, 2, 16);
+    end
+    drain("workload");
+    gather_rate = real'(measured_gathers) / window;
+    commit_rate = real'(measured_commits) / window;
+    $display("FIGURE gather_records_per_cycle %0.3f", gather_rate);
+    $display("FIGURE commit_records_per_cycle %0.3f", commit_rate);
+    $display("FIGURE gather_latency_cycles %0d", measured_latency);
+    $display("FIGURE cycles %0d", window);
+    if (gather_rate < 7.9)
+      fail($sformatf("gather rate %0.3f records per cycle, at least 7.9 required", gather_rate));
+    if (commit_rate < 1.9)
+      fail($sformatf("commit rate %0.3f records per cycle, at least 1.9 required", commit_rate));
+    if (measured_latency > 10)
+      fail($sformatf("gather latency %0d cycles, at most 10 allowed", measured_latency));
+    check_counters("after the workload");
+  endtask
+
+  // Conflict-free warps: eight records in every steady cycle
+  task automatic warp_stream(string name, bit rotate);
+    int steps = 96;
+    longint first;
+    longint last;
+    int full_cycles;
+    int short_cycles;
+    rotate_sub_banks = rotate;
+    valid_history.delete();
+    cycles(20);
+    record_valid = 1'b1;
+    for (int step = 0; step < steps; step++) begin
+      @(tick);
+      if (step > 0 && sort_transfers_now != SORT_LANES)
+        fail($sformatf("cycle %0d: %s: %0d gather requests taken, eight expected (sort_ready %b)", cycle - 1, name,
+                       sort_transfers_now, sort_ready_now));
+      plan_warp(step, 0, 16);
+    end
+    drain(name);
+    record_valid = 1'b0;
+    // Steady state: from two cycles after the first record to two cycles before the last
+    first = 0;
+    foreach (valid_history[at])
+      if (valid_history[at] != '0) begin
+        if (first == 0)
+          first = at;
+        last = at;
+      end
+    for (longint at = first + 2; at <= last - 2; at++)
+      if (valid_history[at] == '1)
+        full_cycles++;
+      else begin
+        short_cycles++;
+        fail($sformatf("cycle %0d: %s: gather_valid %b in a steady warp stream", at, name, valid_history[at]));
+      end
+    $display("RESULT %s: %0d steady cycles with eight records, %0d short", name, full_cycles, short_cycles);
+    if (full_cycles < 64)
+      fail($sformatf("%s: only %0d steady cycles with eight records, 64 required", name, full_cycles));
+  endtask
+
+  task automatic test_warps();
+    int allocate_cycles;
+    fill(320);
+    print_pools();
+    warp_stream("warps on fixed sub-banks", 1'b0);
+    warp_stream("warps on rotating sub-banks", 1'b1);
+
+    // Allocates at two per cycle, with releases at the same rate
+    for (int step = 0; step < 1100; step++) begin
+      @(tick);
+      if (step >= 50 && step < 1074 && commit_transfers_now == 2)
+        allocate_cycles++;
+      for (int lane = 0; lane < COMMIT_LANES; lane++)
+        if (allocate_queue[lane].size() < 2)
+          void'(allocate(lane));
+      if (step >= 20 && sort_backlog() == 0)
+        plan_warp(step, 2, 16);
+    end
+    drain("allocate stream");
+    $display("RESULT allocates: %0d of 1024 cycles took two allocates", allocate_cycles);
+    if (allocate_cycles < 1024 * 95 / 100)
+      fail($sformatf("only %0d of 1024 cycles took two allocates", allocate_cycles));
+    check_counters("after the warps");
+  endtask
+
+  // Requests that meet on one bank or sub-bank
+  task automatic test_conflicts();
+    handle_t handle;
+    handle_t target;
+    handle_t other;
+    int index;
+    hos_update first_update;
+    hos_update second_update;
+    hos_update third_update;
+    hos_request request;
+    longint started;
+    fill(192);
+
+    // All eight lanes to one sub-bank
+    index = 0;
+    for (int candidate = 0; candidate < POOLS; candidate++)
+      if (pool[candidate].size() > pool[index].size())
+        index = candidate;
+    require_pool(index, SORT_LANES, "eight lanes to one sub-bank");
+    @(tick);
+    for (int round = 0; round < 6; round++)
+      for (int lane = 0; lane < SORT_LANES; lane++) begin
+        void'(pool_pick(index, 0, handle));
+        void'(gather(lane, handle, 1'b0));
+      end
+    drain("eight lanes to one sub-bank");
+
+    // Both lanes update one bank every cycle
+    for (int step = 0; step < 160; step++) begin
+      @(tick);
+      for (int lane = 0; lane < COMMIT_LANES; lane++)
+        if (update_queue[lane].size() < 2)
+          for (int offset = 0, start = $urandom_range(SUB_BANKS - 1); offset < SUB_BANKS; offset++)
+            if (pool_pick(1 * SUB_BANKS + (start + offset) % SUB_BANKS, 0, handle)) begin
+              void'(update(lane, handle, random_mask()));
+              break;
+            end
+    end
+    drain("both lanes to one bank");
+    for (int sub_bank = 0; sub_bank < SUB_BANKS; sub_bank++)
+      for (int i = 0; i < pool[1 * SUB_BANKS + sub_bank].size(); i++)
+        void'(gather(i % SORT_LANES, pool[1 * SUB_BANKS + sub_bank][i], 1'b0));
+    drain("gathers after the bank updates");
+
+    // Partial updates to one sub-bank under a steady gather stream to it
+    index = largest_pool(2);
+    require_pool(index, 4, "partial updates");
+    for (int step = 0; step < 200; step++) begin
+      @(tick);
+      for (int lane = 0; lane < COMMIT_LANES; lane++)
+        if (update_queue[lane].size() < 2 && pool_pick(index, 0, handle))
+          void'(update(lane, handle, mask_t'($urandom_range(1, 254))));
+      if (sort_queue[0].size() < 2 && pool_pick(index, 0, handle))
+        void'(gather(0, handle, 1'b0));
+    end
+    drain("partial updates under gathers", 6000);
+    for (int i = 0; i < pool[index].size(); i++)
+      void'(gather(i % SORT_LANES, pool[index][i], 1'b0));
+    drain("gathers after the partial updates");
+
+    // Lane order: lane 0 updates X and lane 1 updates S in one cycle, then lane 0 updates S
+    index = largest_pool(3);
+    require_pool(index, 2, "lane order");
+    other = pool[index][0];
+    target = pool[index][1];
+    @(tick);
+    first_update = update(0, other, 8'hff);
+    second_update = update(1, target, 8'h20);
+    second_update.data[191:160] = 32'd1;
+    third_update = update(0, target, 8'h20);
+    third_update.data[191:160] = 32'd2;
+    drain("lane order");
+    if (first_update.transfer != second_update.transfer || third_update.transfer != first_update.transfer + 1)
+      fail($sformatf("lane order updates taken in cycles %0d, %0d and %0d, expected c, c and c+1",
+                     first_update.transfer, second_update.transfer, third_update.transfer));
+    request = gather(5, target, 1'b0);
+    drain("lane order gather");
+    if (request.seen_stale || request.seen_data[191:160] != 32'd2)
+      fail($sformatf("lane order: word 5 of %06h reads %0d, expected 2", target, request.seen_data[191:160]));
+
+    // Updates overtaken by a release sent in the cycle of their completion, under reads of the same sub-bank
+    index = largest_pool(0);
+    require_pool(index, 10, "overtaken updates");
+    for (int round = 0; round < 8; round++) begin
+      hos_update overtaken;
+      hos_request freeing;
+      if (!pool_take(index, 0, handle)) begin
+        fail("no handle left for the overtaken update");
+        break;
+      end
+      for (int step = 0; step < 4; step++) begin
+        @(tick);
+        for (int lane = 4; lane < SORT_LANES; lane++)
+          if (pool_pick(index, 0, other))
+            void'(gather(lane, other, 1'b0));
+      end
+      overtaken = update(round % 2, handle, mask_t'($urandom_range(1, 254)));
+      started = cycle;
+      while (overtaken.done == NEVER) begin
+        @(tick);
+        check_progress(started, "overtaken update");
+        for (int lane = 4; lane < SORT_LANES; lane++)
+          if (sort_queue[lane].size() < 2 && pool_pick(index, 0, other))
+            void'(gather(lane, other, 1'b0));
+      end
+      freeing = gather(round % 4, handle, 1'b1, 0);
+      drain("overtaken update");
+      if (freeing.transfer != overtaken.done)
+        $display("NOTE cycle %0d: release sent %0d cycles after the completion", freeing.transfer,
+                 freeing.transfer - overtaken.done);
+    end
+
+    // Release sent one cycle after an update, before its completion: either order is allowed
+    for (int round = 0; round < 8; round++) begin
+      if (!pool_take_any(0, handle))
+        break;
+      @(tick);
+      void'(update(round % 2, handle, random_mask()));
+      @(tick);
+      void'(gather(round, handle, 1'b1));
+    end
+    drain("release after update");
+    check_counters("after the conflicts");
+  endtask
+
+  function automatic void same_cycle(hos_request first, hos_request second, string what);
+    if (first.transfer != second.transfer)
+      fail($sformatf("%s: requests taken in cycles %0d and %0d, not in one cycle", what, first.transfer,
+                     second.transfer));
+  endfunction
+
+  // Stale handles: freed slots, double releases, lane order of checks, credits of dropped updates
+  task automatic test_stale();
+    handle_t handle;
+    handle_t stale_handles[$];
+    hos_request first;
+    hos_request second;
+    hos_update dropped;
+    int indexes[2];
+    longint started;
+    fill(256);
+
+    // Freed slot: gathers and updates after the release response are stale
+    for (int round = 0; round < 8; round++) begin
+      void'(pool_take_any(0, handle));
+      first = gather(round, handle, 1'b1, 0);
+      drain("release");
+      if (first.response - first.transfer != 9)
+        fail($sformatf("cycle %0d: lone gather took %0d cycles, nine without contention", first.response,
+                       first.response - first.transfer));
+      if (round == 0)
+        $display("RESULT lone gather latency %0d cycles", first.response - first.transfer);
+      second = gather((round + 3) % SORT_LANES, handle, 1'b0, 1);
+      dropped = update(round % 2, handle, '1);
+      void'(gather((round + 5) % SORT_LANES, handle, 1'b1, 1));
+      drain("stale after release");
+      stale_handles.push_back(handle);
+    end
+
+    // Requests of two lanes for one bank in one cycle into empty buffers are checked lower lane first
+    for (int round = 0; round < 4; round++) begin
+      void'(pool_take_any(0, handle));
+      @(tick);
+      first = gather(1 + round, handle, 1'b1, 0);
+      second = gather(2 + round, handle, 1'b1, 1);
+      drain("double release");
+      same_cycle(first, second, "double release");
+      stale_handles.push_back(handle);
+
+      void'(pool_pick_any(0, handle));
+      @(tick);
+      void'(gather(round, handle, 1'b0, 0));
+      void'(gather(round + 4, handle, 1'b0, 0));
+      drain("two gathers");
+
+      void'(pool_take_any(0, handle));
+      @(tick);
+      first = gather(round, handle, 1'b1, 0);
+      second = gather(round + 3, handle, 1'b0, 1);
+      drain("release then gather");
+      same_cycle(first, second, "release then gather");
+      stale_handles.push_back(handle);
+
+      void'(pool_take_any(0, handle));
+      @(tick);
+      first = gather(round, handle, 1'b0, 0);
+      second = gather(round + 4, handle, 1'b1, 0);
+      drain("gather then release");
+      same_cycle(first, second, "gather then release");
+      stale_handles.push_back(handle);
+    end
+
+    // Release and gather of one handle a cycle apart: order free
+    for (int round = 0; round < 4; round++) begin
+      void'(pool_take_any(0, handle));
+      @(tick);
+      void'(gather(6, handle, 1'b1));
+      @(tick);
+      void'(gather(2, handle, 1'b0));
+      void'(gather(7, handle, 1'b1));
+    end
+    drain("release races");
+
+    // Dropped updates must return their write credits
+    indexes[0] = 0;
+    indexes[1] = 0;
+    for (int index = 0; index < POOLS; index++)
+      if (pool[index].size() > pool[indexes[0]].size())
+        indexes[0] = index;
+    for (int index = 0; index < POOLS; index++)
+      if (index != indexes[0] && pool[index].size() > pool[indexes[1]].size())
+        indexes[1] = index;
+    require_pool(indexes[0], 2, "stale updates");
+    require_pool(indexes[1], 2, "stale updates");
+    started = cycle;
+    for (int count = 0; count < QUEUE_DEPTH * 16 + 40; ) begin
+      @(tick);
+      check_progress(started + count * 4, "stale updates");
+      for (int lane = 0; lane < COMMIT_LANES; lane++)
+        if (update_queue[lane].size() < 2) begin
+          void'(pool_pick(indexes[count % 2], 0, handle));
+          void'(update(lane, far_handle(handle), random_mask()));
+          count++;
+        end
+    end
+    drain("stale updates");
+    for (int count = 0; count < 32; count++) begin
+      void'(pool_pick(indexes[count % 2], 0, handle));
+      void'(update(count % 2, handle, random_mask()));
+    end
+    drain("updates after the stale ones");
+    for (int i = 0; i < pool[indexes[0]].size(); i++)
+      void'(gather(i % SORT_LANES, pool[indexes[0]][i], 1'b0));
+    for (int i = 0; i < pool[indexes[1]].size(); i++)
+      void'(gather(i % SORT_LANES, pool[indexes[1]][i], 1'b0));
+    drain("gathers after the stale updates");
+
+    // Old handles of freed slots stay stale while the slots are reused
+    release_all();
+    fill(512);
+    foreach (stale_handles[i])
+      void'(gather(i % SORT_LANES, stale_handles[i], i % 3 == 0));
+    drain("old handles");
+    check_counters("after the stale handles");
+  endtask
+
+  // Generation reuse of one slot: bank 0 alone is enabled and full but for one slot
+  task automatic test_wrap();
+    int reuses = GEN_COUNT;
+    handle_t history[$];
+    handle_t handle;
+    hos_request old;
+    hos_allocation waiting;
+    int stale_checks;
+    void'($value$plusargs("reuses=%d", reuses));
+    write_control(32'h0000_0011);
+    fill(ROWS * SUB_BANKS);
+    print_pools();
+    void'(pool_take_any(0, handle));
+    history.push_back(handle);
+    waiting = allocate(0);
+    void'(gather(0, handle, 1'b1, 0));
+    for (int reuse = 1; reuse <= reuses; reuse++) begin
+      longint waited = 0;
+      while (waiting.response == NEVER) begin
+        @(tick);
+        waited++;
+        if (waited > 200) begin
+          fail($sformatf("reuse %0d: no allocate response", reuse));
+          finish();
+        end
+      end
+      handle = waiting.handle;
+      pool_remove(handle);
+      if (handle_slot(handle) != handle_slot(history[0]))
+        fail($sformatf("reuse %0d: allocate took slot %0d, only slot %0d is free", reuse, handle_slot(handle),
+                       handle_slot(history[0])));
+      if (reuse < reuses)
+        waiting = allocate(reuse % 2);
+      void'(gather(reuse % SORT_LANES, handle, reuse < reuses, 0));
+      // An old handle from up to 100 reuses back must be stale
+      if (history.size() > 0) begin
+        int back = $urandom_range(history.size() < 100 ? history.size() - 1 : 99);
+        old = gather((reuse + 3) % SORT_LANES, history[history.size() - 1 - back], 1'b0, 1);
+        stale_checks++;
+      end
+      if (history.size() >= 128 && reuse % 64 == 0)
+        void'(gather((reuse + 5) % SORT_LANES, history[history.size() - 128], 1'b0, 1));
+      history.push_back(handle);
+    end
+    drain("generation wrap");
+    $display("RESULT wrap: one slot reused %0d times, last generation %0d, %0d stale checks", reuses,
+             handle_generation(handle), stale_checks);
+    if (reuses >= GEN_COUNT) begin
+      // The first handle names the slot again once its generation comes round
+      if (handle != history[0])
+        fail($sformatf("after %0d reuses the handle is %06h, the first was %06h", reuses, handle, history[0]));
+      old = gather(1, history[0], 1'b0, 0);
+      drain("wrapped handle");
+    end
+    check_counters("after the wrap");
+  endtask
+
+  // A full store holds allocates back while updates go on
+  task automatic test_full();
+    handle_t handle;
+    longint responses;
+    longint updates_before;
+    longint started;
+    int held_cycles;
+    fill(SLOTS);
+    if (pool_total() != SLOTS)
+      fail($sformatf("store holds %0d handles after %0d allocates", pool_total(), SLOTS));
+    responses = model.allocate_responses;
+
+    // Three more allocates per lane: two fill the lane buffer, the third waits at the port
+    for (int count = 0; count < 3; count++) begin
+      void'(allocate(0));
+      void'(allocate(1));
+    end
+    cycles(12);
+    updates_before = model.update_completions;
+    for (int step = 0; step < 120; step++) begin
+      @(tick);
+      if (commit_alloc_ready != '0)
+        fail($sformatf("cycle %0d: commit_alloc_ready %b on a full store with full allocate buffers", cycle,
+                       commit_alloc_ready));
+      else
+        held_cycles++;
+      for (int lane = 0; lane < COMMIT_LANES; lane++)
+        if (update_queue[lane].size() < 2 && pool_pick_any(0, handle))
+          void'(update(lane, handle, random_mask()));
+    end
+    started = cycle;
+    while (update_queue[0].size() != 0 || update_queue[1].size() != 0) begin
+      @(tick);
+      check_progress(started, "updates on a full store");
+    end
+    cycles(20);
+    if (model.allocate_responses != responses)
+      fail("an allocate was answered on a full store");
+    if (model.update_completions - updates_before < 120)
+      fail($sformatf("only %0d updates completed in 120 cycles while allocates waited",
+                     model.update_completions - updates_before));
+    $display("RESULT full: %0d updates completed while allocates waited", model.update_completions - updates_before);
+
+    // One free slot: exactly one allocate gets it
+    void'(pool_take_any(0, handle));
+    void'(gather(3, handle, 1'b1, 0));
+    cycles(40);
+    if (model.allocate_responses != responses + 1)
+      fail($sformatf("one freed slot gave %0d allocate responses", model.allocate_responses - responses));
+    // Free five more for the rest
+    for (int count = 0; count < 5; count++) begin
+      void'(pool_take_any(0, handle));
+      void'(gather(count, handle, 1'b1, 0));
+    end
+    drain("allocates after releases");
+    release_all();
+    for (int count = 0; count < 64; count++)
+      void'(gather(count % SORT_LANES, dead[$urandom_range(dead.size() - 1)], 1'b0, 1));
+    drain("gathers of released handles");
+    check_counters("after the full store");
+  endtask
+
+  // Core reset alone in mid-traffic, with CONTROL written once, twice and during the reset
+  task automatic core_reset_case(int writes, bit write_during_reset, int update_lane);
+    longint released;
+    hos_allocation first_allocate;
+    hos_update first_update;
+    hos_request first_gathers[SORT_LANES];
+    handle_t earlier[$];
+    logic [31:0] value;
+    logic [3:0] banks;
+
+    for (int count = 0; count < writes; count++) begin
+      banks = 4'b0001 << ((count + 1) % BANKS);
+      write_control({24'h0, banks, 4'h1});
+    end
+    fill(24);
+    traffic_start();
+    cycles(150);
+    for (int index = 0; index < POOLS; index++)
+      for (int i = 0; i < pool[index].size(); i++)
+        earlier.push_back(pool[index][i]);
+    traffic_stop();
+    core_reset_assert();
+
+    // Mid-reset: CONTROL is back at its reset value and the counters read 0
+    ring_cycles(4);
+    if (write_during_reset) begin
+      ring_access(1'b1, REG_CONTROL, 32'h0000_0081, value);
+      if (value != CONTROL_RESET)
+        fail($sformatf("CONTROL write during the core reset answered %08h, expected the refused %08h", value,
+                       CONTROL_RESET));
+    end
+    check_register(REG_CONTROL, "during the core reset");
+    check_register(REG_ALLOCATES, "during the core reset");
+    check_register(REG_GATHERS, "during the core reset");
+
+    // First transfers: present them before the readies rise. The update's generation is one that no allocate
+    // reaches soon after the reset, so that it is stale whichever slot the first allocate takes.
+    @(tick);
+    first_allocate = allocate(1 - update_lane);
+    first_update = update(update_lane, far_handle(earlier.size() != 0 ? earlier[0] : handle_t'(0)), '1);
+    for (int lane = 0; lane < SORT_LANES; lane++)
+      first_gathers[lane] = gather(lane, earlier.size() > lane ? earlier[lane] : handle_t'(lane), lane == 2);
+    cycles(30);
+    core_reset_release(released);
+    banks_seen = '0;
+    wait_ready(released);
+    drain("first transfers after the core reset");
+    if (first_allocate.transfer > released + 12 || first_update.transfer > released + 12)
+      fail($sformatf("first commits taken in cycles %0d and %0d, reset released in %0d", first_allocate.transfer,
+                     first_update.transfer, released));
+    for (int lane = 0; lane < SORT_LANES; lane++)
+      if (first_gathers[lane].transfer > released + 12)
+        fail($sformatf("first gather of lane %0d taken in cycle %0d, reset released in %0d", lane,
+                       first_gathers[lane].transfer, released));
+    if (handle_generation(first_allocate.handle) != 0)
+      fail($sformatf("first allocate after the reset got generation %0d", handle_generation(first_allocate.handle)));
+    void'(gather(4, first_allocate.handle, 1'b0, 0));
+    drain("gather of the first allocate");
+
+    // The core runs on the reset CONTROL value: allocates spread over every bank, and counters count
+    check_register(REG_CONTROL, "after the core reset");
+    fill(16);
+    if (banks_seen != '1)
+      fail($sformatf("allocates after the core reset reached banks %b, all four enabled", banks_seen));
+    check_counters("after the core reset");
+
+    // A write after the reset reaches the core
+    write_control(32'h0000_0041);
+    banks_seen = '0;
+    fill(8);
+    if (banks_seen != 4'b0100)
+      fail($sformatf("allocates after CONTROL 41 reached banks %b", banks_seen));
+    write_control(CONTROL_RESET);
+    release_all();
+  endtask
+
+  task automatic test_core_reset();
+    core_reset_case(1, 0, 1);
+    core_reset_case(2, 0, 0);
+    core_reset_case(0, 1, 1);
+    check_counters("after the core resets");
+  endtask
+
+  // Ring reset alone in mid-traffic: CONTROL kept, packets dropped during it, none lost after
+  task automatic test_ring_reset();
+    packet_t sent[$];
+    longint sent_cycle[$];
+    packet_t seen[$];
+    longint seen_cycle[$];
+    longint asserted;
+    longint released;
+    int first_handled;
+    int next;
+    write_control(32'h0000_0061);
+    fill(64);
+    traffic_start();
+    cycles(50);
+
+    fork
+      begin
+        for (int step = 0; step < 40; step++) begin
+          packet_t packet;
+          @(ring_tick);
+          if (step % 2 == 0)
+            packet = {1'b1, 1'b0, 1'b0, NODE_ID + 8'd1, 4'(step), 32'(step)};
+          else
+            packet = {1'b1, 1'b0, 1'b0, NODE_ID, 4'(REG_CONTROL), 32'(step)};
+          ring_queue.push_back(packet);
+          sent.push_back(packet);
+          sent_cycle.push_back(ring_cycle);
+          if (ring_seen.valid) begin
+            seen.push_back(ring_seen);
+            seen_cycle.push_back(ring_cycle);
+          end
+        end
+        repeat (3) begin
+          @(ring_tick);
+          if (ring_seen.valid) begin
+            seen.push_back(ring_seen);
+            seen_cycle.push_back(ring_cycle);
+          end
+        end
+      end
+      begin
+        ring_cycles(12);
+        #0.7 ring_rst_n = 1'b0;
+        asserted = ring_cycle;
+        ring_cycles(6);
+        #1.9 ring_rst_n = 1'b1;
+        released = ring_cycle;
+      end
+    join
+    traffic_stop();
+
+    // Every packet gives its output one ring cycle later, except those around the reset
+    first_handled = -1;
+    next = 0;
+    foreach (sent[i]) begin
+      packet_t expected = sent[i];
+      bit out_found = 0;
+      if (expected.node == NODE_ID && !expected.resp) begin
+        expected.resp = 1'b1;
+        expected.data = control;
+      end
+      foreach (seen[j])
+        if (seen_cycle[j] == sent_cycle[i] + 1) begin
+          out_found = 1;
+          if (seen[j] != expected)
+            fail($sformatf("ring cycle %0d: packet %p came out as %p", seen_cycle[j], expected, seen[j]));
+        end
+      if (sent_cycle[i] < asserted) begin
+        if (!out_found)
+          fail($sformatf("ring cycle %0d: packet sent before the ring reset was lost", sent_cycle[i]));
+      end else if (sent_cycle[i] >= released) begin
+        if (out_found && first_handled < 0)
+          first_handled = int'(sent_cycle[i] - released);
+        if (!out_found && first_handled >= 0)
+          fail($sformatf("ring cycle %0d: packet lost after the ring reset had ended", sent_cycle[i]));
+      end else if (out_found && sent_cycle[i] > asserted + 2)
+        fail($sformatf("ring cycle %0d: packet handled during the ring reset", sent_cycle[i]));
+    end
+    foreach (seen[j])
+      if (seen_cycle[j] > asserted + 3 && seen_cycle[j] <= released)
+        fail($sformatf("ring cycle %0d: ring output valid during the ring reset", seen_cycle[j]));
+    $display("RESULT ring reset: first packet handled %0d ring cycles after ring_rst_n rose", first_handled);
+    if (first_handled < 0 || first_handled > 3)
+      fail($sformatf("first packet after the ring reset handled %0d ring cycles after it ended", first_handled));
+
+    // CONTROL kept in both domains: read back, and allocates still go to banks 1 and 2 only
+    check_register(REG_CONTROL, "after the ring reset");
+    banks_seen = '0;
+    fill(16);
+    if (banks_seen != 4'b0110)
+      fail($sformatf("allocates after the ring reset reached banks %b, CONTROL enables 0110", banks_seen));
+    check_counters("after the ring reset");
+  endtask
+
+  // Ring registers: CONTROL fields, every counter, unused addresses, packets for other nodes
+  task automatic test_registers();
+    logic [31:0] value;
+    logic [31:0] previous;
+    handle_t handle;
+    longint responses;
+    packet_t packet;
+    logic [3:0] steering[7] = '{4'b0001, 4'b0010, 4'b0100, 4'b1000, 4'b0101, 4'b1010, 4'b1111};
+
+    for (int address = 0; address < 16; address++)
+      check_register(address, "after reset");
+    ring_access(1'b1, REG_CONTROL, 32'hffff_ffff, value);
+    if (value != CONTROL_BITS)
+      fail($sformatf("CONTROL write of all ones answered %08h", value));
+    control = value;
+    for (int address = 1; address < 16; address++) begin
+      ring_access(1'b1, address, 32'hdead_beef, value);
+      if (value != 0)
+        fail($sformatf("write to read-only register %0d answered %08h", address, value));
+    end
+
+    // Packets for other nodes, responses and idle cycles pass unchanged
+    for (int kind = 0; kind < 4; kind++) begin
+      packet = {1'b1, kind[0], kind[1], kind == 3 ? NODE_ID : NODE_ID ^ 8'h81, 4'(kind * 3), $urandom()};
+      @(ring_tick);
+      ring_queue.push_back(packet);
+      @(ring_tick);
+      if (ring_seen != packet)
+        fail($sformatf("ring cycle %0d: passing packet %p came out as %p", ring_cycle, packet, ring_seen));
+      @(ring_tick);
+      if (ring_seen.valid)
+        fail($sformatf("ring cycle %0d: ring output valid after an idle cycle", ring_cycle));
+    end
+
+    // Bank enables steer allocates
+    foreach (steering[i]) begin
+      write_control({24'h0, steering[i], 4'h1});
+      banks_seen = '0;
+      fill(16);
+      if (banks_seen != steering[i])
+        fail($sformatf("CONTROL banks %b: allocates reached banks %b", steering[i], banks_seen));
+    end
+
+    // No bank enabled: allocates wait in their buffers
+    write_control(32'h0000_0001);
+    responses = model.allocate_responses;
+    void'(allocate(0));
+    void'(allocate(1));
+    cycles(80);
+    if (model.allocate_responses != responses)
+      fail("allocate answered with no bank enabled");
+    write_control(CONTROL_RESET);
+    drain("allocates after the banks were enabled");
+    check_counters("after steering");
+
+    // Count enable off: traffic leaves every counter alone
+    write_control(32'h0000_00f0);
+    traffic_start();
+    cycles(200);
+    traffic_stop();
+    check_counters("with counting off");
+    write_control(CONTROL_RESET);
+    traffic_start();
+    cycles(200);
+
+    // Reads during traffic move forward and never pass the model
+    previous = 0;
+    for (int count = 0; count < 6; count++) begin
+      ring_read(REG_GATHERS, value);
+      if (value < previous || value > model.gathers)
+        fail($sformatf("GATHERS read %0d during traffic, previous %0d, model %0d", value, previous, model.gathers));
+      previous = value;
+    end
+    traffic_stop();
+    check_counters("with counting on");
+
+    // Writes to a counter leave it alone
+    ring_read(REG_UPDATES, previous);
+    ring_access(1'b1, REG_UPDATES, 32'h0, value);
+    if (value != previous)
+      fail($sformatf("write to UPDATES answered %0d, value %0d", value, previous));
+    release_all();
+    check_counters("after release");
+  endtask
+
+  // Random traffic of every kind with stale handles, checked throughout
+  task automatic test_random();
+    int rounds = 4;
+    fill(200);
+    for (int round = 0; round < rounds; round++) begin
+      traffic_update_percent = $urandom_range(10, 90);
+      traffic_gather_percent = $urandom_range(20, 100);
+      traffic_release_percent = $urandom_range(5, 40);
+      traffic_stale_percent = $urandom_range(0, 25);
+      traffic_allocate_percent = $urandom_range(20, 100);
+      traffic_live_target = $urandom_range(40, 900);
+      traffic_start();
+      cycles(600);
+      traffic_stop();
+      check_counters($sformatf("after random round %0d", round));
+    end
+    release_all();
+    check_counters("after the random test");
+  endtask
+
+  // Run one test per run
+  initial begin : main
+    automatic int seed = 1;
+    automatic real limit_us = 60.0;
+    void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    if (test_name == "wrap")
+      limit_us = 150.0;
+    void'($value$plusargs("watchdog_us=%f", limit_us));
+    trace = $test$plusargs("trace");
+    fork
+      begin
+        #(limit_us * 1000.0);
+        fail($sformatf("watchdog: %s still running after %0.0f us", test_name, limit_us));
+        finish();
+      end
+    join_none
+    start_up();
+    case (test_name)
+      "workload": test_workload();
+      "warps": test_warps();
+      "conflicts": test_conflicts();
+      "stale": test_stale();
+      "wrap": test_wrap();
+      "full": test_full();
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
+      "registers": test_registers();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish();
+  end
+
+endmodule
