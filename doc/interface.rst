@@ -48,8 +48,11 @@ fastest reuse of one slot (allocate, response, gather with release, offer
 again) takes at least 8 cycles, so a generation repeats after at least
 4,096 x 8 = 32,768 cycles (29.8 us). A neighbour must therefore not present a
 handle later than 30,000 cycles (27 us) after the gather that released its
-slot. A handle used later than that may be taken as valid for the slot's
-current record.
+slot, and the same bound holds from the transfer of a request or update to
+its check at the bank. A lane that loses every bank conflict, or an update
+held behind writes that A0 keeps waiting, can exceed it under a sustained
+adversarial stream. A handle checked later than that may be taken as valid
+for the slot's current record.
 
 Ports of hos_top
 ----------------
@@ -94,8 +97,8 @@ record's handle. For an update, ``commit_resp_update`` is 1 and the handle is
 the update's own. Allocate responses come in the order of the lane's
 allocates, and update completions in the order of the lane's updates. The two
 kinds may interleave in any order. The traversal unit cannot hold responses
-back. There is no response for a stale update; it still gets its completion,
-and the store drops it at the bank and counts it (STALE_UPDATES).
+back. A stale update gets its completion like any other, and the store then
+drops it at the bank and counts it (STALE_UPDATES).
 
 A lane sends at most one commit onward per cycle, so there is at most one
 response per lane per cycle. The response appears two cycles after the commit
@@ -105,7 +108,8 @@ leaves its buffer. A commit leaves its buffer when:
   either lane is still waiting, and its bank takes no other commit in that
   cycle;
 * an allocate finds an offer (a free slot) in a bank that is enabled in
-  CONTROL and takes no other commit in that cycle. Banks are tried
+  CONTROL, takes no other commit in that cycle, and has a write-queue credit
+  for the offer's sub-bank, which the allocate spends. Banks are tried
   round-robin.
 
 When a lane has both an allocate and an update that could leave, the lane
@@ -352,7 +356,7 @@ commit_data           in     256
 offer_valid           out    3     free slots offered, each in a different sub-bank
 offer_slot            out    24    8 per offer
 offer_generation      out    36    12 per offer
-write_credit          out    4     one pulse per freed write-queue entry, per sub-bank
+write_credit          out    4     one pulse per write-queue entry that leaves, per sub-bank
 request_valid         in     2     two request channels
 request_slot          in     16
 request_generation    in     24
@@ -371,7 +375,9 @@ channel_credit        in     2     one pulse per entry freed in the crossbar buf
 stale_update          out    1     one pulse per update dropped as stale
 ====================  =====  ====  ====================================================
 
-Request channel 0 always carries the lower sort lane of the two. The front end
+A stale update takes a write-queue entry with a drop mark and leaves it
+without an SRAM write, so every spent write credit comes back. Request channel
+0 always carries the lower sort lane of the two. The front end
 sends an allocate only into a slot that the bank offered. An offer named by
 an allocate in the bank's port register in cycle t is invalid in the offer
 register from cycle t+1, and the bank refills one invalid offer per cycle. The
