@@ -23,7 +23,7 @@ top_stage = mkdir -p $(TOP_BUILD)/logs && \
   $(TOP_ENV) $(call pnr_run,$(1),$(TOP_BUILD)/logs/$(2).log) \
   || { rm -f $(TOP_BUILD)/$(2).odb; tail -n 30 $(TOP_BUILD)/logs/$(2).log; exit 1; }
 
-.PHONY: pin-order check-pin-order place-hos_top picture check-floorplan check-floorplan-ci check-floorplan-bad-case
+.PHONY: pin-order check-pin-order place-hos_top route-trial-hos_top picture check-floorplan check-floorplan-ci check-floorplan-bad-case
 
 pin-order: scripts/pin_order.py rtl/hos_pkg.sv
 	python3 scripts/pin_order.py
@@ -35,16 +35,27 @@ $(TOP_BUILD)/1_floorplan.odb: $(TOP_FLOW)/floorplan.tcl $(TOP_LIB_SCRIPTS) $(TOP
     $(BANK_LEF) $(XBAR_LEF) $(BANK_LIB) $(XBAR_LIB)
 	$(call top_stage,$(TOP_FLOW)/floorplan.tcl,1_floorplan)
 
-$(TOP_BUILD)/1_pins.odb: $(TOP_BUILD)/1_floorplan.odb $(TOP_FLOW)/pins.tcl $(PIN_ORDER)
+$(TOP_BUILD)/1_scan.odb: $(TOP_BUILD)/1_floorplan.odb $(TOP_FLOW)/scan.tcl
+	$(call top_stage,$(TOP_FLOW)/scan.tcl,1_scan)
+
+$(TOP_BUILD)/1_pins.odb: $(TOP_BUILD)/1_scan.odb $(TOP_FLOW)/pins.tcl $(PIN_ORDER)
 	$(call top_stage,$(TOP_FLOW)/pins.tcl,1_pins)
 
 $(TOP_BUILD)/1_pdn.odb: $(TOP_BUILD)/1_pins.odb $(TOP_FLOW)/pdn.tcl
 	$(call top_stage,$(TOP_FLOW)/pdn.tcl,1_pdn)
 
-$(TOP_BUILD)/3_place.odb $(TOP_BUILD)/3_place.def &: $(TOP_BUILD)/1_pdn.odb $(TOP_FLOW)/place.tcl
+$(TOP_BUILD)/3_place.odb $(TOP_BUILD)/3_place.def &: $(TOP_BUILD)/1_pdn.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW)/stations.tcl rtl/hos_pkg.sv
 	$(call top_stage,$(TOP_FLOW)/place.tcl,3_place)
 
 place-hos_top: $(TOP_BUILD)/3_place.def
+
+# Global route of the placed top with its congestion map; it passes with overflow
+$(TOP_BUILD)/3_groute.def: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/route_trial.tcl
+	$(call top_stage,$(TOP_FLOW)/route_trial.tcl,3_groute)
+	python3 scripts/congestion_map.py $(TOP_BUILD)/reports/3_groute_congestion.rpt $(TOP_BUILD)/3_place.def \
+	  $(TOP_BUILD)/reports/3_groute_congestion.png --lef $(BANK_LEF) --lef $(XBAR_LEF)
+
+route-trial-hos_top: $(TOP_BUILD)/3_groute.def
 
 # Picture of the placed top, drawn without a display
 picture: doc/layout_top.png
@@ -65,7 +76,8 @@ check-floorplan: check-pin-order $(TOP_BUILD)/3_place.def build/hos_bank/3_place
 	$(FLOORPLAN_CHECK) --lef $(BANK_LEF) --lef $(XBAR_LEF) \
 	  --def hos_top=$(TOP_BUILD)/3_place.def --def hos_bank=build/hos_bank/3_place.def \
 	  --def hos_xbar=build/hos_xbar/3_place.def \
-	  --chains hos_bank=build/hos_bank/scan_chains.txt --chains hos_xbar=build/hos_xbar/scan_chains.txt
+	  --chains hos_top=$(TOP_BUILD)/scan_chains.txt --chains hos_bank=build/hos_bank/scan_chains.txt \
+	  --chains hos_xbar=build/hos_xbar/scan_chains.txt
 
 # CI places the bank alone, through global placement
 check-floorplan-ci:

@@ -193,3 +193,7 @@ Open points
   M6 over the banks, and inputs of banks 2 and 3 nearer the crossbar's east
   end, which would give up part of its bit interleaving.
 * No clock tree, detailed routing, drop analysis or sign-off run yet.
+
+The top's scan chains, the endpoint check on the reset synchronizers, setup
+repair at placement and the routing trial were taken up next, in
+``hos_top_place_timing.rst`` and ``hos_top_congestion.rst``.

@@ -19,6 +19,7 @@ MACRO_HALO_UM = 1.0
 ASPECT_RANGE = (2.0, 2.4)
 CHAIN_MAX = 2000
 CHAIN_BALANCE = 0.05
+SYNC_FIRST_STAGE = re.compile(r"_sync\.stage\\?\[0\\?\]")
 LEVEL_ALIASES = {"top": "hos_top", "bank": "hos_bank", "xbar": "hos_xbar"}
 REPEATER = re.compile(r"^(BUF|INV|HB)")
 NOT_CELL_AREA = re.compile(r"^(FILLER|FILL|DECAP)")
@@ -395,6 +396,17 @@ def check_chains(report, level, path, design):
             faults.append(f"longest chain {max(lengths)} flops")
         if max(lengths) - min(lengths) > max(1, CHAIN_BALANCE * max(lengths)):
             faults.append(f"chains of {min(lengths)} to {max(lengths)} flops")
+        # A synchronizer's first stage must drive nothing but its second
+        # stage, so the chain goes straight on to that stage and never ends there
+        for flops in chains.values():
+            for index, flop in enumerate(flops):
+                match = SYNC_FIRST_STAGE.search(flop)
+                if not match:
+                    continue
+                stage = flop[:match.start()] + "_sync.stage"
+                if index + 1 == len(flops) or not flops[index + 1].startswith(stage):
+                    faults.append(f"synchronizer stage {flop} is followed by "
+                                  f"{flops[index + 1] if index + 1 < len(flops) else 'the scan output'}")
     if design is not None:
         chained = [flop for flops in chains.values() for flop in flops]
         flops = {c["name"] for c in design["components"] if c["master"].startswith("SDF")}

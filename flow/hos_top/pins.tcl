@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/setup.tcl
 source $root/flow/lib/pins.tcl
-open_top_stage 1_floorplan
+open_top_stage 1_scan
 
 set block [ord::get_db_block]
 set xbar [lindex [instances_of hos_xbar] 0]

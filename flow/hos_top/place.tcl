@@ -1,19 +1,61 @@
 # Placement of the top's own cells in the south strip, and timing at SS
 
 source [file dirname [info script]]/setup.tcl
+source $root/flow/lib/scan.tcl
 source $root/flow/lib/report.tcl
+source [file dirname [info script]]/stations.tcl
 
 open_top_stage 1_pdn
 set_routing_layers -signal $signal_layers -clock $signal_layers
+set density 0.6
+
+# Stages of each synchronizer, first to last
+set synchronizers [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^(.*_sync)\.stage\\?\[([0-9]+)\\?\]} [$inst getName] -> sync stage]} {
+    dict set synchronizers $sync $stage [$inst getName]
+  }
+}
+set together {}
+dict for {sync stages} $synchronizers {
+  lappend together [lmap stage [lsort -integer [dict keys $stages]] {dict get $stages $stage}]
+}
+
+# A first spread gives the flop positions that the chains follow. The top's
+# scan ports are on the north edge.
+global_placement -density $density -skip_io
+stitch_scan_chains $scan_chains north $results/scan_chains.txt $scan_first_chain $together
+build_enable_tree scan_en BUFx4_ASAP7_75t_R 32
+
+# The partitions' long nets get their repeaters in the channels between banks
+# and their wires over the banks. Left to placement, every repeater stands in
+# the channel above the strip and their wires overflow it. The stations stay
+# fixed, because placement and repair would otherwise take them back there.
+set stations {}
+if {$timing} {
+  set stations [add_repeater_stations BUFx12f_ASAP7_75t_L [dbu 100]]
+  detailed_placement
+}
+foreach station $stations {
+  $station setPlacementStatus FIRM
+}
 
 # Global placement
-set density 0.6
 if {$timing} {
   global_placement -timing_driven -density $density
 } else {
   global_placement -density $density
 }
 save_stage 2_gpl
+
+# Repair
+if {$timing} {
+  estimate_parasitics -placement
+  repair_design
+  detailed_placement
+  estimate_parasitics -placement
+  repair_timing -setup
+}
 
 # Legal rows
 detailed_placement

@@ -24,11 +24,72 @@ proc check_unplaced_ports {} {
   }
 }
 
-proc check_endpoints {report} {
-  check_setup -verbose -unconstrained_endpoints -no_clock > $report
-  if {[file size $report] > 0} {
-    error "timing: unconstrained endpoints or unclocked registers, see $report"
+# The timer calls an endpoint unconstrained when its data has no clock, as at
+# the first stage of a reset synchronizer. Such an endpoint passes when every
+# path to it starts at an input port under set_max_delay and its hold check is
+# cut by set_false_path -hold. Anything else that check_setup lists fails.
+proc bounded_from_inputs {pin_name} {
+  set pin [get_pins -quiet $pin_name]
+  if {[llength $pin] != 1} {
+    return 0
   }
+  if {[llength [find_timing_paths -to $pin -path_delay min -unconstrained]] > 0} {
+    return 0
+  }
+  set ends [find_timing_paths -to $pin -path_delay max -unconstrained -unique_paths_to_endpoint \
+    -endpoint_path_count 100 -group_path_count 100]
+  if {[llength $ends] == 0} {
+    return 0
+  }
+  foreach end $ends {
+    set start [get_full_name [get_property $end startpoint]]
+    if {![$end is_path_delay] || [llength [get_ports -quiet $start]] != 1} {
+      return 0
+    }
+    if {[get_property [get_ports $start] direction] ne "input"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc check_endpoints {report} {
+  check_setup -verbose -unconstrained_endpoints -no_clock > $report.raw
+  set file [open $report.raw]
+  set lines [split [read $file] "\n"]
+  close $file
+  file delete $report.raw
+
+  set kind ""
+  set bounded {}
+  set faults {}
+  foreach line $lines {
+    if {[regexp {^Warning: There (?:is|are) [0-9]+ (.*)\.$} $line -> kind]} {
+      continue
+    }
+    set item [string trim $line]
+    if {$item eq ""} {
+      continue
+    }
+    if {[string match "unconstrained endpoint*" $kind] && [bounded_from_inputs $item]} {
+      lappend bounded $item
+    } else {
+      lappend faults "$item ($kind)"
+    }
+  }
+
+  set file [open $report w]
+  foreach fault $faults {
+    puts $file "unconstrained: $fault"
+  }
+  foreach item $bounded {
+    puts $file "bounded from inputs: $item"
+  }
+  close $file
+  if {[llength $faults] > 0} {
+    error "timing: [llength $faults] unconstrained endpoints or unclocked registers, such as [lindex $faults 0], see $report"
+  }
+  puts "timing: every endpoint constrained, [llength $bounded] of them by set_max_delay from inputs"
 }
 
 # Inside the core, on the manufacturing grid, fixed and clear of each other

@@ -103,15 +103,40 @@ proc serpentine {flops band_height upward} {
 
 # Cuts the flops into count stripes of equal size from west to east. Each
 # chain runs away from the port edge in the west half of its stripe and back in
-# the east half, so that both ends lie near that edge. The chain list goes to
+# the east half, so that both ends lie near that edge. Chains take the scan
+# ports from first_chain on. Each list in together (instance names) stays in
+# one piece and in its own order, at the place of its first flop; a
+# synchronizer's stages go so, because its first stage must drive nothing but
+# the second, and a chain then never ends on it. The chain list goes to
 # chain_file as: chain, position, instance.
-proc stitch_scan_chains {count port_edge chain_file} {
+proc stitch_scan_chains {count port_edge chain_file {first_chain 0} {together {}}} {
   set block [ord::get_db_block]
+  set followers [dict create]
+  set behind [dict create]
+  foreach names $together {
+    set insts {}
+    foreach name $names {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "scan: no flop $name"
+      }
+      lappend insts $inst
+    }
+    dict set followers [lindex $names 0] [lrange $insts 1 end]
+    foreach inst [lrange $insts 1 end] {
+      dict set behind [$inst getName] 1
+    }
+  }
+
   set flops {}
   foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
-      lappend flops [list [lindex [inst_centre $inst] 0] $inst]
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
     }
+    if {[dict exists $behind [$inst getName]]} {
+      continue
+    }
+    lappend flops [list [lindex [inst_centre $inst] 0] $inst]
   }
   set flops [lsort -integer -index 0 $flops]
   set total [llength $flops]
@@ -133,9 +158,18 @@ proc stitch_scan_chains {count port_edge chain_file} {
       [serpentine [lrange $stripe 0 [expr {$half - 1}]] $band $away] \
       [serpentine [lrange $stripe $half end] $band [expr {!$away}]]]
 
-    set previous [port_net $block "scan_in\[$chain\]"]
-    set position 0
+    set expanded {}
     foreach flop $order {
+      lappend expanded $flop
+      if {[dict exists $followers [$flop getName]]} {
+        lappend expanded {*}[dict get $followers [$flop getName]]
+      }
+    }
+
+    set port_index [expr {$first_chain + $chain}]
+    set previous [port_net $block "scan_in\[$port_index\]"]
+    set position 0
+    foreach flop $expanded {
       [$flop findITerm SI] connect $previous
       set output [$flop findITerm QN]
       set previous [$output getNet]
@@ -143,17 +177,20 @@ proc stitch_scan_chains {count port_edge chain_file} {
         set previous [odb::dbNet_create $block "scan_link_[$flop getName]"]
         $output connect $previous
       }
-      puts $list "$chain $position [$flop getName]"
+      puts $list "$port_index $position [$flop getName]"
       incr position
     }
 
     # The RTL ties scan_out low; the last flop drives the port instead
-    set port [$block findBTerm "scan_out\[$chain\]"]
+    set port [$block findBTerm "scan_out\[$port_index\]"]
+    if {$port eq "NULL"} {
+      error "scan: no port scan_out\[$port_index\]"
+    }
     if {[$port getNet] ne "NULL"} {
       $port disconnect
     }
     $port connect $previous
-    lappend lengths [llength $order]
+    lappend lengths [llength $expanded]
   }
   close $list
 
@@ -170,7 +207,7 @@ proc stitch_scan_chains {count port_edge chain_file} {
       odb::dbInst_destroy $inst
     }
   }
-  puts "scan: $total flops in $count chains of [join $lengths {, }]"
+  puts "scan: [tcl::mathop::+ {*}$lengths] flops in $count chains of [join $lengths {, }]"
   return $lengths
 }
 
@@ -217,8 +254,12 @@ proc build_enable_tree {enable_port buffer_master fanout} {
       set net [odb::dbNet_create $block $name]
       set x 0
       set y 0
+      set fence NULL
       foreach sink $group {
         lassign $sink iterm sink_x sink_y
+        if {$fence eq "NULL"} {
+          set fence [[$iterm getInst] getGroup]
+        }
         $iterm disconnect
         $iterm connect $net
         incr x $sink_x
@@ -228,6 +269,10 @@ proc build_enable_tree {enable_port buffer_master fanout} {
       set y [expr {$y / [llength $group]}]
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
+      # A buffer outside its sinks' fence would be placed out of their reach
+      if {$fence ne "NULL"} {
+        $fence addInst $buffer
+      }
       [$buffer findITerm Y] connect $net
       set input [$buffer findITerm A]
       $input connect $root
