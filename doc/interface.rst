@@ -100,8 +100,10 @@ kinds may interleave in any order. The traversal unit cannot hold responses
 back. A stale update gets its completion like any other, and the store then
 drops it at the bank and counts it (STALE_UPDATES).
 
-A lane sends at most one commit onward per cycle, so there is at most one
-response per lane per cycle. The response appears two cycles after the commit
+While ``commit_resp_valid[i]`` is 0, the lane's ``commit_resp_update`` and
+``commit_resp_handle`` keep the values of its last response (zero after
+reset). A lane sends at most one commit onward per cycle, so there is at most
+one response per lane per cycle. The response appears two cycles after the commit
 leaves its buffer. A commit leaves its buffer when:
 
 * an update has a write-queue credit for its sub-bank, no older update of
@@ -183,7 +185,9 @@ answered in place: it leaves with ``resp`` 1, the same node, address and
 write flag, and ``data`` set to the register's value after the access. A
 refused or ignored write therefore returns the unchanged value. All other
 packets pass unchanged, and a cycle without a packet gives ``ring_out_valid``
-0.
+0. The other fields are registered every cycle, valid or not, so outside a
+ring reset every ``ring_out_*`` field equals the ``ring_in_*`` field of the
+cycle before, except in the answer to a request for this node.
 
 Clock, reset and test
 ~~~~~~~~~~~~~~~~~~~~~

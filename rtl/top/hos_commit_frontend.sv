@@ -426,8 +426,19 @@ module hos_commit_frontend
     end
     response_update <= update_go;
     response_bank <= response_bank_next;
-    commit_resp_update <= response_update;
-    commit_resp_handle <= response_handle;
+  end
+
+  // Response ports hold the lane's last response
+  for (genvar lane = 0; lane < COMMIT_LANES; lane++) begin : g_response
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        commit_resp_update[lane] <= 1'b0;
+        commit_resp_handle[lane*HANDLE_BITS +: HANDLE_BITS] <= '0;
+      end else if (response_valid[lane]) begin
+        commit_resp_update[lane] <= response_update[lane];
+        commit_resp_handle[lane*HANDLE_BITS +: HANDLE_BITS] <= response_handle[lane];
+      end
+    end
   end
 
 endmodule
