@@ -109,3 +109,11 @@ EQUIV_EXTRA_hos_top ?= control_rule: off
 equiv-hos_bank equiv-hos_xbar equiv-hos_top: equiv-%: build/synth/%/netlist.v
 	@echo "equivalence: $(or $(EQUIV_NETLIST),build/synth/$*/netlist.v) against the RTL of $*"
 	@$(call equiv_run,$*,$(or $(EQUIV_NETLIST),build/synth/$*/netlist.v),build/equiv/$*)
+
+# Every program above must be on the path; CI calls this first
+.PHONY: tools-check
+tools-check:
+	@for program in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do \
+	  command -v $$program > /dev/null || { echo "missing program: $$program"; exit 1; }; \
+	  echo "found $$program"; \
+	done
