@@ -7,6 +7,9 @@ open_stage 2_gpl
 estimate_parasitics -placement
 repair_design
 
+# Setup, on the wires that placement estimates
+repair_timing -setup
+
 # Legal rows
 detailed_placement
 optimize_mirroring

@@ -1,0 +1,43 @@
+# Hit-object store: build, check and hand-off targets
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+BUILD := build
+LEVELS := hos_bank hos_xbar hos_top
+
+# Program invocations live in tools/
+include tools/tools.mk
+
+include flow/partition.mk
+include flow/top.mk
+include formal/model.mk
+
+.PHONY: help bench early-all place-all ci clean
+
+help:
+	@echo "make ci              the checks that CI runs"
+	@echo "make bench           lock, design and testbench checks of every level"
+	@echo "make model           the Murphi models (outside CI)"
+	@echo "make place-all       every level through placement"
+	@echo "make early-all       sign-off's early checks on every placed level"
+
+# Lock, design description and testbench of every level, through the sign-off command
+bench:
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench --out $(BUILD)/signoff/$$level.bench || exit 1; \
+	done
+
+place-all: place-hos_bank place-hos_xbar place-hos_top
+
+# Constraints and taps before routing, on each level's placed DEF
+early-all: place-all
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --early $(BUILD)/$$level/3_place.def || exit 1; \
+	done
+
+ci:
+	bash scripts/ci_checks.sh
+
+clean:
+	rm -rf $(BUILD)/*
