@@ -141,6 +141,17 @@ module hos_tb;
   bit record_valid = 1'b0;
   logic [GROUPS-1:0] valid_history[longint];
   logic [BANKS-1:0] banks_seen = '0;
+  string revision = "A0";
+
+  // Last delivered values of the held outputs
+  logic [GROUPS-1:0] held_stale = '0;
+  logic [GROUPS*LANE_BITS-1:0] held_lane = '0;
+  logic [GROUPS*TAG_BITS-1:0] held_tag = '0;
+  logic [GROUPS*RECORD_BITS-1:0] held_data = '0;
+  logic [COMMIT_LANES-1:0] held_resp_update = '0;
+  logic [COMMIT_LANES*HANDLE_BITS-1:0] held_resp_handle = '0;
+  longint held_checked = 0;
+  longint held_failures = 0;
 
   // Core driver and monitor. Outputs are registers, so they are sampled at the falling edge as the register
   // file would see them at the next rising edge. Tests run on tick and may answer a response in the cycle it
@@ -252,8 +263,55 @@ module hos_tb;
     dead.delete();
   endfunction
 
+  function automatic void held_fail(string text);
+    held_failures++;
+    fail(text);
+  endfunction
+
+  // Outputs hold their last values while their valid is low, zero after a core reset
+  function automatic void check_held_outputs();
+    if (!rst_n) begin
+      held_stale = '0;
+      held_lane = '0;
+      held_tag = '0;
+      held_data = '0;
+      held_resp_update = '0;
+      held_resp_handle = '0;
+      return;
+    end
+    held_checked++;
+
+    for (int group = 0; group < GROUPS; group++)
+      if (gather_valid[group]) begin
+        held_stale[group] = gather_stale[group];
+        held_lane[group*LANE_BITS +: LANE_BITS] = gather_lane[group*LANE_BITS +: LANE_BITS];
+        held_tag[group*TAG_BITS +: TAG_BITS] = gather_tag[group*TAG_BITS +: TAG_BITS];
+        held_data[group*RECORD_BITS +: RECORD_BITS] = gather_data[group*RECORD_BITS +: RECORD_BITS];
+      end else if (gather_stale[group] !== held_stale[group] ||
+                   gather_lane[group*LANE_BITS +: LANE_BITS] !== held_lane[group*LANE_BITS +: LANE_BITS] ||
+                   gather_tag[group*TAG_BITS +: TAG_BITS] !== held_tag[group*TAG_BITS +: TAG_BITS] ||
+                   gather_data[group*RECORD_BITS +: RECORD_BITS] !== held_data[group*RECORD_BITS +: RECORD_BITS])
+        held_fail($sformatf("cycle %0d: group %0d changed while gather_valid is 0: stale %b lane %0d tag %0d data %08h..., held stale %b lane %0d tag %0d data %08h...",
+                            cycle, group, gather_stale[group], gather_lane[group*LANE_BITS +: LANE_BITS],
+                            gather_tag[group*TAG_BITS +: TAG_BITS], gather_data[group*RECORD_BITS +: 32],
+                            held_stale[group], held_lane[group*LANE_BITS +: LANE_BITS],
+                            held_tag[group*TAG_BITS +: TAG_BITS], held_data[group*RECORD_BITS +: 32]));
+
+    for (int lane = 0; lane < COMMIT_LANES; lane++)
+      if (commit_resp_valid[lane]) begin
+        held_resp_update[lane] = commit_resp_update[lane];
+        held_resp_handle[lane*HANDLE_BITS +: HANDLE_BITS] = commit_resp_handle[lane*HANDLE_BITS +: HANDLE_BITS];
+      end else if (commit_resp_update[lane] !== held_resp_update[lane] ||
+                   commit_resp_handle[lane*HANDLE_BITS +: HANDLE_BITS] !==
+                   held_resp_handle[lane*HANDLE_BITS +: HANDLE_BITS])
+        held_fail($sformatf("cycle %0d: commit lane %0d changed while commit_resp_valid is 0: update %b handle %06h, held update %b handle %06h",
+                            cycle, lane, commit_resp_update[lane], commit_resp_handle[lane*HANDLE_BITS +: HANDLE_BITS],
+                            held_resp_update[lane], held_resp_handle[lane*HANDLE_BITS +: HANDLE_BITS]));
+  endfunction
+
   function automatic void sample_core();
     hos_request request;
+    check_held_outputs();
     for (int lane = 0; lane < COMMIT_LANES; lane++)
       if (commit_resp_valid[lane]) begin
         handle_t handle = commit_resp_handle[lane*HANDLE_BITS +: HANDLE_BITS];
@@ -387,14 +445,63 @@ module hos_tb;
   event ring_tick;
   logic [31:0] control = CONTROL_RESET;
 
+  longint ring_reset_seen = 0;
+  longint ring_checked = 0;
+  longint ring_answers = 0;
+  longint ring_failures = 0;
+
+  // Idle cycles carry random fields so that the pass-through of every field shows. Every fourth names this
+  // node, which must still pass unchanged without valid.
+  function automatic packet_t idle_packet();
+    packet_t packet;
+    packet.valid = 1'b0;
+    packet.write = 1'($urandom());
+    packet.resp = 1'($urandom());
+    packet.node = $urandom_range(3) == 0 ? NODE_ID : RING_NODE_BITS'($urandom());
+    packet.addr = RING_ADDR_BITS'($urandom());
+    packet.data = $urandom();
+    return packet;
+  endfunction
+
+  function automatic string packet_text(packet_t packet);
+    return $sformatf("valid %b write %b resp %b node %02h addr %0d data %08h", packet.valid, packet.write, packet.resp,
+                     packet.node, packet.addr, packet.data);
+  endfunction
+
+  function automatic void ring_fail(string text);
+    ring_failures++;
+    fail(text);
+  endfunction
+
+  // Each output field is the input field of the ring cycle before, but for the answer to a request for this
+  // node. The first three ring cycles after ring_rst_n rises are left out, because the node may still drop
+  // packets until its synchronized reset ends.
+  function automatic void check_ring_output(packet_t previous, packet_t seen);
+    if (!ring_rst_n)
+      ring_reset_seen = ring_cycle;
+    if (ring_cycle <= ring_reset_seen + 3)
+      return;
+    ring_checked++;
+    if (previous.valid && !previous.resp && previous.node == NODE_ID) begin
+      ring_answers++;
+      if (seen.valid !== 1'b1 || seen.resp !== 1'b1 || seen.write !== previous.write || seen.node !== previous.node ||
+          seen.addr !== previous.addr)
+        ring_fail($sformatf("ring cycle %0d: request (%s) for this node answered as (%s)", ring_cycle,
+                            packet_text(previous), packet_text(seen)));
+    end else if (seen !== previous)
+      ring_fail($sformatf("ring cycle %0d: ring_out (%s), the input of the cycle before was (%s)", ring_cycle,
+                          packet_text(seen), packet_text(previous)));
+  endfunction
+
   initial begin : ring_driver
     forever begin
       @(negedge ring_clk);
       ring_cycle++;
       ring_seen = {ring_out_valid, ring_out_write, ring_out_resp, ring_out_node, ring_out_addr, ring_out_data};
+      check_ring_output(ring_sent, ring_seen);
       ->ring_tick;
       #0.001;
-      ring_sent = ring_queue.size() != 0 ? ring_queue.pop_front() : '0;
+      ring_sent = ring_queue.size() != 0 ? ring_queue.pop_front() : idle_packet();
       {ring_in_valid, ring_in_write, ring_in_resp, ring_in_node, ring_in_addr, ring_in_data} = ring_sent;
     end
   end
@@ -579,8 +686,15 @@ module hos_tb;
       check_register(address, when);
   endtask
 
+  function automatic void result(string name, string text);
+    $display("RESULT %s: %s", name, text);
+  endfunction
+
   task automatic finish();
     model.classify_updates();
+    result("held_outputs", $sformatf("%0d core cycles checked, %0d failures", held_checked, held_failures));
+    result("ring_pass_through", $sformatf("%0d ring cycles checked, %0d answers, %0d failures", ring_checked,
+                                          ring_answers, ring_failures));
     $display("RESULT test %s: %0d allocates, %0d updates, %0d gathers (%0d stale), %0d cycles, largest latency %0d",
              test_name, allocate_transfers, update_transfers, gather_transfers, model.stale_responses, cycle,
              model.max_latency);
@@ -755,6 +869,20 @@ module hos_tb;
                chosen_pool[6], chosen_pool[7]);
   endtask
 
+  // Keep four lanes gathering one record, enough to keep its sub-bank reading in every cycle
+  function automatic void stream_gathers(handle_t reader);
+    for (int lane = 0; lane < 4; lane++)
+      if (sort_queue[lane].size() < 2)
+        void'(gather(lane, reader, 1'b0));
+  endfunction
+
+  function automatic bit updates_done(hos_update list[$]);
+    foreach (list[i])
+      if (list[i].done == NEVER)
+        return 0;
+    return 1;
+  endfunction
+
   // Tests
 
   // Sustained workload: two allocates and eight conflict-free gathers per cycle, two of them releases
@@ -826,7 +954,7 @@ module hos_tb;
         short_cycles++;
         fail($sformatf("cycle %0d: %s: gather_valid %b in a steady warp stream", at, name, valid_history[at]));
       end
-    $display("RESULT %s: %0d steady cycles with eight records, %0d short", name, full_cycles, short_cycles);
+    result(name, $sformatf("%0d steady cycles with eight records, %0d short", full_cycles, short_cycles));
     if (full_cycles < 64)
       fail($sformatf("%s: only %0d steady cycles with eight records, 64 required", name, full_cycles));
   endtask
@@ -835,8 +963,8 @@ module hos_tb;
     int allocate_cycles;
     fill(320);
     print_pools();
-    warp_stream("warps on fixed sub-banks", 1'b0);
-    warp_stream("warps on rotating sub-banks", 1'b1);
+    warp_stream("warps_fixed_sub_banks", 1'b0);
+    warp_stream("warps_rotating_sub_banks", 1'b1);
 
     // Allocates at two per cycle, with releases at the same rate
     for (int step = 0; step < 1100; step++) begin
@@ -850,7 +978,7 @@ module hos_tb;
         plan_warp(step, 2, 16);
     end
     drain("allocate stream");
-    $display("RESULT allocates: %0d of 1024 cycles took two allocates", allocate_cycles);
+    result("allocate_stream", $sformatf("%0d of 1024 cycles took two allocates", allocate_cycles));
     if (allocate_cycles < 1024 * 95 / 100)
       fail($sformatf("only %0d of 1024 cycles took two allocates", allocate_cycles));
     check_counters("after the warps");
@@ -861,7 +989,15 @@ module hos_tb;
     handle_t handle;
     handle_t target;
     handle_t other;
+    handle_t reader;
+    handle_t writer;
     int index;
+    int double_transfers;
+    int ready_low_cycles;
+    int completed;
+    int transferred;
+    longint ready_fell;
+    hos_update waiting[$];
     hos_update first_update;
     hos_update second_update;
     hos_update third_update;
@@ -882,10 +1018,15 @@ module hos_tb;
         void'(gather(lane, handle, 1'b0));
       end
     drain("eight lanes to one sub-bank");
+    result("eight_lanes_one_sub_bank", $sformatf("48 gathers to bank %0d sub-bank %0d answered", index / SUB_BANKS,
+                                                 index % SUB_BANKS));
 
     // Both lanes update one bank every cycle
+    double_transfers = 0;
     for (int step = 0; step < 160; step++) begin
       @(tick);
+      if (commit_transfers_now == 2)
+        double_transfers++;
       for (int lane = 0; lane < COMMIT_LANES; lane++)
         if (update_queue[lane].size() < 2)
           for (int offset = 0, start = $urandom_range(SUB_BANKS - 1); offset < SUB_BANKS; offset++)
@@ -899,12 +1040,18 @@ module hos_tb;
       for (int i = 0; i < pool[1 * SUB_BANKS + sub_bank].size(); i++)
         void'(gather(i % SORT_LANES, pool[1 * SUB_BANKS + sub_bank][i], 1'b0));
     drain("gathers after the bank updates");
+    result("both_lanes_one_bank", $sformatf("%0d cycles took updates to bank 1 on both lanes", double_transfers));
+    if (double_transfers == 0)
+      fail("both lanes never transferred an update to bank 1 in one cycle");
 
     // Partial updates to one sub-bank under a steady gather stream to it
     index = largest_pool(2);
     require_pool(index, 4, "partial updates");
+    ready_low_cycles = 0;
     for (int step = 0; step < 200; step++) begin
       @(tick);
+      if (commit_update_ready != '1)
+        ready_low_cycles++;
       for (int lane = 0; lane < COMMIT_LANES; lane++)
         if (update_queue[lane].size() < 2 && pool_pick(index, 0, handle))
           void'(update(lane, handle, mask_t'($urandom_range(1, 254))));
@@ -915,6 +1062,8 @@ module hos_tb;
     for (int i = 0; i < pool[index].size(); i++)
       void'(gather(i % SORT_LANES, pool[index][i], 1'b0));
     drain("gathers after the partial updates");
+    result("partial_updates_under_gathers", $sformatf("bank %0d sub-bank %0d, commit_update_ready low in %0d of 200 cycles",
+                                                      index / SUB_BANKS, index % SUB_BANKS, ready_low_cycles));
 
     // Lane order: lane 0 updates X and lane 1 updates S in one cycle, then lane 0 updates S
     index = largest_pool(3);
@@ -935,38 +1084,53 @@ module hos_tb;
     drain("lane order gather");
     if (request.seen_stale || request.seen_data[191:160] != 32'd2)
       fail($sformatf("lane order: word 5 of %06h reads %0d, expected 2", target, request.seen_data[191:160]));
+    result("lane_order", $sformatf("updates taken in cycles %0d, %0d and %0d, word 5 reads %0d", first_update.transfer,
+                                   second_update.transfer, third_update.transfer, request.seen_data[191:160]));
 
-    // Updates overtaken by a release sent in the cycle of their completion, under reads of the same sub-bank
-    index = largest_pool(0);
-    require_pool(index, 10, "overtaken updates");
-    for (int round = 0; round < 8; round++) begin
-      hos_update overtaken;
-      hos_request freeing;
-      if (!pool_take(index, 0, handle)) begin
-        fail("no handle left for the overtaken update");
-        break;
-      end
-      for (int step = 0; step < 4; step++) begin
-        @(tick);
-        for (int lane = 4; lane < SORT_LANES; lane++)
-          if (pool_pick(index, 0, other))
-            void'(gather(lane, other, 1'b0));
-      end
-      overtaken = update(round % 2, handle, mask_t'($urandom_range(1, 254)));
-      started = cycle;
-      while (overtaken.done == NEVER) begin
-        @(tick);
-        check_progress(started, "overtaken update");
-        for (int lane = 4; lane < SORT_LANES; lane++)
-          if (sort_queue[lane].size() < 2 && pool_pick(index, 0, other))
-            void'(gather(lane, other, 1'b0));
-      end
-      freeing = gather(round % 4, handle, 1'b1, 0);
-      drain("overtaken update");
-      if (freeing.transfer != overtaken.done)
-        $display("NOTE cycle %0d: release sent %0d cycles after the completion", freeing.transfer,
-                 freeing.transfer - overtaken.done);
+    // Write wait: a full-rate read stream to one record holds back the writes to another record of its sub-bank.
+    // In A0 only the updates with a write credit leave, and the lanes stay full until the stream stops.
+    index = largest_pool(1);
+    require_pool(index, 2, "write wait");
+    reader = pool[index][0];
+    writer = pool[index][1];
+    ready_fell = NEVER;
+    for (int step = 0; step < 420; step++) begin
+      @(tick);
+      stream_gathers(reader);
+      if (step < 20)
+        continue;
+      for (int lane = 0; lane < COMMIT_LANES; lane++)
+        if (update_queue[lane].size() < 2)
+          waiting.push_back(update(lane, writer, mask_t'($urandom_range(1, 255))));
+      if (ready_fell == NEVER && commit_update_ready == '0)
+        ready_fell = cycle;
+      else if (ready_fell != NEVER && commit_update_ready != '0 && revision == "A0")
+        fail($sformatf("cycle %0d: write wait: commit_update_ready %b rose while the reads went on", cycle,
+                       commit_update_ready));
     end
+    completed = 0;
+    transferred = 0;
+    foreach (waiting[i]) begin
+      if (waiting[i].done != NEVER)
+        completed++;
+      if (waiting[i].transfer != NEVER)
+        transferred++;
+    end
+    result("a0_write_wait", $sformatf("revision %s, %0d of %0d updates completed during 400 cycles of reads, ready fell in cycle %0d",
+                                      revision, completed, transferred, ready_fell));
+    if (revision == "A0") begin
+      if (ready_fell == NEVER)
+        fail("write wait: commit_update_ready never fell under the read stream");
+      if (completed != QUEUE_DEPTH)
+        fail($sformatf("write wait: %0d updates completed during the read stream, %0d write credits", completed,
+                       QUEUE_DEPTH));
+    end else if (completed < 40)
+      fail($sformatf("write wait: only %0d updates completed during the read stream in %s", completed, revision));
+    drain("write wait");
+    request = gather(6, writer, 1'b0, 0);
+    drain("gather after the write wait");
+    if (request.seen_data != model.objects[writer].versions[$])
+      fail($sformatf("write wait: gather of %06h misses some of the %0d updates", writer, waiting.size()));
 
     // Release sent one cycle after an update, before its completion: either order is allowed
     for (int round = 0; round < 8; round++) begin
@@ -978,6 +1142,7 @@ module hos_tb;
       void'(gather(round, handle, 1'b1));
     end
     drain("release after update");
+    result("release_after_update", "8 releases sent one cycle after an update of the same handle");
     check_counters("after the conflicts");
   endtask
 
@@ -994,7 +1159,13 @@ module hos_tb;
     hos_request first;
     hos_request second;
     hos_update dropped;
+    hos_update valid_update;
+    hos_request request;
+    handle_t other;
+    int index;
     int indexes[2];
+    logic [31:0] stale_before;
+    logic [31:0] stale_after;
     longint started;
     fill(256);
 
@@ -1007,13 +1178,14 @@ module hos_tb;
         fail($sformatf("cycle %0d: lone gather took %0d cycles, nine without contention", first.response,
                        first.response - first.transfer));
       if (round == 0)
-        $display("RESULT lone gather latency %0d cycles", first.response - first.transfer);
+        result("lone_gather_latency", $sformatf("%0d cycles", first.response - first.transfer));
       second = gather((round + 3) % SORT_LANES, handle, 1'b0, 1);
       dropped = update(round % 2, handle, '1);
       void'(gather((round + 5) % SORT_LANES, handle, 1'b1, 1));
       drain("stale after release");
       stale_handles.push_back(handle);
     end
+    result("freed_slot_stale", "8 freed slots: later gathers, updates and releases of the handle are stale");
 
     // Requests of two lanes for one bank in one cycle into empty buffers are checked lower lane first
     for (int round = 0; round < 4; round++) begin
@@ -1047,6 +1219,7 @@ module hos_tb;
       same_cycle(first, second, "gather then release");
       stale_handles.push_back(handle);
     end
+    result("same_cycle_checks", "4 rounds of double release, two gathers, release then gather, gather then release");
 
     // Release and gather of one handle a cycle apart: order free
     for (int round = 0; round < 4; round++) begin
@@ -1058,6 +1231,68 @@ module hos_tb;
       void'(gather(7, handle, 1'b1));
     end
     drain("release races");
+    result("release_races", "4 releases followed a cycle later by a gather and a second release");
+
+    // Updates overtaken by a release sent in the cycle of their completion, under reads of the same sub-bank
+    index = largest_pool(0);
+    require_pool(index, 10, "overtaken updates");
+    for (int round = 0; round < 8; round++) begin
+      hos_update overtaken;
+      hos_request freeing;
+      if (!pool_take(index, 0, handle)) begin
+        fail("no handle left for the overtaken update");
+        break;
+      end
+      for (int step = 0; step < 4; step++) begin
+        @(tick);
+        for (int lane = 4; lane < SORT_LANES; lane++)
+          if (pool_pick(index, 0, other))
+            void'(gather(lane, other, 1'b0));
+      end
+      overtaken = update(round % 2, handle, mask_t'($urandom_range(1, 254)));
+      started = cycle;
+      while (overtaken.done == NEVER) begin
+        @(tick);
+        check_progress(started, "overtaken update");
+        for (int lane = 4; lane < SORT_LANES; lane++)
+          if (sort_queue[lane].size() < 2 && pool_pick(index, 0, other))
+            void'(gather(lane, other, 1'b0));
+      end
+      freeing = gather(round % 4, handle, 1'b1, 0);
+      drain("overtaken update");
+      if (freeing.transfer != overtaken.done)
+        fail($sformatf("cycle %0d: release sent %0d cycles after the completion, not in its cycle", freeing.transfer,
+                       freeing.transfer - overtaken.done));
+    end
+    result("overtaken_updates", "8 releases sent in the cycle of an update's completion returned the update");
+
+
+    // A released handle: one more stale update than the sub-bank has write credits, then a valid update
+    index = largest_pool(2);
+    require_pool(index, 2, "stale update credits");
+    void'(pool_take(index, 0, handle));
+    other = pool[index][0];
+    drain("before the stale update credits");
+    ring_cycles(16);
+    ring_read(REG_STALE_UPDATES, stale_before);
+    void'(gather(0, handle, 1'b1, 0));
+    drain("release before the stale updates");
+    for (int count = 0; count <= QUEUE_DEPTH; count++)
+      void'(update(0, handle, mask_t'($urandom_range(1, 255))));
+    valid_update = update(0, other, 8'h81);
+    drain("stale updates of a released handle");
+    ring_cycles(16);
+    ring_read(REG_STALE_UPDATES, stale_after);
+    request = gather(1, other, 1'b0, 0);
+    drain("gather after the stale updates");
+    result("stale_update_credits", $sformatf("STALE_UPDATES rose by %0d after %0d stale updates to bank %0d sub-bank %0d",
+                                             stale_after - stale_before, QUEUE_DEPTH + 1, index / SUB_BANKS,
+                                             index % SUB_BANKS));
+    if (stale_after - stale_before != QUEUE_DEPTH + 1)
+      fail($sformatf("STALE_UPDATES rose by %0d, %0d updates of a released handle", stale_after - stale_before,
+                     QUEUE_DEPTH + 1));
+    if (request.seen_data[31:0] != valid_update.data[31:0] || request.seen_data[255:224] != valid_update.data[255:224])
+      fail($sformatf("gather of %06h misses the valid update sent after the stale ones", other));
 
     // Dropped updates must return their write credits
     indexes[0] = 0;
@@ -1092,6 +1327,7 @@ module hos_tb;
     for (int i = 0; i < pool[indexes[1]].size(); i++)
       void'(gather(i % SORT_LANES, pool[indexes[1]][i], 1'b0));
     drain("gathers after the stale updates");
+    result("many_stale_updates", $sformatf("%0d stale updates to two sub-banks, then 32 valid ones", QUEUE_DEPTH * 16 + 40));
 
     // Old handles of freed slots stay stale while the slots are reused
     release_all();
@@ -1099,6 +1335,7 @@ module hos_tb;
     foreach (stale_handles[i])
       void'(gather(i % SORT_LANES, stale_handles[i], i % 3 == 0));
     drain("old handles");
+    result("old_handles", $sformatf("%0d handles of freed slots stale after 512 allocates", stale_handles.size()));
     check_counters("after the stale handles");
   endtask
 
@@ -1162,6 +1399,14 @@ module hos_tb;
   // A full store holds allocates back while updates go on
   task automatic test_full();
     handle_t handle;
+    handle_t reader;
+    handle_t writer;
+    int index;
+    longint ready_fell;
+    longint allocate_fell;
+    hos_update waiting[$];
+    hos_allocation placed[$];
+    hos_request request;
     longint responses;
     longint updates_before;
     longint started;
@@ -1200,7 +1445,7 @@ module hos_tb;
     if (model.update_completions - updates_before < 120)
       fail($sformatf("only %0d updates completed in 120 cycles while allocates waited",
                      model.update_completions - updates_before));
-    $display("RESULT full: %0d updates completed while allocates waited", model.update_completions - updates_before);
+    result("updates_while_full", $sformatf("%0d updates completed while allocates waited", model.update_completions - updates_before));
 
     // One free slot: exactly one allocate gets it
     void'(pool_take_any(0, handle));
@@ -1208,12 +1453,70 @@ module hos_tb;
     cycles(40);
     if (model.allocate_responses != responses + 1)
       fail($sformatf("one freed slot gave %0d allocate responses", model.allocate_responses - responses));
+    result("one_free_slot", $sformatf("%0d allocate answered of 6 waiting", model.allocate_responses - responses));
     // Free five more for the rest
     for (int count = 0; count < 5; count++) begin
       void'(pool_take_any(0, handle));
       void'(gather(count, handle, 1'b1, 0));
     end
     drain("allocates after releases");
+
+    // Busy sub-bank: the only free slots are in one sub-bank, whose writes a read stream holds back. The updates
+    // spend its write credits, so the allocates must wait in their buffers until the stream stops.
+    index = largest_pool(2);
+    require_pool(index, 8, "busy sub-bank");
+    for (int count = 0; count < 6; count++) begin
+      void'(pool_take(index, 0, handle));
+      void'(gather(count, handle, 1'b1, 0));
+    end
+    drain("releases in the busy sub-bank");
+    reader = pool[index][0];
+    writer = pool[index][1];
+    responses = model.allocate_responses;
+    ready_fell = NEVER;
+    allocate_fell = NEVER;
+    for (int step = 0; step < 400; step++) begin
+      @(tick);
+      stream_gathers(reader);
+      if (step < 20)
+        continue;
+      if (ready_fell == NEVER) begin
+        for (int lane = 0; lane < COMMIT_LANES; lane++)
+          if (update_queue[lane].size() < 2)
+            waiting.push_back(update(lane, writer, mask_t'($urandom_range(1, 255))));
+        if (commit_update_ready == '0) begin
+          ready_fell = cycle;
+          for (int count = 0; count < 3; count++)
+            for (int lane = 0; lane < COMMIT_LANES; lane++)
+              placed.push_back(allocate(lane));
+        end
+        continue;
+      end
+      if (allocate_fell == NEVER && commit_alloc_ready == '0)
+        allocate_fell = cycle;
+      if (revision != "A0")
+        continue;
+      if (allocate_fell != NEVER && commit_alloc_ready != '0)
+        fail($sformatf("cycle %0d: busy sub-bank: commit_alloc_ready %b rose while the reads went on", cycle,
+                       commit_alloc_ready));
+      if (model.allocate_responses != responses)
+        fail($sformatf("cycle %0d: busy sub-bank: an allocate was answered with no write credit left", cycle));
+    end
+    drain("busy sub-bank");
+    result("busy_sub_bank_allocate", $sformatf("revision %s, update ready fell in cycle %0d, allocate ready in cycle %0d, %0d allocates and %0d updates answered after the reads",
+                                               revision, ready_fell, allocate_fell, model.allocate_responses - responses,
+                                               waiting.size()));
+    if (ready_fell == NEVER || allocate_fell == NEVER)
+      fail("busy sub-bank: commit_update_ready or commit_alloc_ready never fell");
+    foreach (placed[i])
+      if (placed[i].handle[HANDLE_BITS-1 -: 4] != 4'(index))
+        fail($sformatf("busy sub-bank: allocate got %06h outside bank %0d sub-bank %0d", placed[i].handle,
+                       index / SUB_BANKS, index % SUB_BANKS));
+    request = gather(7, writer, 1'b0, 0);
+    drain("gather after the busy sub-bank");
+    if (request.seen_data != model.objects[writer].versions[$])
+      fail($sformatf("busy sub-bank: gather of %06h misses some of the %0d updates", writer, waiting.size()));
+
     release_all();
     for (int count = 0; count < 64; count++)
       void'(gather(count % SORT_LANES, dead[$urandom_range(dead.size() - 1)], 1'b0, 1));
@@ -1222,7 +1525,7 @@ module hos_tb;
   endtask
 
   // Core reset alone in mid-traffic, with CONTROL written once, twice and during the reset
-  task automatic core_reset_case(int writes, bit write_during_reset, int update_lane);
+  task automatic core_reset_case(string name, int writes, bit write_during_reset, int update_lane);
     longint released;
     hos_allocation first_allocate;
     hos_update first_update;
@@ -1295,12 +1598,13 @@ module hos_tb;
       fail($sformatf("allocates after CONTROL 41 reached banks %b", banks_seen));
     write_control(CONTROL_RESET);
     release_all();
+    result(name, $sformatf("first allocate taken %0d cycles after rst_n rose", first_allocate.transfer - released));
   endtask
 
   task automatic test_core_reset();
-    core_reset_case(1, 0, 1);
-    core_reset_case(2, 0, 0);
-    core_reset_case(0, 1, 1);
+    core_reset_case("core_reset_one_write", 1, 0, 1);
+    core_reset_case("core_reset_two_writes", 2, 0, 0);
+    core_reset_case("core_reset_write_during", 0, 1, 1);
     check_counters("after the core resets");
   endtask
 
@@ -1385,7 +1689,7 @@ module hos_tb;
     foreach (seen[j])
       if (seen_cycle[j] > asserted + 3 && seen_cycle[j] <= released)
         fail($sformatf("ring cycle %0d: ring output valid during the ring reset", seen_cycle[j]));
-    $display("RESULT ring reset: first packet handled %0d ring cycles after ring_rst_n rose", first_handled);
+    result("ring_reset", $sformatf("first packet handled %0d ring cycles after ring_rst_n rose", first_handled));
     if (first_handled < 0 || first_handled > 3)
       fail($sformatf("first packet after the ring reset handled %0d ring cycles after it ended", first_handled));
 
@@ -1508,6 +1812,7 @@ module hos_tb;
     automatic int seed = 1;
     automatic real limit_us = 60.0;
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("revision=%s", revision));
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     if (test_name == "wrap")
