@@ -23,7 +23,8 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
 if {![info exists ::port_drivers] || $::port_drivers} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
-set_load 5 [all_outputs]
+# The top wire up to its first repeater (partition budget file)
+set_load 20 [all_outputs]
 
 # Partition ports, 70% of the period outside
 source /opt/signoff/sdc.tcl

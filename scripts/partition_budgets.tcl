@@ -8,6 +8,7 @@ set scan_period 10000
 set partition_share 0.70
 set scan_share 0.40
 set ring_share 0.45
+set partition_output_load 20
 
 set outside [expr {round($partition_share * $period)}]
 set inside [expr {$period - $outside}]
@@ -99,6 +100,11 @@ partition's constraints give its ports [expr {round(100 * $partition_share)}]% o
 leaves $inside ps inside the partition for the flop's clock-to-output or setup and
 its wire to the pin. The same share holds in shift mode, where the partitions are
 clocked by scan_clk ($scan_period ps), so $scan_outside ps lie outside.
+
+Every partition output is constrained with a load of $partition_output_load fF, which stands
+for the top wire up to its first repeater. With the top's 5 fF the flow left
+small inverters on the pins, and the long top wires then cost over 200 ps
+inside the partition's timing view.
 
 From these we get what the top has for each kind of crossing:
 

@@ -31,7 +31,7 @@ modes = ["func"]
 input_ns = [0.0, 0.636]
 output_ns = [0.0, 0.636]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5
+load_ff = 20
 
 [[timing.port]]
 name = "*"
@@ -39,4 +39,4 @@ modes = ["shift"]
 input_ns = [0.0, 7.0]
 output_ns = [0.0, 7.0]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5
+load_ff = 20
