@@ -40,7 +40,7 @@ package hos_pkg;
   localparam int RING_DATA_BITS = 32;
 
   // Scan chains per level
-  localparam int BANK_SCAN_CHAINS = 5;
+  localparam int BANK_SCAN_CHAINS = 6;
   localparam int XBAR_SCAN_CHAINS = 7;
   localparam int TOP_OWN_SCAN_CHAINS = 3;
   localparam int TOP_SCAN_CHAINS = BANKS * BANK_SCAN_CHAINS + XBAR_SCAN_CHAINS + TOP_OWN_SCAN_CHAINS;

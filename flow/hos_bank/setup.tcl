@@ -9,11 +9,13 @@ set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$root/build
 set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "$root/constraints/$design.func.sdc"}]
 file mkdir $results/reports
 
-# Outline: 2244 sites by 606 rows of core, 1.08 um to the die edge on every side
+# Outline: 2310 sites by 606 rows of core, 1.08 um to the die edge on every side.
+# The width gives 52% for 7,358 um2 of placed cells and taps: 7358 / 0.52 + 6224 of SRAMs
+# over 163.62 um of height.
 set site_width 0.054
 set row_height 0.27
 set margin 1.08
-set core_width [expr {2244 * $site_width}]
+set core_width [expr {2310 * $site_width}]
 set core_height [expr {606 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
@@ -32,7 +34,7 @@ set pin_layer M5
 # Supply straps: vertical M5 pairs, which are also the block's pins
 set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 
-set scan_chains 5
+set scan_chains [package_value BANK_SCAN_CHAINS]
 set scan_port_edge south
 
 set place_density 0.60

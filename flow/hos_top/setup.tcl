@@ -24,16 +24,6 @@ set timing [setting TOP_TIMING 1]
 set signal_layers M2-M7
 
 # The top's own chains follow the partitions' on the scan ports
-proc package_value {name} {
-  global root
-  set file [open $root/rtl/hos_pkg.sv]
-  set text [read $file]
-  close $file
-  if {![regexp "localparam int $name = (\[0-9\]+);" $text -> value]} {
-    error "no $name in hos_pkg.sv"
-  }
-  return $value
-}
 set scan_chains [package_value TOP_OWN_SCAN_CHAINS]
 set scan_first_chain [expr {[package_value BANKS] * [package_value BANK_SCAN_CHAINS] + [package_value XBAR_SCAN_CHAINS]}]
 

@@ -26,7 +26,7 @@ set pin_layer M5
 set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set strap_m6 {width 0.288 spacing 0.096 pitch 10.8 offset 1.0}
 
-set scan_chains 7
+set scan_chains [package_value XBAR_SCAN_CHAINS]
 set scan_port_edge north
 
 set place_density 0.62

@@ -38,3 +38,15 @@ proc dict_options {values} {
   }
   return $options
 }
+
+# A size from the RTL package
+proc package_value {name} {
+  global root
+  set file [open $root/rtl/hos_pkg.sv]
+  set text [read $file]
+  close $file
+  if {![regexp "localparam int $name = (\[0-9\]+);" $text -> value]} {
+    error "no $name in hos_pkg.sv"
+  }
+  return $value
+}
