@@ -47,3 +47,21 @@ was widened afterwards (see the run table). Timing is at SS with ideal clocks
 and placement wire estimates, and the SRAM's view is typical only, so these
 are estimates. Global routing of this top gave 51 tracks of overflow and a
 worst slack of -179 ps, which the routing stage must take up.
+
+The bank's core then went from 2,244 to 2,310 sites (124.74 um), which gives
+52% for the placed area, and its flops (10,138 with the check stage) were
+split over six chains of 1,690 in place of five of 2,028. The rebuilt levels:
+
+=====================  ==============  ==============  ==============
+After the wider bank   Bank            Crossbar        Top
+=====================  ==============  ==============  ==============
+Worst setup slack      +36.3 ps        +4.3 ps         -5.7 ps
+Total negative slack   0               0               -5.7 ps
+Utilization            51.8%           51.3%           17.3% (strip)
+Global-route overflow  not run         not run         142 tracks
+=====================  ==============  ==============  ==============
+
+The top's one failing endpoint is within the 45 ps that the trial netlist
+allows. Its global route gave a worst slack of -179.5 ps, again on the east
+banks' channels into the crossbar. The floorplan check passes all 20 of its
+checks on these three layouts.

@@ -1,0 +1,169 @@
+Runs
+====
+
+One row per run that decided something. Timing is the worst setup slack and
+the total negative slack at SS (0.63 V, 100 C) with 5% derates and 30 ps of
+setup uncertainty; before a clock tree the clocks are ideal. "Report" is the
+synthesis tool's own timing report, "estimate" its layout estimate. Overflow
+is the global router's, in tracks. Area is the standard-cell area including
+taps (synthesis: without taps). No run has reached a clock tree, hold repair,
+detailed routing or DRC yet, so those columns hold "not run". The SRAM has a
+typical timing view only, so every figure is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 14 10 10 8 8 6 10
+
+   * - Record
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - *First synthesis of every level*
+     - bank
+     - synthesis, depth 4
+     - -144 report, -29 estimate
+     -
+     - not run
+     - not run
+     - not run
+     - 5,897
+   * - *First synthesis of every level*
+     - crossbar
+     - synthesis
+     - +17 report, +1 estimate
+     -
+     - not run
+     - not run
+     - not run
+     - 5,893
+   * - *First synthesis of every level*
+     - top
+     - synthesis
+     - -11 report, +1 estimate
+     -
+     - not run
+     - not run
+     - not run
+     - 2,873
+   * - *First placed bank*
+     - bank
+     - placement
+     - -36.9
+     - -516
+     - not run
+     - not run
+     - not run
+     - 7,079
+   * - *First placed crossbar*
+     - crossbar
+     - placement
+     - -59.1
+     - -2,567
+     - not run
+     - not run
+     - not run
+     - 7,255
+   * - *Bank: check stage*
+     - bank
+     - synthesis
+     - -39 report, +3 estimate
+     -
+     - not run
+     - not run
+     - not run
+     - 5,997
+   * - *Crossbar: allocation path*
+     - crossbar
+     - placement
+     - -34.4
+     - -269
+     - not run
+     - not run
+     - not run
+     - not recorded
+   * - *Bank: offer refill*
+     - bank
+     - placement
+     - -95.9 before, -42.0 after
+     - -2,348, -415
+     - not run
+     - not run
+     - not run
+     - 7,245 before
+   * - *hos_top: floorplan and first placement*
+     - top
+     - placement, global-route trial
+     - -161.3
+     - -799
+     - not run
+     - 36,311
+     - not run
+     - 3,501
+   * - *hos_top: placement timing*
+     - top
+     - placement
+     - +10.1
+     - 0
+     - not run
+     - not run
+     - not run
+     - 5,179
+   * - *hos_top: congestion*
+     - top
+     - global route
+     - -221.8
+     -
+     - not run
+     - 86,349 before, 4 after
+     - not run
+     - 5,179
+   * - *Setup repair and the partition output load*
+     - bank
+     - placement
+     - -108.4 before, +41.9 after
+     - 0
+     - not run
+     - not run
+     - not run
+     - 7,357
+   * - *Setup repair and the partition output load*
+     - crossbar
+     - placement
+     - +4.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - 7,453
+   * - *Setup repair and the partition output load*
+     - top
+     - placement, global-route trial
+     - +57.2 placed, -179.0 routed globally
+     - 0 placed
+     - not run
+     - 51
+     - not run
+     - 5,107
+   * - *Setup repair and the partition output load*, wider bank
+     - bank
+     - placement
+     - +36.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - 7,342
+   * - *Setup repair and the partition output load*, wider bank
+     - top
+     - placement, global-route trial
+     - -5.7 placed, -179.5 routed globally
+     - -5.7 placed
+     - not run
+     - 142
+     - not run
+     - 5,068
