@@ -25,9 +25,11 @@ are named by their plusargs (``test=NAME``); run records are in ``runs/``.
      - high
      - Five entries per channel. The check stage added to the bank lies
        before the read queue, so the loop stays at five cycles.
-     - ``test=warps`` asserts eight records in every steady-state cycle of
-       at least 64 cycles; ``test=workload`` prints
-       ``gather_records_per_cycle``, held to at least 7.9 by the top's goal.
+     - ``test=warps`` (``warps_fixed_sub_banks``,
+       ``warps_rotating_sub_banks``) asserts eight records in every
+       steady-state cycle of at least 64; ``test=workload`` prints
+       ``gather_records_per_cycle`` (8.000), held to at least 7.9 by the
+       top's goal.
    * - 2
      - A registered ready can accept commits that the front end cannot
        place: both lanes updating one bank in one cycle, or two allocates
@@ -36,9 +38,8 @@ are named by their plusargs (``test=NAME``); run records are in ``runs/``.
      - Two-entry skid buffers with registered readies, at most one commit
        per bank per cycle, and an allocate leaves its buffer only with an
        offer.
-     - ``test=conflicts`` (both lanes update one bank every cycle) and
-       ``test=full`` (allocates against a store one slot from full), each
-       checked against the reference model.
+     - ``test=conflicts`` (``both_lanes_one_bank``) and ``test=full``
+       (``one_free_slot``), each checked against the reference model.
    * - 3
      - Updates have no flow control. Partial updates to one sub-bank fill
        its write queue, and the next update is lost while the ready stays
@@ -46,9 +47,9 @@ are named by their plusargs (``test=NAME``); run records are in ``runs/``.
      - high
      - A credit per write-queue entry in the front end, spent by every
        commit and returned when the entry leaves the queue.
-     - ``test=conflicts`` (back-to-back partial updates to one sub-bank
-       under a gather stream to it, no lost update); the bank pipeline model
-       in Murphi includes the credits.
+     - ``test=conflicts`` (``partial_updates_under_gathers``,
+       ``a0_write_wait``); the bank pipeline model in Murphi includes the
+       credits.
    * - 4
      - The offer refill loop is four cycles, so two offers per bank give
        exactly two commits per cycle with no margin.
@@ -56,8 +57,9 @@ are named by their plusargs (``test=NAME``); run records are in ``runs/``.
      - Three offers per bank in different sub-banks. The refill was later
        moved one cycle back for timing, which makes the loop five cycles and
        the capacity 2.4 allocates per cycle.
-     - ``test=workload`` prints ``commit_records_per_cycle``, held to at
-       least 1.9 by the top's goal.
+     - ``test=workload`` prints ``commit_records_per_cycle`` (2.000), held
+       to at least 1.9 by the top's goal; ``test=warps``
+       (``allocate_stream``) takes two allocates in 1,024 of 1,024 cycles.
    * - 5
      - The ring crossing does not survive a reset of one domain: a ring
        reset loads the default control value into the core, and a core
@@ -66,9 +68,9 @@ are named by their plusargs (``test=NAME``); run records are in ``runs/``.
      - The ring-side control register, the toggles and the status shadow
        are reset by the core reset synchronized into the ring domain, and
        control writes are refused while it lasts.
-     - ``test=ring_reset`` and ``test=core_reset`` (a ring reset after a
-       control write, a core reset after one and after two writes, a write
-       during a core reset).
+     - ``test=ring_reset`` (``ring_reset``) and ``test=core_reset``
+       (``core_reset_one_write``, ``core_reset_two_writes``,
+       ``core_reset_write_during``).
    * - 6
      - The rows north of the bank's macros would reach about 70% with the
        write queues there, against 52%.
@@ -100,7 +102,8 @@ are named by their plusargs (``test=NAME``); run records are in ``runs/``.
      - high
      - Separate allocate and update buffers on each lane, each with its own
        registered ready (``commit_alloc_ready``, ``commit_update_ready``).
-     - ``test=full`` keeps transferring updates while allocates wait.
+     - ``test=full`` (``updates_while_full``) keeps transferring updates
+       while allocates wait.
    * - 10
      - An accepted update waiting for a credit can be overtaken by a later
        gather with release, and is then dropped as stale. No port shows when
@@ -109,28 +112,28 @@ are named by their plusargs (``test=NAME``); run records are in ``runs/``.
      - Every update gets a completion on its lane's response port when it
        leaves for the bank. A gather transferred from the cycle of the
        completion on includes it.
-     - ``test=stale`` gathers with release right after an update's
-       completion, against the reference model.
+     - ``test=stale`` (``overtaken_updates``) gathers with release in the
+       cycle of an update's completion.
    * - 11
      - A stale update spends a write credit that never returns, so after
        QUEUE_DEPTH stale updates a sub-bank takes no more writes.
      - high
      - The stale update is queued with a drop mark and leaves the queue
        without an SRAM write, returning its credit.
-     - ``test=stale`` sends many times QUEUE_DEPTH stale updates to a few
-       sub-banks, then normal updates there.
+     - ``test=stale`` (``stale_update_credits``, ``many_stale_updates``).
    * - 12
      - With lane 0 first, an older update on lane 1 can be applied after a
        newer one on lane 0 to the same slot.
      - medium
      - Updates leave in transfer order across both lanes, lane 0 first in a
        tie.
-     - ``test=conflicts`` (the two-lane, two-slot sequence of the case).
+     - ``test=conflicts`` (``lane_order``), the two-lane, two-slot sequence
+       of the case.
    * - 13
      - A 6-bit generation wraps after 64 reuses, under a microsecond, and a
        kept stale handle then passes the check.
      - high
      - A 12-bit generation and a 22-bit handle. A handle must not be used
        more than 30,000 cycles after the release of its slot.
-     - ``test=wrap`` keeps a stale handle stale across the reuses of its
-       slot.
+     - ``test=wrap`` keeps a stale handle stale across 4,096 reuses of its
+       slot; ``test=stale`` (``old_handles``).

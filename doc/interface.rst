@@ -338,7 +338,10 @@ Partition ports
 
 Every partition port is registered inside the partition, and every top port
 that drives a partition comes from a register. A partition port therefore has
-no logic between its pin and a flop on either side.
+no logic between its pin and a flop on either side, with one exception: the
+crossbar's ``in_valid`` and ``in_group`` also feed its head-request registers
+through a few gates, so that a record can be switched in the cycle after it
+arrives.
 
 hos_bank (placed four times)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

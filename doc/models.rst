@@ -171,9 +171,11 @@ Generation wrap in flight
 Tests for the testbench
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Each finding, and the A0 wait, has a directed test at the top ports. Every
-record, handle, completion and counter is checked against the reference
-model.
+The first two findings and the A0 wait have directed tests at the top ports.
+Every record, handle, completion and counter is checked against the reference
+model. The generation wrap in flight needs a request to wait longer than the
+30,000-cycle bound that the interface specification now states, so its
+outcome is not specified and it has no bench test.
 
 =====================================  ==========================================================
 Test                                   Stimulus and expected result
@@ -190,11 +192,6 @@ stale updates return credits           Release a handle, then send QUEUE_DEPTH +
                                        record in the same sub-bank. Every update gets its
                                        completion, STALE_UPDATES counts QUEUE_DEPTH + 1, and a
                                        later gather returns the valid update.
-request held across a generation wrap  Hold lane 7's gather of handle H in bank 0 by keeping
-                                       lanes 0 to 6 on bank 0 every cycle, while H's slot is
-                                       released and reallocated 4,096 times (about 33,000
-                                       cycles). When lane 7's gather is answered it must be
-                                       stale, as for any gather checked after the release.
 A0 write wait                          In A0, gather one record of a sub-bank at the full rate
                                        and send updates to another record of that sub-bank.
                                        ``commit_update_ready`` falls once QUEUE_DEPTH updates
