@@ -5,9 +5,25 @@ PARTITIONS := hos_bank hos_xbar
 PARTITION_LIB := $(wildcard flow/lib/*.tcl)
 PICTURE_TOOL ?= openroad
 
+# Views for the top come from the placed database unless a later stage is named
+# (views-LEVEL writes them from 6_final)
+ABSTRACT_STAGE ?= 3_place
+
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+GDS_MERGE := $(PYTHON_EXE) flow/stages/gds_merge.py
+GDS_KIT_ARGS := --lyt $(KIT_DIR)/KLayout/asap7.lyt \
+  --lef $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,R L SL,--lef $(KIT_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef --gds $(KIT_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
+  --lef $(KIT_DIR)/lef/fakeram7_64x256.lef --allow-empty '^fakeram7_64x256$$'
+
 # $(call partition_stage,LEVEL,SCRIPT,RESULTS) runs flow/LEVEL/SCRIPT.tcl
 partition_stage = mkdir -p $(3)/logs && \
   RESULTS_DIR=$(abspath $(3)) $(call pnr_run,flow/$(1)/$(2).tcl,$(3)/logs/$(2).log) \
+  || { tail -n 20 $(3)/logs/$(2).log; exit 1; }
+
+# $(call shared_stage,LEVEL,SCRIPT,RESULTS) runs flow/stages/SCRIPT.tcl for LEVEL
+shared_stage = mkdir -p $(3)/logs && \
+  PARTITION=$(1) RESULTS_DIR=$(abspath $(3)) $(call pnr_run,flow/stages/$(2).tcl,$(3)/logs/$(2).log) \
   || { tail -n 20 $(3)/logs/$(2).log; exit 1; }
 
 define partition_rules
@@ -31,9 +47,28 @@ $$($(1)_OUT)/3_place.odb: $$($(1)_OUT)/2_gpl.odb flow/$(1)/place.tcl $$($(1)_INP
 
 $$($(1)_OUT)/3_place.def: $$($(1)_OUT)/3_place.odb
 
-# Each corner's view in a session of its own
-$$($(1)_OUT)/$(1)_%.lib: $$($(1)_OUT)/3_place.odb flow/lib/abstract.tcl
-	mkdir -p $$($(1)_OUT)/logs && PARTITION=$(1) CORNER=$$* RESULTS_DIR=$$(abspath $$($(1)_OUT)) \
+$$($(1)_OUT)/4_cts.odb: $$($(1)_OUT)/3_place.odb flow/$(1)/cts.tcl flow/stages/clock.tcl $$($(1)_INPUTS)
+	$$(call partition_stage,$(1),cts,$$($(1)_OUT))
+
+$$($(1)_OUT)/5_1_grt.odb: $$($(1)_OUT)/4_cts.odb flow/stages/global_route.tcl $$($(1)_INPUTS)
+	$$(call shared_stage,$(1),global_route,$$($(1)_OUT))
+
+$$($(1)_OUT)/5_2_route.odb: $$($(1)_OUT)/5_1_grt.odb flow/stages/detail_route.tcl
+	$$(call shared_stage,$(1),detail_route,$$($(1)_OUT))
+
+$$($(1)_OUT)/5_3_fill.odb: $$($(1)_OUT)/5_2_route.odb flow/stages/fill.tcl
+	$$(call shared_stage,$(1),fill,$$($(1)_OUT))
+
+$$($(1)_OUT)/6_final.odb $$($(1)_OUT)/6_final.def &: $$($(1)_OUT)/5_3_fill.odb flow/stages/final.tcl
+	$$(call shared_stage,$(1),final,$$($(1)_OUT))
+
+$$($(1)_OUT)/6_final.gds: $$($(1)_OUT)/6_final.def flow/stages/gds_merge.py
+	$$(GDS_MERGE) --def $$< $$(GDS_KIT_ARGS) --out $$@ > $$($(1)_OUT)/logs/gds.log 2>&1 \
+	  || { tail -n 20 $$($(1)_OUT)/logs/gds.log; exit 1; }
+
+# Each corner's view in a session of its own, from ABSTRACT_STAGE
+$$($(1)_OUT)/$(1)_%.lib: $$($(1)_OUT)/$$(ABSTRACT_STAGE).odb flow/lib/abstract.tcl
+	mkdir -p $$($(1)_OUT)/logs && PARTITION=$(1) CORNER=$$* STAGE=$$(ABSTRACT_STAGE) RESULTS_DIR=$$(abspath $$($(1)_OUT)) \
 	  $$(call pnr_run,flow/lib/abstract.tcl,$$($(1)_OUT)/logs/views_$$*.log) \
 	  || { tail -n 20 $$($(1)_OUT)/logs/views_$$*.log; exit 1; }
 
@@ -43,8 +78,14 @@ $$($(1)_OUT)/3_place.png: $$($(1)_OUT)/3_place.def flow/lib/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$$< PICTURE_PNG=$$(abspath $$@) \
 	  $$(PICTURE_TOOL) -exit -no_init -no_splash flow/lib/picture.tcl > $$($(1)_OUT)/logs/picture.log 2>&1
 
-.PHONY: place-$(1) abstract-$(1) picture-$(1)
+.PHONY: place-$(1) cts-$(1) route-$(1) final-$(1) gds-$(1) views-$(1) abstract-$(1) picture-$(1)
 place-$(1): $$($(1)_OUT)/3_place.odb
+cts-$(1): $$($(1)_OUT)/4_cts.odb
+route-$(1): $$($(1)_OUT)/5_3_fill.odb
+final-$(1): $$($(1)_OUT)/6_final.def
+gds-$(1): $$($(1)_OUT)/6_final.gds
+views-$(1): $$($(1)_OUT)/6_final.odb
+	$$(MAKE) abstract-$(1) ABSTRACT_STAGE=6_final
 abstract-$(1): $$($(1)_OUT)/$(1).lef $$(foreach corner,ss tt ff,$$($(1)_OUT)/$(1)_$$(corner).lib)
 picture-$(1): $$($(1)_OUT)/3_place.png
 endef

@@ -38,3 +38,14 @@ set scan_chains [package_value BANK_SCAN_CHAINS]
 set scan_port_edge south
 
 set place_density 0.60
+
+# Clock tree. The SRAMs hang on the register tree, clocked sram_clock_lead ps
+# ahead of the registers' mean, which takes most of their 50 ps of hold.
+set clock_max_skew 30
+set clock_max_slew 45
+set sram_clock_lead 40
+
+# Repair after the tree and after global routing
+set setup_margin 10
+set output_slew_limit 60
+set hold_margin 5

@@ -30,3 +30,12 @@ set scan_chains [package_value XBAR_SCAN_CHAINS]
 set scan_port_edge north
 
 set place_density 0.62
+
+# Clock tree
+set clock_max_skew 30
+set clock_max_slew 45
+
+# Repair after the tree and after global routing
+set setup_margin 10
+set output_slew_limit 60
+set hold_margin 5

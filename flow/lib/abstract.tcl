@@ -4,6 +4,7 @@
 
 set partition $::env(PARTITION)
 set corner $::env(CORNER)
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "3_place"}]
 source [file dirname [info script]]/../$partition/setup.tcl
 source $root/flow/lib/checks.tcl
 
@@ -11,10 +12,21 @@ source $root/flow/lib/checks.tcl
 set ::port_drivers 0
 
 read_kit_liberty $corner
-read_db $results/3_place.odb
+read_db $results/$stage.odb
+if {$stage ne "3_place"} {
+  set ::clock_tree_built 1
+}
 read_sdc_checked $sdc
 set_kit_estimates
-estimate_parasitics -placement
+if {[string match 6_* $stage]} {
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} elseif {$stage ne "3_place"} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name ${design}_$corner $results/${design}_$corner.lib
 if {$corner eq "ss"} {

@@ -25,20 +25,29 @@ proc read_kit_lef {} {
   }
 }
 
-proc read_kit_liberty {corner} {
+# With scene set, each file is read for that corner of a multi-corner session
+proc read_kit_liberty {corner {scene ""}} {
   global nldm corner_tag flavour_lib macro_masters
   set tag $corner_tag($corner)
+  set options [expr {$scene eq "" ? {} : [list -corner $scene]}]
   foreach flavour [array names flavour_lib] {
     set vt $flavour_lib($flavour)
     foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
                    OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
                    SEQ_%s_%s_nldm_220123.lib} {
-      read_liberty $nldm/asap7sc7p5t_[format $group $vt $tag]
+      read_liberty {*}$options $nldm/asap7sc7p5t_[format $group $vt $tag]
     }
   }
   # The SRAM has one typical view, so its arcs are the same at every corner
   foreach macro $macro_masters {
-    read_liberty $nldm/$macro.lib
+    read_liberty {*}$options $nldm/$macro.lib
+  }
+}
+
+proc read_kit_corners {corners} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    read_kit_liberty $corner $corner
   }
 }
 

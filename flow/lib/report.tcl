@@ -113,3 +113,84 @@ proc overlap {box x0 y0 x1 y1} {
   }
   return [expr {double($dx) * $dy}]
 }
+
+# Worst slack and total negative slack (ps) of one corner and side
+proc corner_slack {corner delay} {
+  set ends [find_timing_paths -scenes $corner -path_delay $delay -group_path_count 1000000 \
+    -endpoint_path_count 1 -slack_max 0]
+  set worst [expr {$ends eq "" ? 1e30 : 0}]
+  set total 0.0
+  foreach end $ends {
+    set slack [get_property $end slack]
+    set worst [expr {min($worst, $slack)}]
+    set total [expr {$total + $slack}]
+  }
+  if {$worst == 1e30} {
+    set worst [get_property [lindex [find_timing_paths -scenes $corner -path_delay $delay] 0] slack]
+  }
+  return [list $worst $total [llength $ends]]
+}
+
+# Hold at the SRAM inputs at one corner: worst slack and failing pins
+proc macro_hold {corner} {
+  set macros {}
+  foreach master $::macro_masters {
+    lappend macros {*}[get_cells -quiet -filter "ref_name == $master"]
+  }
+  if {[llength $macros] == 0} {
+    return {0 0 0}
+  }
+  set pins [get_pins -of_objects $macros -filter "direction == input"]
+  set ends [find_timing_paths -scenes $corner -path_delay min -to $pins -group_path_count 100000 -endpoint_path_count 1]
+  set worst 1e30
+  set failing 0
+  foreach end $ends {
+    set slack [get_property $end slack]
+    set worst [expr {min($worst, $slack)}]
+    if {$slack < 0} {
+      incr failing
+    }
+  }
+  return [list $worst $failing [llength $ends]]
+}
+
+# Stage reports behind the clock tree, at both corners
+proc report_clocked_stage {stage {estimate placement}} {
+  global results
+  set reports $results/reports
+  if {$estimate ne "none"} {
+    estimate_parasitics -$estimate
+  }
+
+  foreach corner {ss ff} {
+    report_checks -path_delay max -scenes $corner -group_path_count 10 -endpoint_path_count 1 \
+      -fields {slew cap input_pins fanout} -digits 1 > $reports/${stage}_setup_$corner.rpt
+    report_checks -path_delay min -scenes $corner -group_path_count 10 -endpoint_path_count 1 \
+      -fields {slew cap input_pins fanout} -digits 1 > $reports/${stage}_hold_$corner.rpt
+    report_clock_skew -setup -corner $corner -digits 1 > $reports/${stage}_skew_$corner.rpt
+    report_clock_latency -corner $corner -digits 1 > $reports/${stage}_latency_$corner.rpt
+  }
+
+  set summary [open $reports/${stage}_summary.txt w]
+  foreach corner {ss ff} {
+    foreach {delay side} {max setup min hold} {
+      lassign [corner_slack $corner $delay] worst total count
+      puts $summary [format "%s_%s_worst_slack_ps %.1f" $side $corner $worst]
+      puts $summary [format "%s_%s_total_negative_slack_ps %.1f" $side $corner $total]
+      puts $summary "${side}_${corner}_violations $count"
+    }
+    lassign [macro_hold $corner] worst failing pins
+    if {$pins == 0} {
+      continue
+    }
+    puts $summary [format "sram_hold_%s_worst_slack_ps %.1f" $corner $worst]
+    puts $summary "sram_hold_${corner}_failing_pins $failing"
+  }
+  puts $summary [format "core_utilization_pct %.2f" [expr {100 * [core_utilization]}]]
+  puts $summary [format "cell_area_um2 %.1f" [cell_area]]
+  dict for {key value} [cell_counts] {
+    puts $summary "$key $value"
+  }
+  close $summary
+  puts [read [set file [open $reports/${stage}_summary.txt]]][close $file]
+}

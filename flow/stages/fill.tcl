@@ -1,0 +1,19 @@
+# Fill every gap in the rows, and time the routed partition on extracted wires
+
+source [file dirname [info script]]/../$::env(PARTITION)/setup.tcl
+source $root/flow/lib/report.tcl
+
+open_clocked_stage 5_2_route
+
+# Plain fillers of every threshold flavour, since each row takes its
+# neighbours' implant. Decap cells are left out because their M1 can clash
+# with the routed wires.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement
+check_supplies {VDD VSS}
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_clocked_stage 5_3_fill none
+save_stage 5_3_fill

@@ -1,0 +1,8 @@
+# Final database, DEF and netlist of a routed partition
+
+source [file dirname [info script]]/../$::env(PARTITION)/setup.tcl
+
+read_kit_liberty ss
+read_db $results/5_3_fill.odb
+save_stage 6_final
+write_verilog $results/6_final.v

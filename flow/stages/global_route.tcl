@@ -1,0 +1,40 @@
+# Global route of a partition behind its clock tree, with repair on the
+# routed estimates and antenna repair
+
+source [file dirname [info script]]/../$::env(PARTITION)/setup.tcl
+source $root/flow/lib/report.tcl
+
+open_clocked_stage 4_cts
+set_routing_layers -signal $signal_layers -clock $signal_layers
+
+global_route -congestion_iterations 100 \
+  -congestion_report_file $results/reports/5_1_grt_congestion.rpt -verbose
+report_clocked_stage 5_1_grt_before_repair global_routing
+
+# Repair on the global routes, then legalize and update the touched routes
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_hold $hold_margin
+global_route -start_incremental
+detailed_placement
+optimize_mirroring
+check_placement
+global_route -end_incremental
+
+# ASAP7's technology LEF has no antenna rules, so the check normally finds
+# nothing; bridges are tried first because the kit has no diode cell.
+set antennas [check_antennas -report_file $results/reports/5_1_grt_antennas.rpt]
+if {$antennas > 0} {
+  repair_antennas -jumper_only
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  set antennas [check_antennas -report_file $results/reports/5_1_grt_antennas.rpt]
+}
+puts "antennas: $antennas nets over the ratio after global route"
+
+check_endpoints $results/reports/5_1_grt_endpoints.txt
+check_supplies {VDD VSS}
+report_clocked_stage 5_1_grt global_routing
+save_stage 5_1_grt
+write_guides $results/5_1_grt.guide
