@@ -110,6 +110,34 @@ equiv-hos_bank equiv-hos_xbar equiv-hos_top: equiv-%: build/synth/%/netlist.v
 	@echo "equivalence: $(or $(EQUIV_NETLIST),build/synth/$*/netlist.v) against the RTL of $*"
 	@$(call equiv_run,$*,$(or $(EQUIV_NETLIST),build/synth/$*/netlist.v),build/equiv/$*)
 
+# Equivalence of a layout netlist with the level's synthesized netlist, register by register. Together with
+# equiv-LEVEL (synthesis against the RTL) it proves the layout netlist equal to the RTL. The stitched chains
+# give registers readers that the synthesized netlist lacks; with scan_en held at 0 they are not functional,
+# so the control rule is off.
+equiv_layout_run = mkdir -p $(3)/in && work=$$(realpath $(3)) && rm -rf $$work/in/* && \
+  $(equiv_strip_scan) build/synth/$(1)/netlist.v > $$work/in/golden.v && \
+  $(equiv_strip_scan) $(2) > $$work/in/candidate.v && \
+  { echo "input_paths: ['in/golden.v', 'in/candidate.v']"; \
+    echo "verilog_design1_top: '$(1)'"; \
+    echo "verilog_design2_top: '$(1)'"; \
+    echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(SYNTH_LIBS) $(SYNTH_MACRO_LIBS),'$(realpath $(lib))'))]"; \
+    echo "registers: paired"; \
+    echo "clock: [$(EQUIV_CLOCKS_$(1))]"; \
+    echo "constants: {scan_en: 0}"; \
+    echo "control_rule: off"; \
+    echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+    echo "threads: $(THREADS)"; \
+    echo "report_json: report.json"; \
+  } > $$work/job.yaml && \
+  cd $$work && $(EQUIV) --config job.yaml > equiv.log 2>&1; \
+  status=$$?; tail -n 3 $$work/equiv.log; exit $$status
+
+.PHONY: equiv-layout-hos_bank equiv-layout-hos_xbar
+equiv-layout-hos_bank equiv-layout-hos_xbar: equiv-layout-%: build/synth/%/netlist.v
+	@test -n "$(EQUIV_NETLIST)" || { echo "equiv-layout-$*: EQUIV_NETLIST names no netlist"; exit 1; }
+	@echo "equivalence: $(EQUIV_NETLIST) against the synthesized netlist of $*"
+	@$(call equiv_layout_run,$*,$(EQUIV_NETLIST),build/equiv/$*-layout)
+
 # Every program above must be on the path; CI calls this first
 .PHONY: tools-check
 tools-check:
