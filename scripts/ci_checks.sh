@@ -41,11 +41,13 @@ for level in hos_bank hos_xbar hos_top; do
   add_chain "function-$level:signoff run signoff/$level.toml --only lock,design,bench,mutants --out build/signoff/$level.ci"
 done
 
-# The bank's flow through global placement, equivalence of its last netlist,
-# its constraints before routing, and the floorplan and scan targets
+# The bank's flow through global placement, equivalence of its last netlist with
+# the synthesized one and of that with the RTL, its constraints before routing,
+# and the floorplan and scan targets
 add_chain \
   "place-hos_bank:make ci-place-hos_bank" \
-  "equiv-hos_bank:make equiv-hos_bank EQUIV_NETLIST=build/hos_bank/ci/2_gpl.v" \
+  "equiv-layout-hos_bank:make equiv-layout-hos_bank EQUIV_NETLIST=build/hos_bank/ci/2_gpl.v" \
+  "equiv-hos_bank:make equiv-hos_bank" \
   "early-hos_bank:signoff run signoff/hos_bank.toml --early build/hos_bank/ci/2_gpl.def" \
   "floorplan-hos_bank:make check-floorplan-ci"
 
