@@ -41,14 +41,29 @@ Constant (``hos_pkg``)    Value  Meaning
 ========================  =====  ==============================================
 GEN_BITS                  12     generation bits per slot and handle
 HANDLE_BITS               22     bank 2, sub-bank 2, row 6, generation 12
-QUEUE_DEPTH               4      read and write queue entries per sub-bank
+QUEUE_DEPTH               4      write queue entries per sub-bank
+READ_QUEUE_DEPTH          8      read queue entries per sub-bank
 OFFERS                    3      free slots offered by each bank
 XBAR_BUFFER_DEPTH         5      entries per bank channel in the crossbar
+BANK_SCAN_CHAINS          6      scan chains of each bank
+XBAR_SCAN_CHAINS          7      scan chains of the crossbar
+TOP_OWN_SCAN_CHAINS       3      scan chains of the top's own flops
 ========================  =====  ==============================================
 
 QUEUE_DEPTH may be set from 4 to 12. It moves the bank's size more than any
 other constant, because the write queues (QUEUE_DEPTH entries of about 272
-bits in each of four sub-banks) are most of the bank's flops.
+bits in each of four sub-banks) are most of the bank's flops. The first
+synthesis put the bank at 39,200 cells at depth 4, 42,500 at 6 and 47,800 at
+8, so depth 4 is nearest the planned size.
+
+The read queues have a depth of their own, because a read-queue entry is only
+about 40 bits and its credit loop sets the rate. A credit spent by the front
+end in cycle 1 comes back to it in cycle 7 (dispatch register, bank port,
+lookup, check, issue, credit register, front end's copy), so a sub-bank that
+is read in every cycle needs at least six entries. The bench's warp stream on
+fixed sub-banks lost one cycle in three at four entries. We use eight rather
+than six because binary pointers leave no unreachable pointer values, without
+which the equivalence proof of the bank did not close.
 
 Commit path
 -----------

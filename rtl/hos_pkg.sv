@@ -26,7 +26,7 @@ package hos_pkg;
 
   // Bank
   localparam int QUEUE_DEPTH = 4;
-  localparam int READ_QUEUE_DEPTH = 6;
+  localparam int READ_QUEUE_DEPTH = 8;
   localparam int OFFERS = 3;
   localparam int CHANNELS = 2;
 
