@@ -167,3 +167,21 @@ typical timing view only, so every figure is an estimate.
      - 142
      - not run
      - 5,068
+   * - *Read-queue depth and the bank's equivalence proof*
+     - bank
+     - placement, eight read-queue entries
+     - +26.7
+     - 0
+     - not run
+     - not run
+     - not run
+     - 7,477
+   * - *Read-queue depth and the bank's equivalence proof*
+     - top
+     - placement
+     - -41.2
+     - -115.1
+     - not run
+     - not run
+     - not run
+     - 5,101
