@@ -876,6 +876,99 @@ module hos_tb;
         void'(gather(lane, reader, 1'b0));
   endfunction
 
+  // Live handle of a slot over the whole store
+  function automatic bit live_handle(int slot, output handle_t handle);
+    int index = slot / ROWS;
+    foreach (pool[index][i])
+      if (handle_slot(pool[index][i]) == slot) begin
+        handle = pool[index][i];
+        return 1;
+      end
+    return 0;
+  endfunction
+
+  // Release a band of rows in every sub-bank, eight per cycle into empty lane buffers. Lanes 2k and 2k+1 name
+  // two slots of bank k in one cycle, so the lower lane's goes on request channel 0 and the upper lane's on
+  // channel 1. The lower lane takes the first half of the band unless swap is set.
+  task automatic release_band(int first_row, int rows, bit swap);
+    handle_t handle;
+    longint started = cycle;
+    for (int pair = 0; pair < 2 * rows; pair++) begin
+      int sub_bank = pair % SUB_BANKS;
+      int row = first_row + pair / SUB_BANKS;
+      int low_slot;
+      int high_slot;
+      while (!queues_empty()) begin
+        @(tick);
+        check_progress(started, "band release");
+      end
+      for (int bank = 0; bank < BANKS; bank++) begin
+        low_slot = bank * SUB_BANKS * ROWS + sub_bank * ROWS + row;
+        high_slot = bank * SUB_BANKS * ROWS + ((sub_bank + 2) % SUB_BANKS) * ROWS + row + rows / 2;
+        for (int half = 0; half < 2; half++) begin
+          int slot = (half == 0) != swap ? low_slot : high_slot;
+          if (!live_handle(slot, handle)) begin
+            fail($sformatf("band release: slot %0d holds no live handle", slot));
+            finish();
+          end
+          pool_remove(handle);
+          void'(gather(2 * bank + half, handle, 1'b1, 0));
+        end
+      end
+      @(tick);
+    end
+    drain("band release");
+  endtask
+
+  // Free one row of a bank in every sub-bank but target, let the offers settle, then free it in target. In
+  // variant 1 the first three are freed and one of them allocated first, so that the settled offers are not
+  // the lowest ones. Three allocates must then be answered in consecutive cycles.
+  int offer_rounds_slow = 0;
+
+  task automatic offers_along_row(int bank, int target, int variant, int row);
+    handle_t handle;
+    hos_allocation trio[3];
+    longint first_response = NEVER;
+    longint last_response = 0;
+    int freed = 0;
+    for (int sub_bank = 0; sub_bank < SUB_BANKS; sub_bank++)
+      if (sub_bank != target && (variant == 1 || freed < 2)) begin
+        void'(live_handle(bank * SUB_BANKS * ROWS + sub_bank * ROWS + row, handle));
+        pool_remove(handle);
+        void'(gather(sub_bank, handle, 1'b1, 0));
+        freed++;
+      end
+    drain("releases along one row");
+    cycles(20);
+    if (variant == 1) begin
+      void'(allocate(0));
+      drain("first allocate along one row");
+      cycles(20);
+    end
+    void'(live_handle(bank * SUB_BANKS * ROWS + target * ROWS + row, handle));
+    pool_remove(handle);
+    void'(gather(target, handle, 1'b1, 0));
+    drain("last release along one row");
+    cycles(20);
+    trio[0] = allocate(0);
+    trio[1] = allocate(1);
+    trio[2] = allocate(0);
+    drain("allocates along one row");
+    foreach (trio[i]) begin
+      if (trio[i].response < first_response)
+        first_response = trio[i].response;
+      if (trio[i].response > last_response)
+        last_response = trio[i].response;
+      if (handle_bank(trio[i].handle) != bank || handle_slot(trio[i].handle) % ROWS != row)
+        fail($sformatf("allocate along row %0d of bank %0d got %06h", row, bank, trio[i].handle));
+    end
+    if (last_response - first_response != 2) begin
+      offer_rounds_slow++;
+      fail($sformatf("bank %0d row %0d, sub-bank %0d freed last: three allocates into three free slots answered over %0d cycles, three expected",
+                     bank, row, target, last_response - first_response + 1));
+    end
+  endtask
+
   function automatic bit updates_done(hos_update list[$]);
     foreach (list[i])
       if (list[i].done == NEVER)
@@ -961,6 +1054,7 @@ module hos_tb;
 
   task automatic test_warps();
     int allocate_cycles;
+    longint started;
     fill(320);
     print_pools();
     warp_stream("warps_fixed_sub_banks", 1'b0);
@@ -981,6 +1075,21 @@ module hos_tb;
     result("allocate_stream", $sformatf("%0d of 1024 cycles took two allocates", allocate_cycles));
     if (allocate_cycles < 1024 * 95 / 100)
       fail($sformatf("only %0d of 1024 cycles took two allocates", allocate_cycles));
+
+    // Crossbar pressure: every lane gathers from a random sub-bank of the store in every cycle. Records of one
+    // lane then reach the crossbar out of step from several banks, so heads wait on their group and the
+    // channel buffers fill to their five credits.
+    started = gather_transfers;
+    for (int step = 0; step < 1500; step++) begin
+      handle_t handle;
+      @(tick);
+      for (int lane = 0; lane < SORT_LANES; lane++)
+        if (sort_queue[lane].size() < 2 && pool_pick($urandom_range(POOLS - 1), 0, handle))
+          void'(gather(lane, handle, 1'b0));
+    end
+    drain("crossbar pressure");
+    result("crossbar_pressure", $sformatf("%0d gathers from random sub-banks at full rate, each answered once",
+                                          gather_transfers - started));
     check_counters("after the warps");
   endtask
 
@@ -995,6 +1104,7 @@ module hos_tb;
     int double_transfers;
     int ready_low_cycles;
     int completed;
+    int missed;
     int transferred;
     longint ready_fell;
     hos_update waiting[$];
@@ -1131,6 +1241,48 @@ module hos_tb;
     drain("gather after the write wait");
     if (request.seen_data != model.objects[writer].versions[$])
       fail($sformatf("write wait: gather of %06h misses some of the %0d updates", writer, waiting.size()));
+
+    // Read behind a held write. Lanes 1 to 3 read one record of a sub-bank six times per read-queue entry,
+    // which holds its writes back in A0, while commit lane 0 updates four other records of it. Lane 0 gathers
+    // one of the four once its update has completed, and must get the update. A round queues exactly four
+    // writes, and reads one more than a multiple of the read-queue depth, so over four rounds per read-queue
+    // entry the gathered record takes every pair of write-queue and read-queue entry.
+    transferred = 0;
+    missed = 0;
+    for (int sub_bank = 0; sub_bank < SUB_BANKS; sub_bank++) begin
+      index = sub_bank;
+      require_pool(index, QUEUE_DEPTH + 1, "read behind a held write");
+      reader = pool[index][0];
+      for (int round = 0; round < QUEUE_DEPTH * READ_QUEUE_DEPTH; round++) begin
+        hos_update queued[QUEUE_DEPTH];
+        automatic int position = round / READ_QUEUE_DEPTH;
+        started = cycle;
+        @(tick);
+        for (int count = 0; count < 6 * READ_QUEUE_DEPTH; count++)
+          void'(gather(1 + count % 3, reader, 1'b0));
+        cycles(8);
+        for (int entry = 0; entry < QUEUE_DEPTH; entry++)
+          queued[entry] = update(0, pool[index][1 + entry], mask_t'($urandom_range(1, 254)));
+        request = null;
+        while (request == null || request.response == NEVER) begin
+          @(tick);
+          check_progress(started, "read behind a held write");
+          if (request == null && queued[position].done != NEVER)
+            request = gather(0, queued[position].handle, 1'b0, 0);
+        end
+        drain("read behind a held write");
+        transferred++;
+        for (int w = 0; w < WORDS; w++)
+          if (queued[position].mask[w] && request.seen_data[w*32 +: 32] != queued[position].data[w*32 +: 32]) begin
+            fail($sformatf("read behind a held write: gather of %06h sent in cycle %0d, after the completion in cycle %0d, misses word %0d",
+                           queued[position].handle, request.transfer, queued[position].done, w));
+            missed++;
+            break;
+          end
+      end
+    end
+    result("read_behind_held_write", $sformatf("%0d gathers sent after their update's completion, %0d missed it",
+                                               transferred, missed));
 
     // Release sent one cycle after an update, before its completion: either order is allowed
     for (int round = 0; round < 8; round++) begin
@@ -1414,6 +1566,35 @@ module hos_tb;
     fill(SLOTS);
     if (pool_total() != SLOTS)
       fail($sformatf("store holds %0d handles after %0d allocates", pool_total(), SLOTS));
+
+    // Reuse of every slot in three passes. Each slot is released at least once on each request channel, and
+    // the two halves of every sub-bank end one generation apart. Each refill must take exactly the
+    // freed slots at their old generation plus one, and every record must then gather as written.
+    release_band(0, ROWS, 1'b0);
+    fill(SLOTS);
+    release_band(ROWS / 2, ROWS / 2, 1'b0);
+    fill(SLOTS / 2);
+    release_band(0, ROWS, 1'b1);
+    fill(SLOTS);
+    if (pool_total() != SLOTS)
+      fail($sformatf("store holds %0d handles after the refills", pool_total()));
+    for (int index = 0; index < POOLS; index++)
+      foreach (pool[index][i])
+        void'(gather((index + i) % SORT_LANES, pool[index][i], 1'b0, 0));
+    drain("gathers of every slot");
+    result("every_slot_reuse", $sformatf("2,560 releases over both channels and refills, then %0d live records gathered",
+                                         pool_total()));
+
+    // Offers along one row, on a full store. The bank refills an invalid offer while any sub-bank that no valid
+    // offer holds has a free slot, so once three slots of one row are free in three sub-banks, all three are
+    // offered and three allocates leave in consecutive cycles. Every bank and every sub-bank as the last one
+    // freed, with the other offers settled either in offers 0 and 1 or in offers 1 and 2.
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int target = 0; target < SUB_BANKS; target++)
+        for (int variant = 0; variant < 2; variant++)
+          offers_along_row(bank, target, variant, 5 + 7 * (2 * target + variant));
+    result("offers_one_row", $sformatf("%0d rounds of three allocates into one row, %0d answered over more than three cycles",
+                                       BANKS * SUB_BANKS * 2, offer_rounds_slow));
     responses = model.allocate_responses;
 
     // Three more allocates per lane: two fill the lane buffer, the third waits at the port
@@ -1601,10 +1782,46 @@ module hos_tb;
     result(name, $sformatf("first allocate taken %0d cycles after rst_n rose", first_allocate.transfer - released));
   endtask
 
+  // Core reset while every sort lane's buffer is full: the buffered requests are lost without a response
+  task automatic core_reset_full_buffers();
+    handle_t handle;
+    longint released;
+    longint started;
+    longint quiet_from;
+    int ghosts = 0;
+    fill(24);
+    handle = pool[largest_pool(0)][0];
+    started = cycle;
+    while (sort_ready != '0) begin
+      @(tick);
+      check_progress(started, "filling every sort lane's buffer");
+      for (int lane = 0; lane < SORT_LANES; lane++)
+        if (sort_queue[lane].size() < 2)
+          void'(gather(lane, handle, 1'b0));
+    end
+    core_reset_assert();
+    quiet_from = cycle;
+    cycles(20);
+    core_reset_release(released);
+    wait_ready(released);
+    for (int step = 0; step < 40; step++) begin
+      @(tick);
+      if (gather_valid != '0)
+        ghosts++;
+    end
+    if (ghosts != 0)
+      fail($sformatf("gather_valid in %0d cycles after a core reset that found every sort lane's buffer full", ghosts));
+    void'(gather(0, handle, 1'b0, 1));
+    drain("gather of an old handle after the reset");
+    result("core_reset_full_sort_buffers", $sformatf("all eight buffers full at the reset, none answered in the %0d cycles after it",
+                                                     cycle - quiet_from));
+  endtask
+
   task automatic test_core_reset();
     core_reset_case("core_reset_one_write", 1, 0, 1);
     core_reset_case("core_reset_two_writes", 2, 0, 0);
     core_reset_case("core_reset_write_during", 0, 1, 1);
+    core_reset_full_buffers();
     check_counters("after the core resets");
   endtask
 
