@@ -12,6 +12,7 @@ include tools/tools.mk
 include flow/partition.mk
 include flow/top.mk
 include formal/model.mk
+include tests/tests.mk
 
 .PHONY: help bench early-all place-all ci clean
 
@@ -21,6 +22,8 @@ help:
 	@echo "make model           the Murphi models (outside CI)"
 	@echo "make place-all       every level through placement"
 	@echo "make early-all       sign-off's early checks on every placed level"
+	@echo "make xsim            four-state simulation of the top after reset"
+	@echo "make scan-sim-all    a shift through every scan chain of every level"
 
 # Lock, design description and testbench of every level, through the sign-off command
 bench:

@@ -36,9 +36,9 @@ add_chain() {
 # Programs present
 chain "tools:make tools-check"
 
-# Lock, design, bench and mutants on every level
+# Lock, design, bench, coverage and mutants on every level
 for level in hos_bank hos_xbar hos_top; do
-  add_chain "function-$level:signoff run signoff/$level.toml --only lock,design,bench,mutants --out build/signoff/$level.ci"
+  add_chain "function-$level:signoff run signoff/$level.toml --only lock,design,bench,coverage,mutants --out build/signoff/$level.ci"
 done
 
 # The bank's flow through global placement, equivalence of its last netlist with
