@@ -86,8 +86,10 @@ are named by their plusargs (``test=NAME``); run records are in ``runs/``.
      - medium
      - The SRAM clock pins are to be clocked ahead of the bank's registers
        by a planned skew, with a budget of about 1,000 delay cells per bank.
-     - Not yet run: the clock tree and hold repair follow the trial
-       netlist.
+     - The bank's first clock-tree run (run record *Partition clock trees
+       and hold repair*): with the SRAMs clocked about 40 ps early, hold at
+       FF on the SRAM pins is +22.0 ps, but hold repair took 4,080 cells,
+       mostly on the input ports, against the budget of about 1,000. Open.
    * - 8
      - The first die geometry leaves a 16 um gap between the south strip
        and the bank row, over the 12 um limit.
