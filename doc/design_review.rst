@@ -95,7 +95,8 @@ are named by their plusargs (``test=NAME``); run records are in ``runs/``.
        and the bank row, over the 12 um limit.
      - low
      - The die is derived from the partitions' sizes so that every channel
-       is 11.88 um.
+       is at most 12 um (11.77 um between the banks and 11.88 um above the
+       strip with the present bank).
      - The floorplan check in CI, which fails on a channel over 12 um.
    * - 9
      - On a full store, allocates fill both lane buffers and hold the single
