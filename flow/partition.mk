@@ -56,10 +56,13 @@ $$($(1)_OUT)/5_1_grt.odb: $$($(1)_OUT)/4_cts.odb flow/stages/global_route.tcl $$
 $$($(1)_OUT)/5_2_route.odb: $$($(1)_OUT)/5_1_grt.odb flow/stages/detail_route.tcl
 	$$(call shared_stage,$(1),detail_route,$$($(1)_OUT))
 
-$$($(1)_OUT)/5_3_fill.odb: $$($(1)_OUT)/5_2_route.odb flow/stages/fill.tcl
+$$($(1)_OUT)/5_2_eco.odb: $$($(1)_OUT)/5_2_route.odb flow/stages/eco.tcl
+	$$(call shared_stage,$(1),eco,$$($(1)_OUT))
+
+$$($(1)_OUT)/5_3_fill.odb: $$($(1)_OUT)/5_2_eco.odb flow/stages/fill.tcl
 	$$(call shared_stage,$(1),fill,$$($(1)_OUT))
 
-$$($(1)_OUT)/6_final.odb $$($(1)_OUT)/6_final.def &: $$($(1)_OUT)/5_3_fill.odb flow/stages/final.tcl
+$$($(1)_OUT)/6_final.odb $$($(1)_OUT)/6_final.def $$($(1)_OUT)/6_final.spef &: $$($(1)_OUT)/5_3_fill.odb flow/stages/final.tcl
 	$$(call shared_stage,$(1),final,$$($(1)_OUT))
 
 $$($(1)_OUT)/6_final.gds: $$($(1)_OUT)/6_final.def flow/stages/gds_merge.py
@@ -78,10 +81,11 @@ $$($(1)_OUT)/3_place.png: $$($(1)_OUT)/3_place.def flow/lib/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$$< PICTURE_PNG=$$(abspath $$@) \
 	  $$(PICTURE_TOOL) -exit -no_init -no_splash flow/lib/picture.tcl > $$($(1)_OUT)/logs/picture.log 2>&1
 
-.PHONY: place-$(1) cts-$(1) route-$(1) final-$(1) gds-$(1) views-$(1) abstract-$(1) picture-$(1)
+.PHONY: place-$(1) cts-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1) views-$(1) abstract-$(1) picture-$(1)
 place-$(1): $$($(1)_OUT)/3_place.odb
 cts-$(1): $$($(1)_OUT)/4_cts.odb
 route-$(1): $$($(1)_OUT)/5_3_fill.odb
+eco-$(1): $$($(1)_OUT)/5_2_eco.odb
 final-$(1): $$($(1)_OUT)/6_final.def
 gds-$(1): $$($(1)_OUT)/6_final.gds
 views-$(1): $$($(1)_OUT)/6_final.odb

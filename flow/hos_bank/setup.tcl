@@ -29,6 +29,21 @@ set macro_halo_x 2.16
 set macro_halo_y 1.08
 
 set signal_layers M2-M5
+
+# Global routing takes 30% of the tracks out of a 12 um square at the pin-edge
+# corner of each south SRAM, where the commit bus and the request and offer
+# wires turn past the SRAM pins. With every track counted, it left up to 136%
+# of what the detailed router could fill at the south-west corner, and the
+# router stopped there with 56 violations.
+set sram_bottom [expr {$margin + $south_height}]
+set west_edge [expr {$margin + $macro_width}]
+set east_edge [expr {$margin + $core_width - $macro_width}]
+set route_relief {}
+foreach edge [list $west_edge $east_edge] {
+  lappend route_relief [list [expr {$edge - 6}] [expr {$sram_bottom - 6}] [expr {$edge + 6}] [expr {$sram_bottom + 6}]] \
+    {M2 M3 M4 M5} 0.3
+}
+
 set pin_layer M5
 
 # Supply straps: vertical M5 pairs, which are also the block's pins
@@ -49,3 +64,4 @@ set sram_clock_lead 40
 set setup_margin 10
 set output_slew_limit 60
 set hold_margin 5
+set hold_setup_margin 0

@@ -5,6 +5,7 @@ read_kit_corners {ss ff}
 read_db $results/3_place.odb
 read_sdc_checked $sdc
 set_kit_dont_use
+allow_scan_flop_sizing
 set_kit_estimates
 
 # A buffer on every port, so that the top sees one known cell behind each pin
@@ -23,7 +24,7 @@ report_clocked_stage 4_cts_tree
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-set hold_cells [repair_hold $hold_margin]
+set hold_cells [repair_hold $hold_margin $hold_setup_margin]
 
 detailed_placement
 optimize_mirroring

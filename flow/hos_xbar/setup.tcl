@@ -39,3 +39,4 @@ set clock_max_slew 45
 set setup_margin 10
 set output_slew_limit 60
 set hold_margin 5
+set hold_setup_margin 20

@@ -20,7 +20,7 @@ read_sdc_checked $sdc
 set_kit_estimates
 if {[string match 6_* $stage]} {
   set_propagated_clock [all_clocks]
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  read_spef $results/$stage.spef
 } elseif {$stage ne "3_place"} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement

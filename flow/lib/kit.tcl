@@ -58,6 +58,13 @@ proc set_kit_dont_use {} {
   set_dont_use {*_ASAP7_75t_SL}
 }
 
+# Behind the clock tree the scan flops may change size. Only the resizer
+# swaps them, for a cell of the same function, and an output register on
+# SDFHx1 spent 145 ps on the wire to its pin.
+proc allow_scan_flop_sizing {} {
+  unset_dont_use [get_lib_cells {*/SDFHx?_ASAP7_75t_R */SDFHx?_ASAP7_75t_L}]
+}
+
 proc set_kit_estimates {} {
   global platform
   source $platform/setRC.tcl

@@ -36,6 +36,7 @@ proc open_clocked_stage {stage} {
   estimate_parasitics -placement
   read_clocked_constraints
   set_kit_dont_use
+  allow_scan_flop_sizing
 }
 
 # The outputs get a slew limit in the layout only, so that repair buffers the
@@ -50,12 +51,13 @@ proc read_clocked_constraints {} {
 
 # Hold repair with the kit's delay cells, which the xp rule keeps out of
 # every other step. They take fewer cells than buffers for the 50 to 80 ps
-# that the input ports and SRAM pins need.
-proc repair_hold {margin} {
+# that the input ports and SRAM pins need. No cell goes where it would leave
+# less than setup_margin ps of setup slack.
+proc repair_hold {margin setup_margin} {
   set delay_cells [get_lib_cells -quiet {*/HB?xp67_ASAP7_75t_R}]
   unset_dont_use $delay_cells
   set before [llength [[ord::get_db_block] getInsts]]
-  repair_timing -hold -hold_margin $margin -max_buffer_percent 40
+  repair_timing -hold -hold_margin $margin -setup_margin $setup_margin -max_buffer_percent 40
   set added [expr {[llength [[ord::get_db_block] getInsts]] - $before}]
   set_dont_use $delay_cells
   puts "hold: repair added $added cells"

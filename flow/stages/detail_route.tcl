@@ -15,3 +15,8 @@ set antennas [check_antennas -report_file $results/reports/5_2_route_antennas.rp
 puts "antennas: $antennas nets over the ratio after detailed route"
 
 save_stage 5_2_route
+
+# Wires for the ECO stage's timing, taken after the save because extraction
+# drops the router's patches from the database
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/5_2_route.spef

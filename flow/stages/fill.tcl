@@ -3,7 +3,7 @@
 source [file dirname [info script]]/../$::env(PARTITION)/setup.tcl
 source $root/flow/lib/report.tcl
 
-open_clocked_stage 5_2_route
+open_clocked_stage 5_2_eco
 
 # Plain fillers of every threshold flavour, since each row takes its
 # neighbours' implant. Decap cells are left out because their M1 can clash
@@ -14,6 +14,16 @@ global_connect
 check_placement
 check_supplies {VDD VSS}
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-report_clocked_stage 5_3_fill none
+# Saved before extraction, which drops the router's patches from the database
 save_stage 5_3_fill
+
+# The timer keeps its estimates until the extraction is read back as SPEF.
+# The constraints then count the port budgets from the routed tree's mean
+# arrival, and the SPEF is read once more because the output loads that they
+# set are timed wrongly until it is.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/5_3_fill.spef
+read_spef $results/5_3_fill.spef
+read_clocked_constraints
+read_spef $results/5_3_fill.spef
+report_clocked_stage 5_3_fill none

@@ -6,3 +6,4 @@ read_kit_liberty ss
 read_db $results/5_3_fill.odb
 save_stage 6_final
 write_verilog $results/6_final.v
+file copy -force $results/5_3_fill.spef $results/6_final.spef

@@ -7,6 +7,15 @@ source $root/flow/lib/report.tcl
 open_clocked_stage 4_cts
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
+# Capacity held back where the floorplan crowds the wires
+if {[info exists route_relief]} {
+  foreach {region layers adjustment} $route_relief {
+    foreach layer $layers {
+      set_global_routing_region_adjustment $region -layer $layer -adjustment $adjustment
+    }
+  }
+}
+
 global_route -congestion_iterations 100 \
   -congestion_report_file $results/reports/5_1_grt_congestion.rpt -verbose
 report_clocked_stage 5_1_grt_before_repair global_routing
@@ -14,7 +23,7 @@ report_clocked_stage 5_1_grt_before_repair global_routing
 # Repair on the global routes, then legalize and update the touched routes
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_hold $hold_margin
+repair_hold $hold_margin $hold_setup_margin
 global_route -start_incremental
 detailed_placement
 optimize_mirroring

@@ -1,0 +1,66 @@
+# Timing repair of a routed partition on its extracted wires, then an
+# incremental global and detailed route of what changed
+
+source [file dirname [info script]]/../$::env(PARTITION)/setup.tcl
+source $root/flow/lib/report.tcl
+
+open_clocked_stage 5_2_route
+set_routing_layers -signal $signal_layers -clock $signal_layers
+
+# The detailed route stage extracted its wires after saving them. The
+# constraints count the port budgets from the routed tree's mean arrival once
+# the SPEF is read, and the SPEF is read again because the output loads that
+# they set are timed wrongly until it is.
+read_spef $results/5_2_route.spef
+read_clocked_constraints
+read_spef $results/5_2_route.spef
+report_clocked_stage 5_2_eco_before none
+
+# Hold cells on paths that now miss setup. They were sized on estimated clock
+# arrivals, and on the routed tree some of the registers behind them are
+# clocked early, so they cost setup where hold no longer needs them. Hold
+# repair below puts back what the extracted wires ask for.
+global_route -start_incremental
+set padding {}
+foreach cell [get_cells -quiet hold*] {
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  if {[get_property $output slack_max] < 0} {
+    lappend padding [get_full_name $cell]
+  }
+}
+puts "eco: [llength $padding] hold cells on paths that miss setup"
+if {[llength $padding] > 0} {
+  remove_buffers {*}$padding
+}
+
+# Setup first, then hold at both corners
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+set hold_cells [repair_hold $hold_margin $hold_setup_margin]
+detailed_placement
+optimize_mirroring
+check_placement
+global_route -end_incremental
+
+set top_layer [lindex [split $signal_layers -] 1]
+detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer \
+  -output_drc $results/reports/5_2_eco_drc.rpt -verbose 1
+
+set antennas [check_antennas -report_file $results/reports/5_2_eco_antennas.rpt]
+puts "antennas: $antennas nets over the ratio after the ECO route"
+
+check_endpoints $results/reports/5_2_eco_endpoints.txt
+check_supplies {VDD VSS}
+save_stage 5_2_eco
+
+# Timing of the changed layout, after the save because extraction drops the
+# router's patches from the database
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/5_2_eco.spef
+read_spef $results/5_2_eco.spef
+read_clocked_constraints
+read_spef $results/5_2_eco.spef
+report_clocked_stage 5_2_eco none
+set file [open $results/reports/5_2_eco_summary.txt a]
+puts $file "hold_cells $hold_cells"
+close $file
