@@ -6,8 +6,9 @@ the total negative slack at SS (0.63 V, 100 C) with 5% derates and 30 ps of
 setup uncertainty; before a clock tree the clocks are ideal. "Report" is the
 synthesis tool's own timing report, "estimate" its layout estimate. Overflow
 is the global router's, in tracks. Area is the standard-cell area including
-taps (synthesis: without taps). No run has reached a clock tree, hold repair,
-detailed routing or DRC yet, so those columns hold "not run". The SRAM has a
+taps (synthesis: without taps). Runs before the partitions' clock trees hold
+"not run" in the hold and DRC columns; "router" counts are the router's own
+markers, not the kit's DRC deck, which has not been run. The SRAM has a
 typical timing view only, so every figure is an estimate.
 
 .. list-table::
@@ -185,3 +186,39 @@ typical timing view only, so every figure is an estimate.
      - not run
      - not run
      - 5,101
+   * - *Partition timing on extracted wires*
+     - crossbar
+     - routed, ECO, GDS
+     - -59.6 (sign-off: -37.6 inputs, -30.2 outputs)
+     - -51,142
+     - +1.2 SS, -1.2 FF (sign-off -2.9 FF)
+     - 0
+     - 0 router
+     - 9,607
+   * - *Partition timing on extracted wires*, output registers moved
+     - crossbar
+     - global route
+     - -389.2
+     - -178,333
+     - -3.5 SS, -10.4 FF
+     - 0 (58% of the die over capacity)
+     - not run
+     - 9,534
+   * - *Partition timing on extracted wires*, earlier placement with corner relief
+     - bank
+     - routed, ECO
+     - +0.9
+     - 0
+     - +21.2 SS, +10.2 FF
+     - 0
+     - 5 router
+     - 8,129
+   * - *Partition timing on extracted wires*, eight-entry read queues
+     - bank
+     - routed, ECO, GDS
+     - +4.7 (sign-off slack +6.6)
+     - 0
+     - +15.2 SS, +9.2 FF
+     - 0
+     - 2 router
+     - 8,262
