@@ -16,10 +16,13 @@ set core_x1 [expr {$margin + $core_width}]
 # SRAMs: sub-banks 0 and 1 north, 2 and 3 south, even ones west. The west
 # column is mirrored so that every pin edge faces the central channel. M4 pin
 # tracks lie 0.012 um above multiples of 0.048 um, so the macro origins sit on
-# multiples of 0.048 um.
+# multiples of 0.048 um. The north SRAMs stand four M4 tracks above the south
+# ones: stacked without a gap, the wire to each north SRAM's lowest pin, one
+# track above the joint, broke the M4 spacing to the south SRAM's obstruction.
 set track_step 0.048
+set stack_gap [expr {4 * $track_step}]
 set south_y [expr {ceil(($margin + $south_height) / $track_step) * $track_step}]
-set north_y [expr {$south_y + $macro_height}]
+set north_y [expr {$south_y + $macro_height + $stack_gap}]
 set west_x $core_x0
 set east_x [expr {round(($core_x1 - $macro_width) * 1000) / 1000.0}]
 set spots {
