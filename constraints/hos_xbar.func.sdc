@@ -31,3 +31,9 @@ set_input_delay {*}$outside -max $port_budget $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max $port_budget [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# The gather outputs take 55% outside: their registers sit in the bit slices,
+# up to 230 um from the pins, and the top wire to the gather ports is short
+# (partition budget file)
+set gather_budget [expr {round(0.55 * 909)}]
+set_output_delay {*}$outside -max $gather_budget [get_ports {gather_valid* gather_stale* gather_lane* gather_tag* gather_data*}]

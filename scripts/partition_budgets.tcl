@@ -9,6 +9,10 @@ set partition_share 0.70
 set scan_share 0.40
 set ring_share 0.45
 set partition_output_load 20
+# The crossbar's gather outputs keep more of the period inside: their output
+# registers sit in the bit slices, up to 230 um from the pins, and the top
+# wire from those pins to the gather ports is a few microns long.
+set gather_share 0.55
 
 set outside [expr {round($partition_share * $period)}]
 set inside [expr {$period - $outside}]
@@ -17,6 +21,8 @@ set top_to_partition [expr {$period - $uncertainty - $inside}]
 set scan_outside [expr {round($partition_share * $scan_period)}]
 set top_scan_outside [expr {round($scan_share * $scan_period)}]
 set ring_budget [expr {round($ring_share * $ring_period)}]
+set gather_outside [expr {round($gather_share * $period)}]
+set gather_inside [expr {$period - $gather_outside}]
 
 # Top ports: interface, ports, direction, clock period, budget outside
 set top_ports [list \
@@ -33,7 +39,7 @@ set top_ports [list \
 ]
 
 # Partition ports: partition, ports, direction, bits, other end, top wire and logic left
-set xbar_to_pins [expr {$period - $uncertainty - $inside - 320}]
+set xbar_to_pins [expr {$period - $uncertainty - $gather_inside - 320}]
 set partition_ports [list \
   [list hos_bank "commit_valid, commit_alloc, commit_slot, commit_generation, commit_mask, commit_data" in 286 "commit front end" $top_to_partition] \
   [list hos_bank "offer_valid, offer_slot, offer_generation" out 63 "commit front end" $top_to_partition] \
@@ -46,7 +52,7 @@ set partition_ports [list \
   [list hos_bank "channel_credit" in 2 "hos_xbar in_credit" $between_partitions] \
   [list hos_xbar "in_valid, in_stale, in_group, in_lane, in_tag, in_data" in 2136 "hos_bank channel_*" $between_partitions] \
   [list hos_xbar "in_credit" out 8 "hos_bank channel_credit" $between_partitions] \
-  [list hos_xbar "gather_valid, gather_stale, gather_lane, gather_tag, gather_data" out 2112 "top ports gather_*" $xbar_to_pins] \
+  [list hos_xbar "gather_valid, gather_stale, gather_lane, gather_tag, gather_data" out 2112 "top ports gather_*" $xbar_to_pins $gather_outside] \
   [list hos_xbar "rst" in 1 "reset pipeline" $top_to_partition] \
 ]
 
@@ -82,8 +88,12 @@ foreach port $top_ports {
 
 set partition_rows {}
 foreach port $partition_ports {
-  lassign $port partition names direction bits peer top_left
-  lappend partition_rows [list $partition $names $direction $bits $peer $outside $inside $top_left]
+  lassign $port partition names direction bits peer top_left port_outside
+  if {$port_outside eq ""} {
+    set port_outside $outside
+  }
+  set port_inside [expr {$period - $port_outside}]
+  lappend partition_rows [list $partition $names $direction $bits $peer $port_outside $port_inside $top_left]
 }
 
 set root [file dirname [file dirname [file normalize [info script]]]]
@@ -98,7 +108,10 @@ drives a partition comes from a register, so a crossing is a path from one flop 
 another. The core clock is $period ps with $uncertainty ps of setup uncertainty. Each
 partition's constraints give its ports [expr {round(100 * $partition_share)}]% of the period outside ($outside ps), which
 leaves $inside ps inside the partition for the flop's clock-to-output or setup and
-its wire to the pin. The same share holds in shift mode, where the partitions are
+its wire to the pin. The crossbar's gather outputs are the one exception: they get
+[expr {round(100 * $gather_share)}]% outside ($gather_outside ps) and $gather_inside ps inside, because their output
+registers sit in the crossbar's bit slices, up to 230 um from the pins, while the top
+wire from those pins to the gather ports, which lie under them, is a few microns. The same share holds in shift mode, where the partitions are
 clocked by scan_clk ($scan_period ps), so $scan_outside ps lie outside.
 
 Every partition output is constrained with a load of $partition_output_load fF, which stands
@@ -111,7 +124,7 @@ From these we get what the top has for each kind of crossing:
 * between two partitions: $period - $uncertainty - 2 x $inside = $between_partitions ps of top wire and repeaters,
   which has to carry a channel from the east bank to the crossbar (about 450 um);
 * between a top flop and a partition pin: $period - $uncertainty - $inside = $top_to_partition ps for the top flop and its wire;
-* from a crossbar output pin to a gather port: $period - $uncertainty - $inside - 320 = $xbar_to_pins ps of top wire,
+* from a crossbar output pin to a gather port: $period - $uncertainty - $gather_inside - 320 = $xbar_to_pins ps of top wire,
   because the register file takes 320 ps outside the top.
 
 Top ports

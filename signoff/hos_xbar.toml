@@ -20,7 +20,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the layout flow after synthesis"
 
-# Partition ports, 70% of the period outside (partition budget file)
+# Partition ports, 70% of the period outside, the gather outputs 55%
+# (partition budget file)
+[[timing.port]]
+name = "gather_*"
+modes = ["func"]
+output_ns = [0.0, 0.500]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 20
+
 [[timing.port]]
 name = "*"
 modes = ["func"]
