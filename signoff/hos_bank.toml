@@ -40,3 +40,8 @@ input_ns = [0.0, 7.0]
 output_ns = [0.0, 7.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 20
+
+# Static IR drop: the partition is fed at its supply pins; each SRAM draws the
+# plan's 4 mW on top of the cells' own power.
+[power]
+macro_mw.fakeram7_64x256 = 4.0
