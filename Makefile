@@ -13,6 +13,8 @@ include flow/partition.mk
 include flow/top.mk
 include formal/model.mk
 include tests/tests.mk
+include tests/latency.mk
+include tests/flat_timing.mk
 
 .PHONY: help bench early-all place-all ci clean
 
@@ -24,6 +26,8 @@ help:
 	@echo "make early-all       sign-off's early checks on every placed level"
 	@echo "make xsim            four-state simulation of the top after reset"
 	@echo "make scan-sim-all    a shift through every scan chain of every level"
+	@echo "make latency-pins    gather latency at the top's pins on the layout netlists"
+	@echo "make flat-timing     the top and its partitions timed as one design"
 
 # Lock, design description and testbench of every level, through the sign-off command
 bench:
