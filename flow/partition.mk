@@ -5,9 +5,9 @@ PARTITIONS := hos_bank hos_xbar
 PARTITION_LIB := $(wildcard flow/lib/*.tcl)
 PICTURE_TOOL ?= openroad
 
-# Views for the top come from the placed database unless a later stage is named
-# (views-LEVEL writes them from 6_final)
-ABSTRACT_STAGE ?= 3_place
+# Views for the top come from the routed database; ABSTRACT_STAGE=3_place
+# gives early ones from the placement
+ABSTRACT_STAGE ?= 6_final
 
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
 GDS_MERGE := $(PYTHON_EXE) flow/stages/gds_merge.py

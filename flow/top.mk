@@ -12,8 +12,10 @@ BANK_LEF ?= build/hos_bank/hos_bank.lef
 XBAR_LEF ?= build/hos_xbar/hos_xbar.lef
 BANK_LIB ?= build/hos_bank/hos_bank_ss.lib
 XBAR_LIB ?= build/hos_xbar/hos_xbar_ss.lib
+BANK_GDS ?= build/hos_bank/6_final.gds
+XBAR_GDS ?= build/hos_xbar/6_final.gds
 
-TOP_ENV = RESULTS_DIR=$(abspath $(TOP_BUILD)) NETLIST=$(abspath $(TOP_NETLIST)) SDC=$(abspath $(TOP_SDC)) \
+TOP_ENV = PARTITION=hos_top RESULTS_DIR=$(abspath $(TOP_BUILD)) NETLIST=$(abspath $(TOP_NETLIST)) SDC=$(abspath $(TOP_SDC)) \
   PIN_ORDER=$(abspath $(PIN_ORDER)) BANK_LEF=$(abspath $(BANK_LEF)) XBAR_LEF=$(abspath $(XBAR_LEF)) \
   BANK_LIB=$(abspath $(BANK_LIB)) XBAR_LIB=$(abspath $(XBAR_LIB))
 
@@ -48,6 +50,37 @@ $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/3_place.def &: $(TOP_BUILD)/1_pdn.odb $(TO
 	$(call top_stage,$(TOP_FLOW)/place.tcl,3_place)
 
 place-hos_top: $(TOP_BUILD)/3_place.def
+
+# Clock tree, routing and the final database, on the partitions' views of
+# their routed databases. The routing stages are the partitions' own.
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/cts.tcl flow/stages/clock.tcl
+	$(call top_stage,$(TOP_FLOW)/cts.tcl,4_cts)
+
+$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb flow/stages/global_route.tcl
+	$(call top_stage,flow/stages/global_route.tcl,5_1_grt)
+
+$(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb flow/stages/detail_route.tcl
+	$(call top_stage,flow/stages/detail_route.tcl,5_2_route)
+
+$(TOP_BUILD)/5_2_eco.odb: $(TOP_BUILD)/5_2_route.odb flow/stages/eco.tcl
+	$(call top_stage,flow/stages/eco.tcl,5_2_eco)
+
+$(TOP_BUILD)/5_3_fill.odb: $(TOP_BUILD)/5_2_eco.odb flow/stages/fill.tcl
+	$(call top_stage,flow/stages/fill.tcl,5_3_fill)
+
+$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.spef &: $(TOP_BUILD)/5_3_fill.odb flow/stages/final.tcl
+	$(call top_stage,flow/stages/final.tcl,6_final)
+
+# The top's GDS holds the partitions' own
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def flow/stages/gds_merge.py $(BANK_GDS) $(XBAR_GDS)
+	$(GDS_MERGE) --def $< $(GDS_KIT_ARGS) --lef $(BANK_LEF) --lef $(XBAR_LEF) --gds $(BANK_GDS) --gds $(XBAR_GDS) \
+	  --out $@ > $(TOP_BUILD)/logs/gds.log 2>&1 || { tail -n 20 $(TOP_BUILD)/logs/gds.log; exit 1; }
+
+.PHONY: cts-hos_top route-hos_top final-hos_top gds-hos_top
+cts-hos_top: $(TOP_BUILD)/4_cts.odb
+route-hos_top: $(TOP_BUILD)/5_3_fill.odb
+final-hos_top: $(TOP_BUILD)/6_final.def
+gds-hos_top: $(TOP_BUILD)/6_final.gds
 
 # Global route of the placed top with its congestion map; it passes with overflow
 $(TOP_BUILD)/3_groute.def: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/route_trial.tcl

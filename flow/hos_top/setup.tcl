@@ -23,6 +23,14 @@ set timing [setting TOP_TIMING 1]
 
 set signal_layers M2-M7
 
+# Clock tree and repair
+set clock_max_skew 30
+set clock_max_slew 45
+set setup_margin 10
+set output_slew_limit 60
+set hold_margin 5
+set hold_setup_margin 10
+
 # The top's own chains follow the partitions' on the scan ports
 set scan_chains [package_value TOP_OWN_SCAN_CHAINS]
 set scan_first_chain [expr {[package_value BANKS] * [package_value BANK_SCAN_CHAINS] + [package_value XBAR_SCAN_CHAINS]}]
@@ -38,6 +46,14 @@ proc read_top_liberty {} {
     read_kit_liberty ss
     read_liberty $bank_lib
     read_liberty $xbar_lib
+  }
+}
+
+# The views of one corner, for a session timed at several
+proc read_block_liberty {corner scene} {
+  global bank_lib xbar_lib
+  foreach view [list $bank_lib $xbar_lib] {
+    read_liberty -corner $scene [regsub {_ss\.lib$} $view _$corner.lib]
   }
 }
 

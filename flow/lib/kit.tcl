@@ -11,6 +11,9 @@ array set flavour_lib {R RVT L LVT SL SLVT}
 
 set macro_masters {fakeram7_64x256}
 
+# Hardened partitions, at the top
+set block_masters {hos_bank hos_xbar}
+
 # DFFHQx4 has no scan twin, so it stays out of every netlist
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *DFFHQx4*}
 
@@ -48,6 +51,10 @@ proc read_kit_corners {corners} {
   define_corners {*}$corners
   foreach corner $corners {
     read_kit_liberty $corner $corner
+    # A level with hardened blocks reads their views for the same corner
+    if {[info procs read_block_liberty] ne ""} {
+      read_block_liberty $corner $corner
+    }
   }
 }
 

@@ -80,8 +80,8 @@ proc tree_nets {root_net} {
 proc mean_register_latency {} {
   set total 0.0
   set count 0
-  foreach pin [all_registers -edge_triggered -clock_pins] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] in $::macro_masters} {
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] in [concat $::macro_masters $::block_masters]} {
       continue
     }
     set total [expr {$total + [get_property $pin arrival_max_rise]}]
