@@ -15,11 +15,13 @@ include formal/model.mk
 include tests/tests.mk
 include tests/latency.mk
 include tests/flat_timing.mk
+include tests/targets.mk
 
-.PHONY: help bench early-all place-all ci clean
+.PHONY: help bench early-all place-all ci clean signoff
 
 help:
 	@echo "make ci              the checks that CI runs"
+	@echo "make signoff         every level to GDS, its whole sign-off and the own checks (outside CI)"
 	@echo "make bench           lock, design and testbench checks of every level"
 	@echo "make model           the Murphi models (outside CI)"
 	@echo "make place-all       every level through placement"
@@ -28,6 +30,7 @@ help:
 	@echo "make scan-sim-all    a shift through every scan chain of every level"
 	@echo "make latency-pins    gather latency at the top's pins on the layout netlists"
 	@echo "make flat-timing     the top and its partitions timed as one design"
+	@echo "make check-targets   utilization, SLVT share, channels, clocks and IR-drop split"
 
 # Lock, design description and testbench of every level, through the sign-off command
 bench:
@@ -45,6 +48,11 @@ early-all: place-all
 
 ci:
 	bash scripts/ci_checks.sh
+
+# Every level from its RTL to GDS, then each level's whole sign-off, one at a
+# time, and the project's own checks
+signoff: gds-hos_bank gds-hos_xbar views-hos_bank views-hos_xbar gds-hos_top
+	bash scripts/signoff_all.sh
 
 clean:
 	rm -rf $(BUILD)/*

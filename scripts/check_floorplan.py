@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold placed DEFs and the flow's settings to the floorplan and scan targets."""
+"""Hold placed DEFs and the flow's settings to the floorplan, scan and cell targets."""
 
 import argparse
 import csv
@@ -13,6 +13,7 @@ ROOT = Path(__file__).resolve().parent.parent
 
 UTILIZATION_PCT = {"hos_bank": 52.0, "hos_xbar": 50.0}
 UTILIZATION_TOLERANCE = 2.0
+SLVT_MAX_PCT = 35.0
 CHANNEL_MAX_UM = 12.0
 PARTITION_HALO_UM = 2.0
 MACRO_HALO_UM = 1.0
@@ -24,6 +25,7 @@ LEVEL_ALIASES = {"top": "hos_top", "bank": "hos_bank", "xbar": "hos_xbar"}
 REPEATER = re.compile(r"^(BUF|INV|HB)")
 NOT_CELL_AREA = re.compile(r"^(FILLER|FILL|DECAP)")
 TAP = re.compile(r"^TAPCELL")
+STANDARD_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 ORIENT_FLIPS_X = {"N": False, "FS": False, "S": True, "FN": True}
 
 
@@ -85,7 +87,8 @@ def read_def(path):
     units = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
     die = [float(value) / units for value in re.search(
         r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
-    design = {"units": units, "die": Box(*die), "rows": [], "components": [], "pins": [], "regions": []}
+    design = {"path": str(path), "units": units, "die": Box(*die), "rows": [], "components": [], "pins": [],
+              "regions": []}
 
     for match in re.finditer(r"^ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)",
                              text, re.M):
@@ -170,6 +173,10 @@ def unknown_masters(design, masters):
 # Partition utilization: cells and taps over the core less the macros
 def check_utilization(report, level, design, masters):
     target = UTILIZATION_PCT[level]
+    missing = unknown_masters(design, masters)
+    if missing:
+        report.result(level, "utilization", False, f"masters without LEF: {missing[:5]}, in {design['path']}")
+        return
     rows = row_boxes(design, masters)
     blocks = [component_box(c, masters) for c in design["components"] if is_block(c, masters)]
     boxes = rows + blocks
@@ -178,7 +185,33 @@ def check_utilization(report, level, design, masters):
                 for c in design["components"] if not is_block(c, masters) and not NOT_CELL_AREA.match(c["master"]))
     utilization = 100.0 * cells / (core.area() - sum(b.area() for b in blocks))
     report.result(level, "utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE,
-                  f"{utilization:.1f}% against {target:.0f}% +/- {UTILIZATION_TOLERANCE:.0f}")
+                  f"{utilization:.1f}% against {target:.0f}% +/- {UTILIZATION_TOLERANCE:.0f}, in {design['path']}")
+
+
+# SLVT share of the standard cells, fillers, taps and decaps left out
+def check_slvt_share(report, level, design):
+    flavours = {"R": 0, "L": 0, "SL": 0}
+    left_out = {"taps": 0, "fillers and decaps": 0}
+    macros = {}
+    for component in design["components"]:
+        master = component["master"]
+        flavour = STANDARD_CELL.search(master)
+        if not flavour:
+            macros[master] = macros.get(master, 0) + 1
+        elif TAP.match(master):
+            left_out["taps"] += 1
+        elif NOT_CELL_AREA.match(master):
+            left_out["fillers and decaps"] += 1
+        else:
+            flavours[flavour.group(1)] += 1
+    cells = sum(flavours.values())
+    share = 100.0 * flavours["SL"] / cells if cells else 0.0
+    counts = ", ".join(f"{count} {name}" for name, count in flavours.items())
+    skipped = ", ".join(f"{count} {name}" for name, count in left_out.items())
+    blocks = ", ".join(f"{count} {name}" for name, count in sorted(macros.items())) or "none"
+    report.result(level, "slvt share", cells > 0 and share <= SLVT_MAX_PCT,
+                  f"{flavours['SL']} of {cells} standard cells, {share:.2f}% against at most {SLVT_MAX_PCT:.0f}% "
+                  f"({counts}; left out {skipped}; macros {blocks}), in {design['path']}")
 
 
 # SRAMs face the bank's central channel: the pin side of each macro points to
@@ -231,13 +264,40 @@ def check_placed(report, level, design, masters):
                   else f"{len(design['components'])} instances placed")
 
 
+# Bank instances in name order, and the crossbars
+def partitions(design):
+    banks = sorted((c for c in design["components"] if c["master"] == "hos_bank"),
+                   key=lambda c: [int(t) if t.isdigit() else t for t in re.split(r"(\d+)", c["name"])])
+    xbars = [c for c in design["components"] if c["master"] == "hos_xbar"]
+    return banks, xbars
+
+
+# Channels between neighbouring banks, and between each bank and the strip,
+# whose top is the crossbar's top edge
+def check_channels(report, design, masters):
+    level = "hos_top"
+    banks, xbars = partitions(design)
+    if len(banks) != 4 or len(xbars) != 1:
+        report.result(level, "channels", False, f"{len(banks)} banks and {len(xbars)} crossbars")
+        return
+    bank_boxes = [component_box(c, masters) for c in banks]
+    xbar = component_box(xbars[0], masters)
+    channels = []
+    for index, (west, east) in enumerate(zip(bank_boxes, bank_boxes[1:])):
+        channels.append((f"bank {index} to {index + 1}", east.x0 - west.x1))
+    for index, bank in enumerate(bank_boxes):
+        channels.append((f"strip to bank {index}", bank.y0 - xbar.y1))
+    wide = [f"{name} {width:.3f} um" for name, width in channels if width > CHANNEL_MAX_UM + 1e-6]
+    widths = ", ".join(f"{width:.3f}" for _, width in channels)
+    report.result(level, "channels", not wide,
+                  f"over {CHANNEL_MAX_UM} um: {'; '.join(wide)}" if wide else f"widths {widths} um")
+
+
 # The top: partitions, channels, keep-outs and the strip
 def check_top_floorplan(report, design, masters):
     level = "hos_top"
     die = design["die"]
-    banks = sorted((c for c in design["components"] if c["master"] == "hos_bank"),
-                   key=lambda c: [int(t) if t.isdigit() else t for t in re.split(r"(\d+)", c["name"])])
-    xbars = [c for c in design["components"] if c["master"] == "hos_xbar"]
+    banks, xbars = partitions(design)
     if len(banks) != 4 or len(xbars) != 1:
         report.result(level, "partitions", False, f"{len(banks)} banks and {len(xbars)} crossbars")
         return
@@ -266,18 +326,7 @@ def check_top_floorplan(report, design, masters):
                   "; ".join(faults) if faults else
                   f"banks in a row at y = {bank_boxes[0].y0:.3f} um, crossbar at {xbar}, all R0")
 
-    # Channels between neighbouring banks, and between each bank and the strip,
-    # whose top is the crossbar's top edge
-    channels = []
-    for index, (west, east) in enumerate(zip(bank_boxes, bank_boxes[1:])):
-        channels.append((f"bank {index} to {index + 1}", east.x0 - west.x1,
-                         Box(west.x1, max(west.y0, east.y0), east.x0, min(west.y1, east.y1))))
-    for index, bank in enumerate(bank_boxes):
-        channels.append((f"strip to bank {index}", bank.y0 - xbar.y1, Box(bank.x0, xbar.y1, bank.x1, bank.y0)))
-    wide = [f"{name} {width:.3f} um" for name, width, _ in channels if width > CHANNEL_MAX_UM + 1e-6]
-    widths = ", ".join(f"{width:.3f}" for _, width, _ in channels)
-    report.result(level, "channels", not wide,
-                  f"over {CHANNEL_MAX_UM} um: {'; '.join(wide)}" if wide else f"widths {widths} um")
+    check_channels(report, design, masters)
 
     # Keep-outs: rows clear of the partitions, the top's logic fenced into the
     # strip, and only repeaters, taps and end caps outside it
@@ -420,6 +469,24 @@ def check_chains(report, level, path, design):
                   f"{len(lengths)} chains of {min(lengths)} to {max(lengths)} flops")
 
 
+# A final layout holds fill and decap cells in the channels, so the placed
+# floorplan's keep-out check does not apply to it
+def check_selected(report, level, design, masters, selected):
+    print(f"{level}: {len(design['components'])} instances in {design['path']}")
+    if "slvt" in selected:
+        check_slvt_share(report, level, design)
+    if "utilization" in selected:
+        if level in UTILIZATION_PCT:
+            check_utilization(report, level, design, masters)
+        else:
+            report.result(level, "utilization", False, "no utilization target at this level")
+    if "channels" in selected:
+        if level == "hos_top":
+            check_channels(report, design, masters)
+        else:
+            report.result(level, "channels", False, "channels are a target of hos_top only")
+
+
 def kit_lefs():
     platform = Path(os.environ.get("PLATFORM_DIR", Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7"))
     lefs = [platform / "lef/asap7_tech_1x_201209.lef", platform / "lef/fakeram7_64x256.lef"]
@@ -440,6 +507,8 @@ def main():
     parser.add_argument("--flow", type=Path, default=ROOT / "flow")
     parser.add_argument("--limits", type=Path, default=ROOT / "signoff")
     parser.add_argument("--no-kit", action="store_true", help="read only the LEFs given")
+    parser.add_argument("--only", action="append", default=[], choices=["utilization", "channels", "slvt"],
+                        help="run only these checks on the DEFs, as on a final layout")
     options = parser.parse_args()
 
     def pairs(values):
@@ -463,6 +532,9 @@ def main():
     masters = read_lef(([] if options.no_kit else kit_lefs()) + options.lef)
     designs = {level: read_def(path) for level, path in defs.items()}
     for level, design in designs.items():
+        if options.only:
+            check_selected(report, level, design, masters, options.only)
+            continue
         check_placed(report, level, design, masters)
         if level == "hos_top":
             check_top_floorplan(report, design, masters)
