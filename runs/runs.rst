@@ -222,3 +222,21 @@ typical timing view only, so every figure is an estimate.
      - 0
      - 2 router
      - 8,262
+   * - *Partitions closed on extracted wires*
+     - bank
+     - routed, ECO, GDS
+     - +3.9
+     - 0
+     - +25.6 SS, +8.1 FF
+     - 155 (global route, before repair)
+     - 0 router
+     - 8,205
+   * - *Partitions closed on extracted wires*
+     - crossbar
+     - routed, ECO, GDS
+     - -0.1 (sign-off slack +1.0)
+     - -0.1
+     - +0.9 SS, +4.4 FF (sign-off +1.9)
+     - 0
+     - 0 router
+     - 9,464
