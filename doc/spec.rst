@@ -270,7 +270,11 @@ registered on both sides, and each partition's constraints give its ports 70%
 of the period outside (636 ps), which leaves 273 ps inside for the flop and
 its wire to the pin. Between two partition flops the top wire then has about
 909 - 30 - 2 x 273 = 333 ps, enough for the 450 um from the east bank to the
-crossbar with repeaters. The partition budget file lists every crossing.
+crossbar with repeaters. The crossbar's gather outputs are the exception:
+they take 55% outside (500 ps) and keep 409 ps inside, because their
+registers sit in the bit slices, up to 230 um from the pins, while the top
+wire from those pins down to the gather ports is a few microns long. The
+partition budget file lists every crossing.
 
 Floorplan
 ---------
