@@ -31,6 +31,15 @@ set output_slew_limit 60
 set hold_margin 5
 set hold_setup_margin 10
 
+# No design repair on routed wires. On the global routes it found 6,100 long
+# wires among the partitions' nets and put 19,000 buffers on them, which could
+# only stand in the channels, and the route then overflowed on 55,000 tracks.
+set design_repair 0
+
+# Hold waits for the extracted wires of the ECO stage. On the global routes it
+# added 3,900 cells for 170 ends, and the incremental route then overflowed.
+set global_route_hold 0
+
 # The top's own chains follow the partitions' on the scan ports
 set scan_chains [package_value TOP_OWN_SCAN_CHAINS]
 set scan_first_chain [expr {[package_value BANKS] * [package_value BANK_SCAN_CHAINS] + [package_value XBAR_SCAN_CHAINS]}]

@@ -40,3 +40,5 @@ set setup_margin 10
 set output_slew_limit 60
 set hold_margin 5
 set hold_setup_margin 20
+set design_repair 1
+set global_route_hold 1

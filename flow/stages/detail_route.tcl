@@ -7,9 +7,11 @@ open_clocked_stage 5_1_grt
 set_routing_layers -signal $signal_layers -clock $signal_layers
 read_guides $results/5_1_grt.guide
 
+# A file stop_route in the results folder ends a route that does not converge,
+# with its violations left
 set top_layer [lindex [split $signal_layers -] 1]
 detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer \
-  -output_drc $results/reports/5_2_route_drc.rpt -verbose 1
+  -droute_stop_file $results/stop_route -output_drc $results/reports/5_2_route_drc.rpt -verbose 1
 
 set antennas [check_antennas -report_file $results/reports/5_2_route_antennas.rpt]
 puts "antennas: $antennas nets over the ratio after detailed route"

@@ -34,7 +34,9 @@ if {[llength $padding] > 0} {
 }
 
 # Setup first, then hold at both corners
-repair_design
+if {$design_repair} {
+  repair_design
+}
 repair_timing -setup -setup_margin $setup_margin
 set hold_cells [repair_hold $hold_margin $hold_setup_margin]
 detailed_placement
@@ -44,7 +46,7 @@ global_route -end_incremental
 
 set top_layer [lindex [split $signal_layers -] 1]
 detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer \
-  -output_drc $results/reports/5_2_eco_drc.rpt -verbose 1
+  -droute_stop_file $results/stop_route -output_drc $results/reports/5_2_eco_drc.rpt -verbose 1
 
 set antennas [check_antennas -report_file $results/reports/5_2_eco_antennas.rpt]
 puts "antennas: $antennas nets over the ratio after the ECO route"

@@ -21,9 +21,13 @@ global_route -congestion_iterations 100 \
 report_clocked_stage 5_1_grt_before_repair global_routing
 
 # Repair on the global routes, then legalize and update the touched routes
-repair_design
+if {$design_repair} {
+  repair_design
+}
 repair_timing -setup -setup_margin $setup_margin
-repair_hold $hold_margin $hold_setup_margin
+if {$global_route_hold} {
+  repair_hold $hold_margin $hold_setup_margin
+}
 global_route -start_incremental
 detailed_placement
 optimize_mirroring
