@@ -65,6 +65,14 @@ set_input_delay {*}$core -min 0 $test_inputs
 set_output_delay {*}$core -max 410 $test_outputs
 set_output_delay {*}$core -min 0 $test_outputs
 
+# The chains are not functional paths. With scan_en held at 0 every flop takes its data
+# input, and the equivalence proof of each level (scan_en at 0, scan_in free) shows that
+# no functional output depends on scan_in. scan_out is read only while shifting, and the
+# shift mode times both ends of every chain.
+set_false_path -from [get_ports scan_in*]
+# scan_out is read only in the shift mode, as above
+set_false_path -to [get_ports scan_out*]
+
 # rst_n and ring_rst_n are asynchronous and go only into their reset synchronizers. Each gets a bound of
 # one core period to the first stage, and no hold check because the synchronizer takes any arrival.
 set reset_inputs [get_ports {rst_n ring_rst_n}]
