@@ -26,51 +26,69 @@ shared_stage = mkdir -p $(3)/logs && \
   PARTITION=$(1) RESULTS_DIR=$(abspath $(3)) $(call pnr_run,flow/stages/$(2).tcl,$(3)/logs/$(2).log) \
   || { tail -n 20 $(3)/logs/$(2).log; exit 1; }
 
+# A stage runs again when the content of its scripts or constraints changes,
+# not their dates. It depends on a stamp that holds their digests, which is
+# written again only when one of them differs.
+STAMPS := $(BUILD)/stamps
+.PHONY: FORCE
+FORCE:
+
+# $(call stamp,NAME,FILES) gives the stamp's path and defines its rule once
+stamp = $(eval $(call stamp_rule,$(1),$(2)))$(STAMPS)/$(1).sha
+define stamp_rule
+ifndef stamp_rule_$(1)
+stamp_rule_$(1) := 1
+$(STAMPS)/$(1).sha: FORCE
+	@mkdir -p $(STAMPS) && sha256sum $(2) > $$@.new && \
+	  if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endif
+endef
+
 define partition_rules
 $(1)_OUT := $$(BUILD)/$(1)
 $(1)_INPUTS := flow/$(1)/setup.tcl $$(PARTITION_LIB) constraints/$(1).func.sdc
 
-$$($(1)_OUT)/1_floorplan.odb: build/synth/$(1)/netlist.v flow/$(1)/floorplan.tcl constraints/pin_order.csv $$($(1)_INPUTS)
+$$($(1)_OUT)/1_floorplan.odb: build/synth/$(1)/netlist.v $$(call stamp,$(1).floorplan,flow/$(1)/floorplan.tcl constraints/pin_order.csv $$($(1)_INPUTS))
 	$$(call partition_stage,$(1),floorplan,$$($(1)_OUT))
 
-$$($(1)_OUT)/1_scan.odb: $$($(1)_OUT)/1_floorplan.odb flow/$(1)/scan.tcl $$($(1)_INPUTS)
+$$($(1)_OUT)/1_scan.odb: $$($(1)_OUT)/1_floorplan.odb $$(call stamp,$(1).scan,flow/$(1)/scan.tcl $$($(1)_INPUTS))
 	$$(call partition_stage,$(1),scan,$$($(1)_OUT))
 
-$$($(1)_OUT)/1_pdn.odb: $$($(1)_OUT)/1_scan.odb flow/$(1)/pdn.tcl $$($(1)_INPUTS)
+$$($(1)_OUT)/1_pdn.odb: $$($(1)_OUT)/1_scan.odb $$(call stamp,$(1).pdn,flow/$(1)/pdn.tcl $$($(1)_INPUTS))
 	$$(call partition_stage,$(1),pdn,$$($(1)_OUT))
 
-$$($(1)_OUT)/2_gpl.odb: $$($(1)_OUT)/1_pdn.odb flow/$(1)/global_place.tcl $$($(1)_INPUTS)
+$$($(1)_OUT)/2_gpl.odb: $$($(1)_OUT)/1_pdn.odb $$(call stamp,$(1).global_place,flow/$(1)/global_place.tcl $$($(1)_INPUTS))
 	$$(call partition_stage,$(1),global_place,$$($(1)_OUT))
 
-$$($(1)_OUT)/3_place.odb: $$($(1)_OUT)/2_gpl.odb flow/$(1)/place.tcl $$($(1)_INPUTS)
+$$($(1)_OUT)/3_place.odb: $$($(1)_OUT)/2_gpl.odb $$(call stamp,$(1).place,flow/$(1)/place.tcl $$($(1)_INPUTS))
 	$$(call partition_stage,$(1),place,$$($(1)_OUT))
 
 $$($(1)_OUT)/3_place.def: $$($(1)_OUT)/3_place.odb
 
-$$($(1)_OUT)/4_cts.odb: $$($(1)_OUT)/3_place.odb flow/$(1)/cts.tcl flow/stages/clock.tcl $$($(1)_INPUTS)
+$$($(1)_OUT)/4_cts.odb: $$($(1)_OUT)/3_place.odb $$(call stamp,$(1).cts,flow/$(1)/cts.tcl flow/stages/clock.tcl $$($(1)_INPUTS))
 	$$(call partition_stage,$(1),cts,$$($(1)_OUT))
 
-$$($(1)_OUT)/5_1_grt.odb: $$($(1)_OUT)/4_cts.odb flow/stages/global_route.tcl $$($(1)_INPUTS)
+$$($(1)_OUT)/5_1_grt.odb: $$($(1)_OUT)/4_cts.odb $$(call stamp,$(1).global_route,flow/stages/global_route.tcl $$($(1)_INPUTS))
 	$$(call shared_stage,$(1),global_route,$$($(1)_OUT))
 
-$$($(1)_OUT)/5_2_route.odb: $$($(1)_OUT)/5_1_grt.odb flow/stages/detail_route.tcl
+$$($(1)_OUT)/5_2_route.odb: $$($(1)_OUT)/5_1_grt.odb $$(call stamp,$(1).detail_route,flow/stages/detail_route.tcl)
 	$$(call shared_stage,$(1),detail_route,$$($(1)_OUT))
 
-$$($(1)_OUT)/5_2_eco.odb: $$($(1)_OUT)/5_2_route.odb flow/stages/eco.tcl
+$$($(1)_OUT)/5_2_eco.odb: $$($(1)_OUT)/5_2_route.odb $$(call stamp,$(1).eco,flow/stages/eco.tcl)
 	$$(call shared_stage,$(1),eco,$$($(1)_OUT))
 
-$$($(1)_OUT)/5_3_fill.odb: $$($(1)_OUT)/5_2_eco.odb flow/stages/fill.tcl
+$$($(1)_OUT)/5_3_fill.odb: $$($(1)_OUT)/5_2_eco.odb $$(call stamp,$(1).fill,flow/stages/fill.tcl)
 	$$(call shared_stage,$(1),fill,$$($(1)_OUT))
 
-$$($(1)_OUT)/6_final.odb $$($(1)_OUT)/6_final.def $$($(1)_OUT)/6_final.spef &: $$($(1)_OUT)/5_3_fill.odb flow/stages/final.tcl
+$$($(1)_OUT)/6_final.odb $$($(1)_OUT)/6_final.def $$($(1)_OUT)/6_final.spef &: $$($(1)_OUT)/5_3_fill.odb $$(call stamp,$(1).final,flow/stages/final.tcl)
 	$$(call shared_stage,$(1),final,$$($(1)_OUT))
 
-$$($(1)_OUT)/6_final.gds: $$($(1)_OUT)/6_final.def flow/stages/gds_merge.py
+$$($(1)_OUT)/6_final.gds: $$($(1)_OUT)/6_final.def $$(call stamp,$(1).gds,flow/stages/gds_merge.py)
 	$$(GDS_MERGE) --def $$< $$(GDS_KIT_ARGS) --out $$@ > $$($(1)_OUT)/logs/gds.log 2>&1 \
 	  || { tail -n 20 $$($(1)_OUT)/logs/gds.log; exit 1; }
 
 # Each corner's view in a session of its own, from ABSTRACT_STAGE
-$$($(1)_OUT)/$(1)_%.lib: $$($(1)_OUT)/$$(ABSTRACT_STAGE).odb flow/lib/abstract.tcl
+$$($(1)_OUT)/$(1)_%.lib: $$($(1)_OUT)/$$(ABSTRACT_STAGE).odb $$(call stamp,$(1).views,flow/lib/abstract.tcl $$($(1)_INPUTS))
 	mkdir -p $$($(1)_OUT)/logs && PARTITION=$(1) CORNER=$$* STAGE=$$(ABSTRACT_STAGE) RESULTS_DIR=$$(abspath $$($(1)_OUT)) \
 	  $$(call pnr_run,flow/lib/abstract.tcl,$$($(1)_OUT)/logs/views_$$*.log) \
 	  || { tail -n 20 $$($(1)_OUT)/logs/views_$$*.log; exit 1; }

@@ -33,46 +33,46 @@ pin-order: scripts/pin_order.py rtl/hos_pkg.sv
 check-pin-order:
 	python3 scripts/pin_order.py --check
 
-$(TOP_BUILD)/1_floorplan.odb: $(TOP_FLOW)/floorplan.tcl $(TOP_LIB_SCRIPTS) $(TOP_NETLIST) $(TOP_SDC) \
+$(TOP_BUILD)/1_floorplan.odb: $(call stamp,hos_top.floorplan,$(TOP_FLOW)/floorplan.tcl $(TOP_LIB_SCRIPTS) $(TOP_SDC)) $(TOP_NETLIST) \
     $(BANK_LEF) $(XBAR_LEF) $(BANK_LIB) $(XBAR_LIB)
 	$(call top_stage,$(TOP_FLOW)/floorplan.tcl,1_floorplan)
 
-$(TOP_BUILD)/1_scan.odb: $(TOP_BUILD)/1_floorplan.odb $(TOP_FLOW)/scan.tcl
+$(TOP_BUILD)/1_scan.odb: $(TOP_BUILD)/1_floorplan.odb $(call stamp,hos_top.scan,$(TOP_FLOW)/scan.tcl $(TOP_LIB_SCRIPTS))
 	$(call top_stage,$(TOP_FLOW)/scan.tcl,1_scan)
 
-$(TOP_BUILD)/1_pins.odb: $(TOP_BUILD)/1_scan.odb $(TOP_FLOW)/pins.tcl $(PIN_ORDER)
+$(TOP_BUILD)/1_pins.odb: $(TOP_BUILD)/1_scan.odb $(call stamp,hos_top.pins,$(TOP_FLOW)/pins.tcl $(PIN_ORDER) $(TOP_LIB_SCRIPTS))
 	$(call top_stage,$(TOP_FLOW)/pins.tcl,1_pins)
 
-$(TOP_BUILD)/1_pdn.odb: $(TOP_BUILD)/1_pins.odb $(TOP_FLOW)/pdn.tcl
+$(TOP_BUILD)/1_pdn.odb: $(TOP_BUILD)/1_pins.odb $(call stamp,hos_top.pdn,$(TOP_FLOW)/pdn.tcl $(TOP_LIB_SCRIPTS))
 	$(call top_stage,$(TOP_FLOW)/pdn.tcl,1_pdn)
 
-$(TOP_BUILD)/3_place.odb $(TOP_BUILD)/3_place.def &: $(TOP_BUILD)/1_pdn.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW)/stations.tcl rtl/hos_pkg.sv
+$(TOP_BUILD)/3_place.odb $(TOP_BUILD)/3_place.def &: $(TOP_BUILD)/1_pdn.odb $(call stamp,hos_top.place,$(TOP_FLOW)/place.tcl $(TOP_FLOW)/stations.tcl rtl/hos_pkg.sv $(TOP_LIB_SCRIPTS) $(TOP_SDC))
 	$(call top_stage,$(TOP_FLOW)/place.tcl,3_place)
 
 place-hos_top: $(TOP_BUILD)/3_place.def
 
 # Clock tree, routing and the final database, on the partitions' views of
 # their routed databases. The routing stages are the partitions' own.
-$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/cts.tcl flow/stages/clock.tcl
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(call stamp,hos_top.cts,$(TOP_FLOW)/cts.tcl flow/stages/clock.tcl $(TOP_LIB_SCRIPTS) $(TOP_SDC))
 	$(call top_stage,$(TOP_FLOW)/cts.tcl,4_cts)
 
-$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb flow/stages/global_route.tcl
+$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb $(call stamp,hos_top.global_route,flow/stages/global_route.tcl $(TOP_LIB_SCRIPTS) $(TOP_SDC))
 	$(call top_stage,flow/stages/global_route.tcl,5_1_grt)
 
-$(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb flow/stages/detail_route.tcl
+$(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb $(call stamp,hos_top.detail_route,flow/stages/detail_route.tcl)
 	$(call top_stage,flow/stages/detail_route.tcl,5_2_route)
 
-$(TOP_BUILD)/5_2_eco.odb: $(TOP_BUILD)/5_2_route.odb flow/stages/eco.tcl
+$(TOP_BUILD)/5_2_eco.odb: $(TOP_BUILD)/5_2_route.odb $(call stamp,hos_top.eco,flow/stages/eco.tcl)
 	$(call top_stage,flow/stages/eco.tcl,5_2_eco)
 
-$(TOP_BUILD)/5_3_fill.odb: $(TOP_BUILD)/5_2_eco.odb flow/stages/fill.tcl
+$(TOP_BUILD)/5_3_fill.odb: $(TOP_BUILD)/5_2_eco.odb $(call stamp,hos_top.fill,flow/stages/fill.tcl)
 	$(call top_stage,flow/stages/fill.tcl,5_3_fill)
 
-$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.spef &: $(TOP_BUILD)/5_3_fill.odb flow/stages/final.tcl
+$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.spef &: $(TOP_BUILD)/5_3_fill.odb $(call stamp,hos_top.final,flow/stages/final.tcl)
 	$(call top_stage,flow/stages/final.tcl,6_final)
 
 # The top's GDS holds the partitions' own
-$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def flow/stages/gds_merge.py $(BANK_GDS) $(XBAR_GDS)
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def $(call stamp,hos_top.gds,flow/stages/gds_merge.py) $(BANK_GDS) $(XBAR_GDS)
 	$(GDS_MERGE) --def $< $(GDS_KIT_ARGS) --lef $(BANK_LEF) --lef $(XBAR_LEF) --gds $(BANK_GDS) --gds $(XBAR_GDS) \
 	  --out $@ > $(TOP_BUILD)/logs/gds.log 2>&1 || { tail -n 20 $(TOP_BUILD)/logs/gds.log; exit 1; }
 

@@ -23,6 +23,9 @@ set timing [setting TOP_TIMING 1]
 
 set signal_layers M2-M7
 
+# The functional constraints leave the scan inputs untimed
+set untimed_inputs {scan_in*}
+
 # Clock tree and repair
 set clock_max_skew 30
 set clock_max_slew 45

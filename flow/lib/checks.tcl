@@ -53,6 +53,39 @@ proc bounded_from_inputs {pin_name} {
   return 1
 }
 
+# An endpoint reached only from the inputs that a level leaves untimed in
+# this mode (untimed_inputs in its settings, the scan inputs at the top)
+proc reached_from_untimed_inputs {pin_name} {
+  global untimed_inputs
+  if {![info exists untimed_inputs]} {
+    return 0
+  }
+  set pin [get_pins -quiet $pin_name]
+  if {[llength $pin] != 1} {
+    return 0
+  }
+  set starts [get_fanin -to $pin -startpoints_only -flat]
+  if {[llength $starts] == 0} {
+    return 0
+  }
+  foreach start $starts {
+    set name [get_full_name $start]
+    if {[llength [get_ports -quiet $name]] != 1} {
+      return 0
+    }
+    set matched 0
+    foreach pattern $untimed_inputs {
+      if {[string match $pattern $name]} {
+        set matched 1
+      }
+    }
+    if {!$matched} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc check_endpoints {report} {
   check_setup -verbose -unconstrained_endpoints -no_clock > $report.raw
   set file [open $report.raw]
@@ -62,6 +95,7 @@ proc check_endpoints {report} {
 
   set kind ""
   set bounded {}
+  set untimed {}
   set faults {}
   foreach line $lines {
     if {[regexp {^Warning: There (?:is|are) [0-9]+ (.*)\.$} $line -> kind]} {
@@ -73,6 +107,8 @@ proc check_endpoints {report} {
     }
     if {[string match "unconstrained endpoint*" $kind] && [bounded_from_inputs $item]} {
       lappend bounded $item
+    } elseif {[string match "unconstrained endpoint*" $kind] && [reached_from_untimed_inputs $item]} {
+      lappend untimed $item
     } else {
       lappend faults "$item ($kind)"
     }
@@ -85,11 +121,15 @@ proc check_endpoints {report} {
   foreach item $bounded {
     puts $file "bounded from inputs: $item"
   }
+  foreach item $untimed {
+    puts $file "reached only from untimed inputs: $item"
+  }
   close $file
   if {[llength $faults] > 0} {
     error "timing: [llength $faults] unconstrained endpoints or unclocked registers, such as [lindex $faults 0], see $report"
   }
-  puts "timing: every endpoint constrained, [llength $bounded] of them by set_max_delay from inputs"
+  puts "timing: every endpoint constrained, [llength $bounded] of them by set_max_delay from inputs,\
+    [llength $untimed] reached only from inputs untimed in this mode"
 }
 
 # Inside the core, on the manufacturing grid, fixed and clear of each other
