@@ -68,7 +68,7 @@ $(TOP_BUILD)/5_2_eco.odb: $(TOP_BUILD)/5_2_route.odb $(call stamp,hos_top.eco,fl
 $(TOP_BUILD)/5_3_fill.odb: $(TOP_BUILD)/5_2_eco.odb $(call stamp,hos_top.fill,flow/stages/fill.tcl)
 	$(call top_stage,flow/stages/fill.tcl,5_3_fill)
 
-$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.spef &: $(TOP_BUILD)/5_3_fill.odb $(call stamp,hos_top.final,flow/stages/final.tcl)
+$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def &: $(TOP_BUILD)/5_3_fill.odb $(call stamp,hos_top.final,flow/stages/final.tcl)
 	$(call top_stage,flow/stages/final.tcl,6_final)
 
 # The top's GDS holds the partitions' own

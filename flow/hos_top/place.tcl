@@ -31,9 +31,14 @@ build_enable_tree scan_en BUFx4_ASAP7_75t_R 32
 # and their wires over the banks. Left to placement, every repeater stands in
 # the channel above the strip and their wires overflow it. The stations stay
 # fixed, because placement and repair would otherwise take them back there.
+# Their heights span the bank row less a margin at each end. Spread over the
+# lowest 100 um only, the stations' M6 wires asked for about twice the tracks
+# that cross a channel's edge there, and the detailed route stopped at 76,000
+# violations, most of them M6 and M7 shorts in the channels.
 set stations {}
 if {$timing} {
-  set stations [add_repeater_stations BUFx12f_ASAP7_75t_L [dbu 100]]
+  set bank_height [[[lindex [instances_of hos_bank] 0] getMaster] getHeight]
+  set stations [add_repeater_stations BUFx12f_ASAP7_75t_L [expr {$bank_height - [dbu 8.64]}]]
   detailed_placement
 }
 foreach station $stations {

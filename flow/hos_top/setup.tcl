@@ -43,6 +43,10 @@ set design_repair 0
 # added 3,900 cells for 170 ends, and the incremental route then overflowed.
 set global_route_hold 0
 
+# The global route ends with a handful of crowded edges (4 tracks over), most
+# at the lower edge of bank 1, which the detailed router takes
+set global_route_overflow 1
+
 # The top's own chains follow the partitions' on the scan ports
 set scan_chains [package_value TOP_OWN_SCAN_CHAINS]
 set scan_first_chain [expr {[package_value BANKS] * [package_value BANK_SCAN_CHAINS] + [package_value XBAR_SCAN_CHAINS]}]

@@ -19,6 +19,11 @@ puts "antennas: $antennas nets over the ratio after detailed route"
 save_stage 5_2_route
 
 # Wires for the ECO stage's timing, taken after the save because extraction
-# drops the router's patches from the database
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/5_2_route.spef
+# drops the router's patches from the database. Extraction refuses a route
+# with shorts; the layout then goes on untimed, and the stages after it say so.
+file delete -force $results/5_2_route.spef
+if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+  puts "route: not extracted, the route has shorts ($message)"
+} else {
+  write_spef $results/5_2_route.spef
+}

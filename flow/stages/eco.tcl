@@ -7,6 +7,16 @@ source $root/flow/lib/report.tcl
 open_clocked_stage 5_2_route
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
+# A route with shorts has no extraction, so there is nothing to repair on
+if {![file exists $results/5_2_route.spef]} {
+  puts "eco: no repair, the route was not extracted"
+  set file [open $results/reports/5_2_eco_summary.txt w]
+  puts $file "not_repaired route_not_extracted"
+  close $file
+  save_stage 5_2_eco
+  exit
+}
+
 # The detailed route stage extracted its wires after saving them. The
 # constraints count the port budgets from the routed tree's mean arrival once
 # the SPEF is read, and the SPEF is read again because the output loads that

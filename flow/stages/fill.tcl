@@ -21,7 +21,11 @@ save_stage 5_3_fill
 # The constraints then count the port budgets from the routed tree's mean
 # arrival, and the SPEF is read once more because the output loads that they
 # set are timed wrongly until it is.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+file delete -force $results/5_3_fill.spef
+if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+  puts "fill: not extracted and not timed, the route has shorts ($message)"
+  exit
+}
 write_spef $results/5_3_fill.spef
 read_spef $results/5_3_fill.spef
 read_clocked_constraints

@@ -16,7 +16,9 @@ if {[info exists route_relief]} {
   }
 }
 
-global_route -congestion_iterations 100 \
+# A level may leave a few crowded edges to the detailed router
+set congestion [expr {[info exists global_route_overflow] && $global_route_overflow ? "-allow_congestion" : ""}]
+global_route -congestion_iterations 100 {*}$congestion \
   -congestion_report_file $results/reports/5_1_grt_congestion.rpt -verbose
 report_clocked_stage 5_1_grt_before_repair global_routing
 
@@ -32,7 +34,7 @@ global_route -start_incremental
 detailed_placement
 optimize_mirroring
 check_placement
-global_route -end_incremental
+global_route -end_incremental {*}$congestion
 
 # ASAP7's technology LEF has no antenna rules, so the check normally finds
 # nothing; bridges are tried first because the kit has no diode cell.
