@@ -1,5 +1,7 @@
 include = "signoff/hos_top.limits.toml"
 design = "designs/hos_top.json"
+# The top with its four banks and crossbar is the largest run
+patience = 3
 
 [files]
 synth = "build/synth/hos_top/netlist.v"

@@ -1,5 +1,7 @@
 include = "signoff/hos_xbar.limits.toml"
 design = "designs/hos_xbar.json"
+# Its timing audit ran past 50 minutes at the default time-outs
+patience = 2
 
 [files]
 synth = "build/synth/hos_xbar/netlist.v"
