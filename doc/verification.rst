@@ -117,6 +117,18 @@ Tests added for surviving mutants
   ``gather_valid`` stays 0 for 40 cycles after the readies rise, and a gather
   of the old handle is stale.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``1c3663a``, the last change to ``rtl/``, which
+the first full pass of the layout (records *Partitions closed on extracted
+wires* and *hos_top: clock trunk, global route and the first detailed
+routes*) was built from. That pass called for no RTL change: the crossbar's
+output paths were closed by their share of the partition budget, and the
+top's misses lie in its floorplan and clock insertion. A later change to
+``rtl/`` needs a reason from a report, a review or a failing test, named in
+its commit, and the bench, coverage and mutant checks run on it in CI.
+
 Coverage
 --------
 

@@ -1,7 +1,8 @@
 include = "signoff/hos_xbar.limits.toml"
 design = "designs/hos_xbar.json"
-# Its timing audit ran past 50 minutes at the default time-outs
-patience = 2
+# Its timing audit (sdc, constraints, exceptions and clocks) had not ended
+# after the 60 minutes of the default time-outs
+patience = 6
 
 [files]
 synth = "build/synth/hos_xbar/netlist.v"
