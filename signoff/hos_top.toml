@@ -38,6 +38,26 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "both resets are asynchronous outside pins, synchronized at the top into each domain"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.u_control_crossing.acknowledge_q", "u_ring_node.u_control_crossing.request_q", "u_ring_node.u_status_crossing.acknowledge_q", "u_ring_node.u_status_crossing.request_q"]
+modes = ["func"]
+reason = "toggle request and acknowledge of the ring crossings, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_status_crossing.held_q", "u_ring_node.u_control_crossing.held_q"]
+to = ["u_ring_node.u_status_crossing.copy_q", "u_ring_node.u_control_crossing.copy_q"]
+modes = ["func"]
+reason = "held data, loaded into the copy only on the synchronized request toggle"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_bank*.scan_in", "u_xbar.scan_in"]
+modes = ["func"]
+reason = "scan inputs are read only while shifting; with scan_en held at 0 no flop takes them"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
