@@ -89,7 +89,11 @@ are named by their plusargs (``test=NAME``); run records are in ``runs/``.
      - The bank's first clock-tree run (run record *Partition clock trees
        and hold repair*): with the SRAMs clocked about 40 ps early, hold at
        FF on the SRAM pins is +22.0 ps, but hold repair took 4,080 cells,
-       mostly on the input ports, against the budget of about 1,000. Open.
+       mostly on the input ports, against the budget of about 1,000. On
+       the routed bank (record *Partitions closed on extracted wires*) the
+       SRAM pins keep +30.9 ps at FF, and hold repair took 3,751 cells at
+       the tree and 1,156 on the extracted wires. Open: the input ports
+       carry no minimum delay outside, which is most of the cells.
    * - 8
      - The first die geometry leaves a 16 um gap between the south strip
        and the bank row, over the 12 um limit.

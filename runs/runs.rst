@@ -240,3 +240,30 @@ typical timing view only, so every figure is an estimate.
      - 0
      - 0 router
      - 9,464
+   * - *hos_top: clock trunk, global route and the first detailed routes*, tree builder alone
+     - top
+     - clock tree, global route
+     - -223.9 tree, 11,383-track overflow at global route
+     - -5,783
+     - 6,902 hold cells
+     - 11,383
+     - not run
+     - 5,550
+   * - *hos_top: clock trunk, global route and the first detailed routes*, stations in the lowest 100 um
+     - top
+     - detailed route, stopped
+     - -164.3 global route
+     - -10,018
+     - -3.2 FF
+     - 4
+     - 76,009 router
+     - 6,087
+   * - *hos_top: clock trunk, global route and the first detailed routes*
+     - top
+     - routed with violations, GDS
+     - -153.9 global route (sign-off -102.2)
+     - -3,888 (sign-off)
+     - sign-off -10.3 SS, -10.8 FF; shift -329.6
+     - 12
+     - 24,905 router
+     - 6,087
