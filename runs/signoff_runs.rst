@@ -41,3 +41,34 @@ skew of its port registers::
 
 On the present layout the registers' own spread is 50.2 ps at SS
 (``make check-clock``), 34.8 ps above their mean at most.
+
+Top
+---
+
+Layout of commit ``a3af944`` with its 24,905 router violations, in 89
+minutes. 21 checks pass, among them the timing audit (sdc, constrained,
+exceptions and clocks), equivalence, gate-level simulation, coverage,
+mutants, the bench goals, placement and the grid. The rest fail::
+
+  FAIL  crossings    2 of 3 items passed
+        fail unlisted/func: 200 crossings with no [[crossing]] entry: scan_in[30] (asynchronous) to u_xbar.scan_in[6] (clk), ...
+  FAIL  electrical   6 of 13 items passed
+        fail slew/func/SS: 57 pins over; worst rebuffer13486/A 0.5332 ns (at most 0.32), station1891/A 0.5034 ns (at most 0.32)
+        fail port_buffers: 2114 ports meet logic with no buffer or pad between: commit_update[0], ...
+  FAIL  slack        29 of 36 items passed
+        fail setup/func/SS: -0.10216 ns (at least 0), u_bank3/channel_data[510] to u_xbar/in_data[2046]; 159 of 14392 endpoints miss
+        fail hold/func/FF: -0.010824 ns (at least 0), commit_data[323] to u_commit.g_lane[1].u_alloc_buffer.g_entry[0].entry_data[67]$_DFF_P_/D; 85 of 14267 endpoints miss
+        fail hold/shift/SS: -0.32958 ns (at least 0), u_ring_node.out_data_q[24]$_DFF_P_/QN to u_commit.bank_commit_alloc[3]$_DFF_P_/SI; 562 of 14423 endpoints miss
+  FAIL  routing      4 of 46 items passed          (28,166 router markers)
+  FAIL  ir           0 of 2 items passed
+        fail drop/VDD: 5.1894 % (at most 1.5), 36.3 mV at u_xbar (130.14, 31.624)
+  FAIL  lvs          6 of 7 items passed            (262 shorts)
+  FAIL  drc          3 of 13 items passed           (4,264 markers)
+  FAIL  levels       0 of 2 items passed
+  SIGNOFF FAIL hos_top (not signed off): 21 passed; failed: crossings, routing, ir, drc, lvs, slack, electrical, levels
+
+The crossings were then listed (ring toggles as synchronizers, the held data
+as qualified, the scan inputs as static in the functional mode), and
+``--only crossings`` passes 6 of 6. The IR drop sits in the crossbar, which
+the top feeds from its M7 straps through the crossbar's M6 pins only; the
+crossbar's own run, fed at those pins, reads 0.534%.
