@@ -121,6 +121,30 @@ Cells (taps included)                  26,537      31,193       35,487
 Cell area (um2)                        4,839       5,215        6,087
 =====================================  ==========  ===========  ===========
 
+A register stage on the channels
+--------------------------------
+
+The bank-to-crossbar wires need about twice the 333 ps that the budget gives
+them. A register stage at the top on every channel bit would give each half
+a whole period. The bench's workload run was made on a copy of the RTL with
+such a stage (2,136 registers between ``channel_*`` and the crossbar's
+``in_*``, the valid bits reset with the crossbar), in the simulator, with the
+crossbar's buffer at its present depth and one entry deeper:
+
+=========================  ==============  ==============
+Workload run               Depth 5         Depth 6
+=========================  ==============  ==============
+Gathers per cycle          5.334           8.000
+Commits per cycle          1.484           2.000
+Gather latency (cycles)    31 (fails)      10
+=========================  ==============  ==============
+
+At depth 5 the credit loop of each channel grows by one cycle and the
+crossbar's buffers run dry. At depth 6 the rates hold and the latency meets
+its bound of 10 exactly, for 2,136 more registers in the crossbar. This copy
+of the RTL was not committed; the change would need the review that the
+plan's changes get.
+
 Not checked here
 ----------------
 
