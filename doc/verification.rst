@@ -120,14 +120,18 @@ Tests added for surviving mutants
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``1c3663a``, the last change to ``rtl/``, which
-the first full pass of the layout (records *Partitions closed on extracted
-wires* and *hos_top: clock trunk, global route and the first detailed
-routes*) was built from. That pass called for no RTL change: the crossbar's
-output paths were closed by their share of the partition budget, and the
-top's misses lie in its floorplan and clock insertion. A later change to
-``rtl/`` needs a reason from a report, a review or a failing test, named in
-its commit, and the bench, coverage and mutant checks run on it in CI.
+The RTL is frozen as it stands since commit ``3a5438d`` (eight-entry read
+queues), the last change to ``rtl/``. The first full pass of the layout
+(records *Partitions closed on extracted wires* and *hos_top: clock trunk,
+global route and the first detailed routes*) was built from it. The
+crossbar's output paths were closed by their share of the partition budget.
+One miss of that pass may call for an RTL change. The wires from the banks
+to the crossbar take about 750 ps against the 333 ps of the budget, and a
+register stage on those channels, with one more crossbar buffer entry, keeps
+the bench's rates at a latency of 10 cycles (the top's record, section *A
+register stage on the channels*). A later change to ``rtl/`` needs a reason
+from a report, a review or a failing test, named in its commit, and the
+bench, coverage and mutant checks run on it in CI.
 
 Coverage
 --------

@@ -12,9 +12,10 @@ Clock trunk
 
 The partitions' views carry their own trees as a clock tree path (bank
 390.5 ps, crossbar 321.8 ps at SS). Left to itself, the tree builder matched
-them by putting delay into every branch of the top's tree::
+them by putting delay into every branch of the top's tree. It reported
+latencies of 467.0 to 941.9 ps at the registers, and the stage's own report
+gave::
 
-    [INFO CTS-0901]  Latency 467.0 - 941.9 ps, skew 475.0 ps
     top_register_latency_ss_ps 954.9
     u_bank0_clk_arrival_ss_ps 495.2
     u_xbar_clk_arrival_ss_ps 621.8
@@ -29,9 +30,10 @@ of BUFx12f buffers every 80 um along the strip and the channel above it, and
 puts the delay that the partitions' trees need into the root of the top's
 tree (eight to ten BUFx4 of 32 to 40 ps), with a few more on the partition
 feeds that arrive early. Every partition's registers then see the top's mean
-arrival within 5.5 to 12.6 ps on the first run of this trunk and within
--29.7 to +38.4 ps after the next placement (the delay buffers come in steps
-of one cell). Hold repair at the tree stage took 4,148 and then 4,038 cells.
+arrival within 5.5 to 12.6 ps on the first run of this trunk. On the final
+layout they lie -30.7 to +31.0 ps from the top's mean of 819.7 ps at SS
+(``make check-clock``, on estimated top wires), because the delay buffers
+come in steps of one cell. Hold repair at the tree stage took 4,148 and then 4,038 cells.
 
 Global route
 ------------
@@ -51,9 +53,10 @@ timed in the functional mode           9,216 resized
 
 The top now runs neither design repair nor hold repair on its global routes
 (hold waits for the extracted wires of the ECO stage), and its functional
-constraints leave the scan ports untimed: with scan_en held at 0 no
-functional output depends on scan_in, which the equivalence proofs show, and
-scan_out is read only while shifting, where the shift mode times it. The
+constraints leave the scan ports untimed. With scan_en held at 0 no
+functional output depends on scan_in, which each level's equivalence check
+in the sign-off runs shows (scan_en at 0, scan_in free). scan_out is read
+only while shifting, where the shift mode times it. The
 sign-off command's early check accepts the exceptions (``constrained`` and
 ``exceptions`` pass on the placed top). The global route then ends with 4
 tracks of overflow, which the stage now leaves to the detailed router.
@@ -86,19 +89,17 @@ between banks 2 and 3 at 100 to 150 um, in the band where the stations stood::
     Short         2008      0   3781      0   2392      0   5646      0  22008      0  18400
 
 The stations filled the lowest 100 um of each channel, so their M6 wires
-crossed the channel edges at about 28 a micron of height against 12.5 M6
-tracks. They now spread over the bank row's whole height less 4.3 um at each
-end.
+crossed the channel edges at about 28 wires per micron of height against 12.5 M6
+tracks per micron. They now spread over the bank row's whole height less
+4.3 um at each end.
 
 With the stations spread over the row's height, the global route ended with
 12 tracks of overflow and the detailed route fell from 52,772 violations after
 its first iteration to 24,905 after its fourth, where the router stopped
-because the count was falling too slowly::
-
-    Violations left: 3969 Short on M7, 2528 Lef58EolKeepOut on M5, 2356 Cut Spacing on V6,
-      2229 Short on M6, 1542 Lef58EolKeepOut on M6, 1410 Short on M5, ...
-      74 at ( 417.74 144.05 ) - ( 419.05 145.45 ): more nets than tracks
-      68 at ( 267.84 110.90 ) - ( 269.26 112.26 ): more nets than tracks
+because the count was falling too slowly. The largest groups left were
+3,969 M7 shorts, 2,528 M5 end-of-line keep-outs, 2,356 V6 cut spacings and
+2,229 M6 shorts, and the most crowded spots lay at (418, 144) and (268, 111)
+um.
 
 The crowded places are still in the channels between banks 1 and 2 and
 between banks 2 and 3, now at 90 to 145 um. A run that also set the stations
@@ -141,9 +142,11 @@ Gather latency (cycles)    31 (fails)      10
 
 At depth 5 the credit loop of each channel grows by one cycle and the
 crossbar's buffers run dry. At depth 6 the rates hold and the latency meets
-its bound of 10 exactly, for 2,136 more registers in the crossbar. This copy
-of the RTL was not committed; the change would need the review that the
-plan's changes get.
+its bound of 10 exactly, for 2,136 more registers in the crossbar. The
+change is kept as ``runs/patches/channel_register_stage.patch`` (depth 6),
+outside ``rtl/``; the figures come from the workload run of the bench on
+``rtl/`` with the patch applied (``+test=workload``, seed 1). The change would
+need the review that changes of the plan get.
 
 Not checked here
 ----------------

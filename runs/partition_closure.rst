@@ -1,5 +1,5 @@
 Partitions closed on extracted wires: the gather budget and the SRAM gap
-=======================================================================
+========================================================================
 
 The first routed partitions left two misses (record *Partition timing on
 extracted wires and the bank's last route violations*). The crossbar's gather
@@ -26,7 +26,8 @@ and ``make gds-hos_xbar`` (4 threads each).
 Results
 -------
 
-Timing at SS with 5% derates; the last two columns are on extracted wires.
+Timing is at SS with 5% derates. The last two columns are on extracted
+wires.
 
 =============================  ===============  ===============  ===============  ===============
 Bank                           4_cts            5_1_grt          5_2_route        5_2_eco
@@ -55,9 +56,13 @@ The sign-off command's slack and electrical checks pass on the new crossbar
   PASS  electrical   13 of 13 items passed, 858 s
   figures: period_ns=0.909 setup_slack_ns=0.001007 hold_slack_ns=0.001924
 
+Every slack item passes in that run. The check itself failed only on its
+pending row for the crossbar's slack, which has since been removed. On the
+bank, ``--only slack,electrical,clocks`` passes with setup +4.7 ps and hold
++8.8 ps, and with every port register within the clock check's bar.
+
 The bank's detailed route ended with no violation in 157 s, against two
-markers before. The clock check of the project's own (``make check-clock``)
-gives a register skew of 50.2 ps at SS and 28.7 ps at FF in the bank and
+markers before. Our own clock check (``make check-clock``) gives a register skew of 50.2 ps at SS and 28.7 ps at FF in the bank and
 40.0 and 22.8 ps in the crossbar. The SRAM clock pins sit 32.6 ps ahead of
 the bank's register mean at SS and 12.8 ps at FF, against the 40 ps that the
 tree stage aims for.
@@ -65,7 +70,8 @@ tree stage aims for.
 What is still open
 ------------------
 
-* Utilization after routing is 57.8% in the bank and 65.2% in the crossbar,
+* Utilization after routing is 57.8% in the bank and 65.1% in the crossbar
+  (``make check-utilization``; the flow's report gives 65.2%),
   against 52% and 50%. Hold repair is most of the difference: 4,907 hold
   cells in the bank and about 14,000 in the crossbar, whose 2,136 input bits
   each feed five buffer entries and are constrained with no minimum delay

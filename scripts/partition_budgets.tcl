@@ -33,8 +33,8 @@ set top_ports [list \
   [list "commit" "commit_alloc_ready, commit_update_ready, commit_resp_*" out $period 410] \
   [list "ring" "ring_in_*, ring_node_id" in $ring_period $ring_budget] \
   [list "ring" "ring_out_*" out $ring_period $ring_budget] \
-  [list "test" "scan_in, test_mode, scan_en" in $period 455] \
-  [list "test" "scan_out" out $period 410] \
+  [list "test" "test_mode, scan_en" in $period 455] \
+  [list "test" "scan_in, scan_out (read only while shifting)" "in, out" $period untimed] \
   [list "every port, shift mode" "*" "in, out" $scan_period $top_scan_outside] \
 ]
 
@@ -82,7 +82,7 @@ proc table {header rows} {
 set top_rows {}
 foreach port $top_ports {
   lassign $port interface names direction clock_period budget
-  set left [expr {$clock_period - $uncertainty - $budget}]
+  set left [expr {$budget eq "untimed" ? "untimed" : $clock_period - $uncertainty - $budget}]
   lappend top_rows [list $interface $names $direction $budget $left]
 }
 
@@ -111,7 +111,7 @@ leaves $inside ps inside the partition for the flop's clock-to-output or setup a
 its wire to the pin. The crossbar's gather outputs are the one exception: they get
 [expr {round(100 * $gather_share)}]% outside ($gather_outside ps) and $gather_inside ps inside, because their output
 registers sit in the crossbar's bit slices, up to 230 um from the pins, while the top
-wire from those pins to the gather ports, which lie under them, is a few microns. The same share holds in shift mode, where the partitions are
+wire from those pins to the gather ports, which lie under them, is a few microns long. The same share holds in shift mode, where the partitions are
 clocked by scan_clk ($scan_period ps), so $scan_outside ps lie outside.
 
 Every partition output is constrained with a load of $partition_output_load fF, which stands
