@@ -267,3 +267,12 @@ typical timing view only, so every figure is an estimate.
      - 12
      - 24,905 router
      - 6,087
+   * - *Whole sign-off runs of the first full pass*
+     - bank
+     - whole sign-off, SIGNOFF PASS
+     - +4.7 (sign-off)
+     - 0
+     - +8.8 (sign-off)
+     - 0
+     - 0
+     - 8,145

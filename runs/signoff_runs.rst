@@ -1,16 +1,17 @@
 Whole sign-off runs of the first full pass
 ==========================================
 
-One whole run of the sign-off command at each level, in both modes and at the
-slow, typical and fast corners, each alone on the machine with 6 to 8 cores
-(``signoff run signoff/LEVEL.toml --record``). Their figures are in
-``runs/signoff.csv``. A check marked ERROR could not finish, which counts as
-a failure.
+We ran the whole sign-off once at each level, in both modes and at the slow,
+typical and fast corners, each run alone on the machine with 6 to 8 cores
+(``signoff run signoff/LEVEL.toml --record``). The runs wrote their figures
+to ``runs/signoff.csv``. A check marked ERROR could not finish, which counts
+as a failure. The bank passes, the crossbar and the top do not.
 
 Crossbar
 --------
 
-Layout of commit ``b5091fc``, 78 minutes. 22 checks pass, among them slack
+The crossbar's run took 78 minutes on the layout of commit ``b5091fc``. 22
+checks pass, among them slack
 (setup +1.0 ps, hold +1.9 ps), electrical, routing, DRC, LVS, IR drop
 (0.534%, 3.7 mV), equivalence, gate-level simulation, coverage and mutants.
 The timing audit behind four checks did not end::
@@ -29,18 +30,29 @@ the time-outs (``patience = 6``).
 Bank
 ----
 
-The whole run was made on the bank's layout before the gap between its
-stacked SRAMs (record *Partition timing on extracted wires*), in 42 minutes.
-25 checks pass, among them slack (+6.6 ps, +9.0 ps), DRC, LVS, IR drop
-(0.324%, 2.3 mV), equivalence, coverage and mutants. Routing failed on the
-two M4 markers that the gap has since removed, and the clock check on the
-skew of its port registers::
+The bank's run on its present layout (commit ``b5091fc``) took 39 minutes and
+passes::
+
+  PASS  slack        36 of 36 items passed
+  PASS  clocks       10 of 10 items passed
+  PASS  drc          3 of 3 items passed   (the deck ran on 45 of the die's 221 windows)
+  SIGNOFF PASS hos_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Setup slack is +4.7 ps and hold slack +8.8 ps, the IR drop 0.310% (2.2 mV),
+the clock latency 357 ps with 47.9 ps of skew and 28.4 ps at the port
+registers. The project's own utilization check still fails on it (57.8%
+against 52%), so the bank is not signed off as the statement of work
+defines it.
+
+An earlier run on the layout before the gap between the stacked SRAMs
+(record *Partition timing on extracted wires and the bank's last route
+violations*) passed 25 checks. Routing stayed open on the two M4 markers
+that the gap has since removed, the clock check failed on 33 port registers
+up to 130 ps late at SS, and the record check ended in an error because
+``runs/signoff.csv`` had no row for the bank yet::
 
   fail port_skew/func/SS/clk: 0.13033 ns (at most 0.04545), lookup_row[56]$_DFF_P_/CLK at 0.4628, mean 0.3324; 33 of 1033 port registers over
   SIGNOFF FAIL hos_bank (not signed off): 25 passed; failed: clocks, record; open: routing
-
-On the present layout the registers' own spread is 50.2 ps at SS
-(``make check-clock``), 34.8 ps above their mean at most.
 
 Top
 ---
