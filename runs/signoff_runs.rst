@@ -5,7 +5,8 @@ We ran the whole sign-off once at each level, in both modes and at the slow,
 typical and fast corners, each run alone on the machine with 6 to 8 cores
 (``signoff run signoff/LEVEL.toml --record``). The runs wrote their figures
 to ``runs/signoff.csv``. A check marked ERROR could not finish, which counts
-as a failure. The bank passes, the crossbar and the top do not.
+as a failure. The bank passes. The crossbar passes every check over two runs
+but not in one, and the top fails.
 
 Crossbar
 --------
@@ -24,8 +25,18 @@ The timing audit behind four checks did not end::
   SIGNOFF FAIL hos_xbar (not signed off): 22 passed; failed: clocks, sdc, constrained, exceptions
 
 The audit pairs the crossbar's 26,000 endpoints, most of them the five buffer
-entries behind each of its 2,136 input bits. It runs again with six times
-the time-outs (``patience = 6``).
+entries behind each of its 2,136 input bits. Run again alone with six times
+the time-outs (``patience = 6``, ``--only sdc,exceptions,clocks,constrained``),
+it took 174 minutes and passes::
+
+  PASS  exceptions   3 of 3 items passed, 10407 s
+  PASS  clocks       10 of 10 items passed, 10410 s
+  PASS  constrained  19 of 19 items passed, 10410 s
+  PASS  sdc          20 of 20 items passed, 10417 s
+
+Every check of the crossbar has therefore passed on this layout, but in two
+runs. A single whole run with the longer time-outs (about four hours) has not
+been made, so the crossbar is not signed off.
 
 Bank
 ----
