@@ -93,3 +93,9 @@ min = 1.9
 [[goal]]
 figure = "bench_gather_latency_cycles"
 max = 10
+
+# Outline at RTL freeze: 52% bank and 50% crossbar utilization at the routed
+# cell areas, 12 um channels, 2.21:1
+[[goal]]
+figure = "die_area_um2"
+max = 145116
