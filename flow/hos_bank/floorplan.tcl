@@ -42,24 +42,13 @@ foreach macro [get_cells -filter "ref_name == fakeram7_64x256"] {
   [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
 }
 
-set channel_x0 [expr {$west_x + $macro_width + $macro_halo_x}]
-set channel_x1 [expr {$east_x - $macro_halo_x}]
-
 # South edge, from west to east: the commit bus toward the write queues, the
 # two output channels bit by bit over the channel between the columns, then
 # requests, offers, credits, clock and reset.
 set commit [concat commit_valid commit_alloc [bus_bits commit_slot 0 8] \
   [bus_bits commit_generation 0 12] [bus_bits commit_mask 0 8] [bus_bits commit_data 0 256]]
 
-set channels {}
-foreach field {valid:1 stale:1 group:3 lane:2 tag:4 data:256} {
-  lassign [split $field :] name width
-  for {set bit 0} {$bit < $width} {incr bit} {
-    foreach channel {0 1} {
-      lappend channels "channel_$name\[[expr {$channel * $width + $bit}]\]"
-    }
-  }
-}
+set channels [channel_pins channel_ {0 1}]
 
 set control [concat clk rst scan_en [bus_bits channel_credit 0 2] \
   [bus_bits request_valid 0 2] [bus_bits request_release 0 2] [bus_bits request_slot 0 16] \
@@ -68,9 +57,10 @@ set control [concat clk rst scan_en [bus_bits channel_credit 0 2] \
   [bus_bits offer_valid 0 3] [bus_bits offer_slot 0 24] [bus_bits offer_generation 0 36]]
 
 set spans [strap_spans $strap_m5 $core_x0 $core_x1]
-place_edge_pins $commit south $pin_layer $core_x0 [expr {$channel_x0 - 3}] $spans
-place_edge_pins $channels south $pin_layer [expr {$channel_x0 - 3}] [expr {$channel_x1 + 3}] $spans
-place_edge_pins $control south $pin_layer [expr {$channel_x1 + 3}] $core_x1 $spans
+lassign [bank_channel_range] channels_x0 channels_x1
+place_edge_pins $commit south $pin_layer $core_x0 $channels_x0 $spans
+place_edge_pins $channels south $pin_layer $channels_x0 $channels_x1 $spans
+place_edge_pins $control south $pin_layer $channels_x1 $core_x1 $spans
 
 # Scan ports on M3, at the two ends of each chain's stripe
 set stripe [expr {$core_width / $scan_chains}]

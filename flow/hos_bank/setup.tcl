@@ -9,24 +9,19 @@ set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$root/build
 set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "$root/constraints/$design.func.sdc"}]
 file mkdir $results/reports
 
-# Outline: 2310 sites by 606 rows of core, 1.08 um to the die edge on every side.
-# The width gives 52% for 7,358 um2 of placed cells and taps: 7358 / 0.52 + 6224 of SRAMs
-# over 163.62 um of height.
-set site_width 0.054
-set row_height 0.27
-set margin 1.08
-set core_width [expr {2310 * $site_width}]
-set core_height [expr {606 * $row_height}]
+# Outline and SRAM columns
+source $root/flow/lib/outline.tcl
+set core_width [expr {$bank_core_sites * $site_width}]
+set core_height [expr {$bank_core_rows * $row_height}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
+set macro_width $bank_macro_width
+set macro_height $bank_macro_height
+set macro_halo_x $bank_macro_halo_x
+set macro_halo_y $bank_macro_halo_y
 
-# Macro columns, flush with the west and east core edges, stacked without rows
-# between them. south_height is the core below the south macros.
-set macro_width 33.25
-set macro_height 46.8
+# Core below the south SRAMs
 set south_height 35.0
-set macro_halo_x 2.16
-set macro_halo_y 1.08
 
 set signal_layers M2-M5
 

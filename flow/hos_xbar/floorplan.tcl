@@ -10,30 +10,35 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers
 
-# North edge: bit b of all eight channels side by side, so that one slice of
-# the switch takes one bit of every channel. The control fields sit in the
-# middle, next to the allocator, which halves the reach of each grant.
-proc interleaved {name width} {
-  set bits {}
-  for {set bit 0} {$bit < $width} {incr bit} {
-    for {set channel 0} {$channel < 8} {incr channel} {
-      lappend bits "$name\[[expr {$channel * $width + $bit}]\]"
-    }
-  }
-  return $bits
-}
-
-set data [interleaved in_data 256]
-set north [lrange $data 0 1023]
-lappend north {*}[interleaved in_valid 1] {*}[interleaved in_stale 1] {*}[interleaved in_group 3]
-lappend north clk rst scan_en
-lappend north {*}[interleaved in_lane 2] {*}[interleaved in_tag 4] {*}[interleaved in_credit 1]
-lappend north {*}[lrange $data 1024 end]
-
 set core_x0 $margin
 set core_x1 [expr {$margin + $core_width}]
+set core_y0 $margin
+set core_y1 [expr {$margin + $core_height}]
 set m5_spans [strap_spans $strap_m5 $core_x0 $core_x1]
-place_edge_pins $north north $pin_layer $core_x0 $core_x1 $m5_spans
+
+# Each bank's channel pair enters where its wires arrive, in the bank's own
+# pin order. Bank 0 lies over the crossbar and its channels come in on the
+# north edge under its pins. Banks 1 to 3 send theirs down into the strip east
+# of the crossbar and west along it, so they enter the east edge, bank 3 at
+# the top. A bank's pins from west to east run from north to south here.
+lassign [bank_channel_range] channels_x0 channels_x1
+set north [channel_pins in_ {0 1}]
+place_edge_pins $north north $pin_layer $channels_x0 $channels_x1 $m5_spans
+set control [list {in_credit[0]} {in_credit[1]} clk rst scan_en]
+place_edge_pins $control north $pin_layer $channels_x1 [expr {$channels_x1 + 8}] $m5_spans
+
+set east {}
+foreach bank {3 2 1} {
+  set first [expr {2 * $bank}]
+  lappend east {*}[channel_pins in_ [list $first [expr {$first + 1}]]]
+  lappend east "in_credit\[$first\]" "in_credit\[[expr {$first + 1}]\]"
+}
+
+# East pins on M4 and M6. The M6 tracks under the crossbar's own straps and
+# under the top's, which end at this edge, stay free.
+set top_spans [strap_spans $top_strap_m6 [expr {$top_core_y0 - $xbar_top_y}] $die_height]
+set m6_spans [concat [strap_spans $strap_m6 $core_y0 $core_y1] $top_spans]
+place_east_pins $east {M4 M6} $core_y0 $core_y1 [dict create M6 $m6_spans]
 
 # South edge: the lane groups in the register file's order, as the top's pins run
 set south {}

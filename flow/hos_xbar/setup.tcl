@@ -10,12 +10,10 @@ set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "$root/constraints/$desi
 set pin_order $root/constraints/pin_order.csv
 file mkdir $results/reports
 
-# Outline: 4700 sites by 212 rows of core, 1.08 um to the die edge on every side
-set site_width 0.054
-set row_height 0.27
-set margin 1.08
-set core_width [expr {4700 * $site_width}]
-set core_height [expr {212 * $row_height}]
+# Outline
+source $root/flow/lib/outline.tcl
+set core_width [expr {$xbar_core_sites * $site_width}]
+set core_height [expr {$xbar_core_rows * $row_height}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 
@@ -30,6 +28,11 @@ set scan_chains [package_value XBAR_SCAN_CHAINS]
 set scan_port_edge north
 
 set place_density 0.62
+
+# Output registers in a band this high (um) under their lane group's pins
+set output_band_height 10.8
+set gather_widths [dict create gather_valid 1 gather_stale 1 gather_lane [package_value LANE_BITS] \
+  gather_tag [package_value TAG_BITS] gather_data [package_value RECORD_BITS]]
 
 # Clock tree
 set clock_max_skew 30

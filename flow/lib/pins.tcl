@@ -1,6 +1,6 @@
 # Ports in a set order along a north or south edge
 
-# x ranges in um that a strap pair covers, widened by its spacing. pdngen
+# Ranges in um across a strap pair, widened by its spacing, from x0 (or y0) on. pdngen
 # takes the offset to the centre of the first strap.
 proc strap_spans {strap core_x0 core_x1} {
   set width [dict get $strap width]
@@ -62,4 +62,52 @@ proc bus_bits {name lsb width} {
     lappend bits "$name\[$bit\]"
   }
   return $bits
+}
+
+# Free y tracks of each layer between y0 and y1, as {y layer} pairs sorted by y.
+# spans is a dict from layer to the y ranges that straps cover.
+proc free_rows {layers y0 y1 spans} {
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set rows {}
+  foreach layer_name $layers {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    foreach y [[$block findTrackGrid $layer] getGridY] {
+      set um [expr {double($y) / $unit}]
+      if {$um < $y0 || $um > $y1} {
+        continue
+      }
+      set covered 0
+      if {[dict exists $spans $layer_name]} {
+        foreach span [dict get $spans $layer_name] {
+          if {$um >= [lindex $span 0] && $um <= [lindex $span 1]} {
+            set covered 1
+            break
+          }
+        }
+      }
+      if {!$covered} {
+        lappend rows [list $um $layer_name]
+      }
+    }
+  }
+  return [lsort -real -index 0 $rows]
+}
+
+# Spreads ports evenly, in list order from north to south, over the free
+# tracks of the given layers on the east edge between y0 and y1
+proc place_east_pins {ports layers y0 y1 spans} {
+  global die_width
+  set rows [free_rows $layers $y0 $y1 $spans]
+  set count [llength $ports]
+  if {$count > [llength $rows]} {
+    error "pins: $count ports on the east edge between $y0 and $y1 um, but only [llength $rows] tracks"
+  }
+  suppress_message PPL 70
+  set index 0
+  foreach port $ports {
+    lassign [lindex $rows [expr {[llength $rows] - 1 - int(($index + 0.5) * [llength $rows] / $count)}]] y layer
+    place_pin -pin_name $port -layer $layer -location [list $die_width $y] -force_to_die_boundary
+    incr index
+  }
 }
