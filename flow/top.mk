@@ -46,7 +46,7 @@ $(TOP_BUILD)/1_pins.odb: $(TOP_BUILD)/1_scan.odb $(call stamp,hos_top.pins,$(TOP
 $(TOP_BUILD)/1_pdn.odb: $(TOP_BUILD)/1_pins.odb $(call stamp,hos_top.pdn,$(TOP_FLOW)/pdn.tcl $(TOP_LIB_SCRIPTS))
 	$(call top_stage,$(TOP_FLOW)/pdn.tcl,1_pdn)
 
-$(TOP_BUILD)/3_place.odb $(TOP_BUILD)/3_place.def &: $(TOP_BUILD)/1_pdn.odb $(call stamp,hos_top.place,$(TOP_FLOW)/place.tcl $(TOP_FLOW)/stations.tcl rtl/hos_pkg.sv $(TOP_LIB_SCRIPTS) $(TOP_SDC))
+$(TOP_BUILD)/3_place.odb $(TOP_BUILD)/3_place.def &: $(TOP_BUILD)/1_pdn.odb $(call stamp,hos_top.place,$(TOP_FLOW)/place.tcl $(TOP_FLOW)/corridor.tcl rtl/hos_pkg.sv $(TOP_LIB_SCRIPTS) $(TOP_SDC))
 	$(call top_stage,$(TOP_FLOW)/place.tcl,3_place)
 
 place-hos_top: $(TOP_BUILD)/3_place.def

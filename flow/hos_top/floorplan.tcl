@@ -29,7 +29,8 @@ set channel [dbu 12.0]
 
 # Banks west to east, channels of 12 um or less
 set bank_step [expr {(($bank_width + $channel) / $x_grid) * $x_grid}]
-set bank_y [expr {(($xbar_height + $channel) / $row_height) * $row_height}]
+set xbar_y [dbu $xbar_top_y]
+set bank_y [expr {(($xbar_y - $margin + $xbar_height + $channel) / $row_height) * $row_height}]
 set core_width [expr {((3 * $bank_step + $bank_width + $x_grid - 1) / $x_grid) * $x_grid}]
 set core_height [expr {(($bank_y + $bank_height + $row_height - 1) / $row_height) * $row_height}]
 if {$core_width < $xbar_width + 2 * $channel} {
@@ -42,7 +43,7 @@ puts [format "floorplan: bank %.3f x %.3f, crossbar %.3f x %.3f um" \
   [microns $bank_width] [microns $bank_height] [microns $xbar_width] [microns $xbar_height]]
 puts [format "floorplan: die %.3f x %.3f um (%.2f:1), bank channels %.3f um, strip channel %.3f um" \
   [microns $die_width] [microns $die_height] [expr {double($die_width) / $die_height}] \
-  [microns [expr {$bank_step - $bank_width}]] [microns [expr {$bank_y - $xbar_height}]]]
+  [microns [expr {$bank_step - $bank_width}]] [microns [expr {$margin + $bank_y - $xbar_y - $xbar_height}]]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [microns $die_width] [microns $die_height]] \
@@ -53,7 +54,7 @@ set_routing_layers -signal $signal_layers
 
 # Crossbar in the south-west corner, banks along the north edge
 place_macro -macro_name [$xbar getName] -orientation R0 -exact \
-  -location [list [microns $margin] [microns $margin]]
+  -location [list [microns $margin] [microns $xbar_y]]
 set index 0
 foreach bank $banks {
   place_macro -macro_name [$bank getName] -orientation R0 -exact \
@@ -72,7 +73,7 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 # The top's own cells are fenced into the strip east of the crossbar. Buffers
 # that repair adds later join no group, and placement keeps every cell outside a
 # group out of it, so the channels take repeaters and nothing else.
-set strip_top [expr {$margin + $xbar_height}]
+set strip_top [expr {$xbar_y + $xbar_height}]
 set strip [odb::dbRegion_create $block strip]
 odb::dbBox_create $strip [expr {$margin + $xbar_width + [dbu $halo]}] $margin \
   [expr {$margin + $core_width}] $strip_top

@@ -94,7 +94,7 @@ place_edge_pins $pins south [dict get $layers sort] $strip_left $core_right \
 # North edge: each group is centred over a channel between two banks, so that
 # its wires run down the channel, where repeaters can be placed, to the scan
 # ports on the partitions' edges and to the strip. A group takes the free M7
-# tracks in a stretch about 2.4 tracks a pin wide.
+# tracks in a stretch about 3 tracks a pin wide.
 set banks [instances_of hos_bank]
 set m7_spans [strap_spans $strap_m7 $core_left $core_right]
 foreach {group channel} {
@@ -109,7 +109,7 @@ foreach {group channel} {
   set west [[[lindex $banks $channel] getBBox] xMax]
   set east [[[lindex $banks [expr {$channel + 1}]] getBBox] xMin]
   set centre [microns [expr {($west + $east) / 2}]]
-  set reach [expr {[llength $pins] * 0.077}]
+  set reach [expr {[llength $pins] * 0.1}]
   place_edge_pins $pins north [dict get $layers ring] [expr {$centre - $reach}] [expr {$centre + $reach}] $m7_spans
 }
 

@@ -26,6 +26,12 @@ set signal_layers M2-M7
 # The functional constraints leave the scan inputs untimed
 set untimed_inputs {scan_in*}
 
+# Corridor repeaters: one every corridor_spacing um along each channel net of
+# banks 1 to 3, shifted by up to corridor_stagger um between neighbours
+set corridor_buffer BUFx12f_ASAP7_75t_R
+set corridor_spacing 100.0
+set corridor_stagger 6.0
+
 # Clock tree and repair
 set clock_max_skew 30
 set clock_max_slew 45
@@ -43,18 +49,20 @@ set design_repair 0
 # added 3,900 cells for 170 ends, and the incremental route then overflowed.
 set global_route_hold 0
 
-# The global route ends with a handful of crowded edges (4 tracks over), most
-# at the lower edge of bank 1, which the detailed router takes
-set global_route_overflow 1
+# The channels no longer cross the banks, and the global route must end
+# without overflow
+set global_route_overflow 0
 
 # The top's own chains follow the partitions' on the scan ports
 set scan_chains [package_value TOP_OWN_SCAN_CHAINS]
 set scan_first_chain [expr {[package_value BANKS] * [package_value BANK_SCAN_CHAINS] + [package_value XBAR_SCAN_CHAINS]}]
 
-# Supply straps: M5 in the strip, M6 across the banks, M7 across the whole die
+# Supply straps: M5 in the strip, M6 across the banks, M7 across the whole die.
+# The partitions' outlines and the crossbar's place come from their own files.
+source $root/flow/lib/outline.tcl
 set strap_m5 {width 0.12 spacing 0.072 pitch 10.8 offset 0.3}
-set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-set strap_m7 {width 0.544 spacing 0.16 pitch 10.8 offset 2.0}
+set strap_m6 $top_strap_m6
+set strap_m7 {width 0.544 spacing 0.16 pitch 5.4 offset 2.0}
 
 proc read_top_liberty {} {
   global timing bank_lib xbar_lib

@@ -1,0 +1,90 @@
+# Repeaters of the channel corridor in the strip east of the crossbar
+
+proc sta_pin {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  return [get_pins [string map {[ \\[ ] \\]} $name]]
+}
+
+proc iterm_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Nets between a bank pin and a pin on the crossbar's east edge. Each runs
+# down from the bank to the height of its crossbar pin and then west, and
+# gets a repeater every spacing (dbu) along that path. Neighbouring nets
+# shift their repeaters by up to stagger (dbu) along the path, so that one
+# column of repeaters doesn't pile up at the same x. Repeaters are added from
+# the load back towards the driver. Returns the new instances.
+proc add_corridor_repeaters {buffer_master spacing stagger} {
+  set block [ord::get_db_block]
+  set xbar [lindex [instances_of hos_xbar] 0]
+  set east_edge [[$xbar getBBox] xMax]
+
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0 || [llength [$net getITerms]] != 2} {
+      continue
+    }
+    set bank_pin ""
+    set xbar_pin ""
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$master getName] eq "hos_bank"} {
+        set bank_pin $iterm
+      } elseif {[$iterm getInst] eq $xbar && [lindex [iterm_centre $iterm] 0] >= $east_edge - [dbu 0.5]} {
+        set xbar_pin $iterm
+      }
+    }
+    if {$bank_pin ne "" && $xbar_pin ne ""} {
+      lappend nets [list [lindex [iterm_centre $xbar_pin] 1] $bank_pin $xbar_pin]
+    }
+  }
+
+  set repeaters {}
+  set index 0
+  foreach item [lsort -integer -index 0 $nets] {
+    lassign $item y bank_pin xbar_pin
+    lassign [iterm_centre $bank_pin] bank_x bank_y
+    # Bank 1's westmost pins lie over the crossbar; their wires come down just east of it
+    set bank_x [expr {max($bank_x, $east_edge + [dbu 1.0])}]
+    set drop [expr {$bank_y - $y}]
+    set run [expr {$bank_x - $east_edge}]
+    set length [expr {$drop + $run}]
+    set count [expr {int(ceil(double($length) / $spacing)) - 1}]
+    set shift [expr {(($index % 8) - 3.5) / 3.5 * $stagger}]
+    set steps [lmap step [lseq_count $count] {expr {$step * $length / ($count + 1)}}]
+    if {[$bank_pin isOutputSignal]} {
+      set load $xbar_pin
+    } else {
+      set load $bank_pin
+      set steps [lreverse $steps]
+    }
+    # Steps count from the crossbar pin along the path, nearest the load first
+    set pins [sta_pin $load]
+    foreach step $steps {
+      set along [expr {max(0, min($length, $step + $shift))}]
+      if {$along <= $run} {
+        set location [list [expr {$east_edge + $along}] $y]
+      } else {
+        set location [list $bank_x [expr {$y + $along - $run}]]
+      }
+      set buffer [insert_buffer -buffer_cell $buffer_master -load_pins $pins \
+        -location [lmap value $location {microns $value}] -buffer_name corridor -net_name corridor]
+      set pins [get_pins [get_full_name $buffer]/A]
+      lappend repeaters [$block findInst [get_full_name $buffer]]
+    }
+    incr index
+  }
+  puts "place: [llength $repeaters] corridor repeaters on [llength $nets] channel nets, one every [microns $spacing] um"
+  return $repeaters
+}
+
+# 1 to count
+proc lseq_count {count} {
+  set values {}
+  for {set value 1} {$value <= $count} {incr value} {
+    lappend values $value
+  }
+  return $values
+}
