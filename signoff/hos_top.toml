@@ -63,3 +63,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the layout flow after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches in the top's own scan chains, one at each link between a core-clock and a ring-clock register; open while the clock is low, they give each such link half a shift period of hold"

@@ -5,7 +5,8 @@ XSIM_RTL ?= rtl
 XSIM_OUT ?= $(BUILD)/xsim
 XSIM_FILES = $(patsubst rtl/%,$(XSIM_RTL)/%,$(RTL_FILES_hos_top)) model/fakeram7_64x256.sv tests/xsim/hos_xsim_tb.sv
 
-.PHONY: xsim xsim-bad-case scan-sim-hos_bank scan-sim-hos_xbar scan-sim-hos_top scan-sim-all scan-sim-bad-case
+.PHONY: xsim xsim-bad-case scan-sim-hos_bank scan-sim-hos_xbar scan-sim-hos_top scan-sim-all scan-sim-bad-case \
+  scan-lockup-bad-case
 
 # The RTL instantiates kit cells (clock gates, the clock mux), so their models go in beside it
 xsim:
@@ -17,7 +18,8 @@ xsim:
 
 # Scan shift through every chain of the newest stitched netlist of a level. A later stage's netlist can be
 # left over from an earlier run, so the newest file is taken rather than the latest stage. The top takes the
-# partitions' netlists and chain lists as well, since its chains run through them.
+# partitions' netlists and chain lists as well, since its chains run through them. Before the run, the bench
+# generator checks that a chain passes from one clock tree to another only through a listed lockup latch.
 scan_netlist = $(firstword $(shell ls -t $(wildcard $(BUILD)/$(1)/3_place.v $(BUILD)/$(1)/4_cts.v $(BUILD)/$(1)/5_route.v $(BUILD)/$(1)/6_final.v) 2> /dev/null))
 SCAN_NETLIST_hos_bank ?= $(call scan_netlist,hos_bank)
 SCAN_NETLIST_hos_xbar ?= $(call scan_netlist,hos_xbar)
@@ -25,14 +27,15 @@ SCAN_NETLIST_hos_top ?= $(call scan_netlist,hos_top)
 SCAN_CHAINS_hos_bank ?= $(BUILD)/hos_bank/scan_chains.txt
 SCAN_CHAINS_hos_xbar ?= $(BUILD)/hos_xbar/scan_chains.txt
 SCAN_CHAINS_hos_top ?= $(BUILD)/hos_top/scan_chains.txt
+SCAN_LOCKUPS_hos_top ?= $(BUILD)/hos_top/scan_lockups.txt
 
 SCAN_FILES_hos_bank = $(SCAN_NETLIST_hos_bank) model/fakeram7_64x256.sv
 SCAN_FILES_hos_xbar = $(SCAN_NETLIST_hos_xbar)
 SCAN_FILES_hos_top = $(SCAN_NETLIST_hos_top) $(SCAN_NETLIST_hos_bank) $(SCAN_NETLIST_hos_xbar) model/fakeram7_64x256.sv
 scan_args_hos_bank = --chains $(1) --netlists $(SCAN_NETLIST_hos_bank)
 scan_args_hos_xbar = --chains $(1) --netlists $(SCAN_NETLIST_hos_xbar)
-scan_args_hos_top = --chains $(1) --bank-chains $(SCAN_CHAINS_hos_bank) --xbar-chains $(SCAN_CHAINS_hos_xbar) \
-  --netlists $(SCAN_NETLIST_hos_top) $(SCAN_NETLIST_hos_bank) $(SCAN_NETLIST_hos_xbar)
+scan_args_hos_top = --chains $(1) --lockups $(SCAN_LOCKUPS_hos_top) --bank-chains $(SCAN_CHAINS_hos_bank) \
+  --xbar-chains $(SCAN_CHAINS_hos_xbar) --netlists $(SCAN_NETLIST_hos_top) $(SCAN_NETLIST_hos_bank) $(SCAN_NETLIST_hos_xbar)
 
 # Level, chain list, output folder
 scan_sim = mkdir -p $(3) && \
@@ -67,3 +70,16 @@ scan-sim-bad-case:
 	  $(SCAN_CHAINS_hos_bank) $(SCAN_CHAINS_hos_bank) > $(BUILD)/scan/bad/scan_chains.txt
 	@! ( $(call scan_sim,hos_bank,$(BUILD)/scan/bad/scan_chains.txt,$(BUILD)/scan/bad) )
 	@grep -qE 'chain 0 stage (99|100) QN' $(BUILD)/scan/bad/scan.log
+
+# The top's chains with their lockup latches left out of the list, so that they change clock trees unguarded
+scan-lockup-bad-case:
+	@mkdir -p $(BUILD)/scan/bad-lockup
+	@test $$(grep -vc '^#' $(SCAN_LOCKUPS_hos_top)) -gt 0
+	@grep '^#' $(SCAN_LOCKUPS_hos_top) > $(BUILD)/scan/bad-lockup/scan_lockups.txt
+	@! python3 scripts/scan_bench.py --level hos_top --chains $(SCAN_CHAINS_hos_top) \
+	  --lockups $(BUILD)/scan/bad-lockup/scan_lockups.txt --bank-chains $(SCAN_CHAINS_hos_bank) \
+	  --xbar-chains $(SCAN_CHAINS_hos_xbar) --netlists $(SCAN_NETLIST_hos_top) $(SCAN_NETLIST_hos_bank) \
+	  $(SCAN_NETLIST_hos_xbar) --cell-models $(SIM_CELL_MODELS) --bench tests/scan/hos_scan_tb.sv \
+	  --out $(BUILD)/scan/bad-lockup > $(BUILD)/scan/bad-lockup/bench.log 2>&1
+	@cat $(BUILD)/scan/bad-lockup/bench.log
+	@grep -q 'passes from clock tree .* without a lockup latch' $(BUILD)/scan/bad-lockup/bench.log

@@ -3,7 +3,7 @@
 source [file dirname [info script]]/setup.tcl
 source $root/flow/lib/scan.tcl
 source $root/flow/lib/report.tcl
-source [file dirname [info script]]/stations.tcl
+source [file dirname [info script]]/corridor.tcl
 
 open_top_stage 1_pdn
 set_routing_layers -signal $signal_layers -clock $signal_layers
@@ -22,27 +22,46 @@ dict for {sync stages} $synchronizers {
 }
 
 # A first spread gives the flop positions that the chains follow. The top's
-# scan ports are on the north edge.
+# scan ports are on the north edge. The ring registers hang on a clock mux and
+# tree of their own, so a chain passes to and from them through a lockup latch.
 global_placement -density $density -skip_io
-stitch_scan_chains $scan_chains north $results/scan_chains.txt $scan_first_chain $together
+stitch_scan_chains $scan_chains north $results/scan_chains.txt $scan_first_chain $together \
+  $results/scan_lockups.txt
 build_enable_tree scan_en BUFx4_ASAP7_75t_R 32
 
-# The partitions' long nets get their repeaters in the channels between banks
-# and their wires over the banks. Left to placement, every repeater stands in
-# the channel above the strip and their wires overflow it. The stations stay
-# fixed, because placement and repair would otherwise take them back there.
-# Their heights span the bank row less a margin at each end. Spread over the
-# lowest 100 um only, the stations' M6 wires asked for about twice the tracks
-# that cross a channel's edge there, and the detailed route stopped at 76,000
-# violations, most of them M6 and M7 shorts in the channels.
-set stations {}
+# Channel nets of banks 1 to 3 run down into the strip and west to the
+# crossbar's east edge. Their repeaters are placed along that path and stay
+# fixed, so that placement and repair can't gather them elsewhere. They join
+# the strip's group, whose fence keeps every other cell out.
+set repeaters {}
 if {$timing} {
-  set bank_height [[[lindex [instances_of hos_bank] 0] getMaster] getHeight]
-  set stations [add_repeater_stations BUFx12f_ASAP7_75t_L [expr {$bank_height - [dbu 8.64]}]]
+  set repeaters [add_corridor_repeaters $corridor_buffer [dbu $corridor_spacing] [dbu $corridor_stagger]]
+  set strip_cells [[ord::get_db_block] findGroup strip_cells]
+  foreach repeater $repeaters {
+    $strip_cells addInst $repeater
+  }
   detailed_placement
 }
-foreach station $stations {
-  $station setPlacementStatus FIRM
+foreach repeater $repeaters {
+  $repeater setPlacementStatus FIRM
+}
+
+# A buffer on every port. The gather ports' buffers stand in the rows under
+# the crossbar; those of the commit and sort ports join the strip's group.
+buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_R
+buffer_ports -outputs -buffer_cell BUFx2_ASAP7_75t_R
+set strip_cells [[ord::get_db_block] findGroup strip_cells]
+set xbar_east [[[lindex [instances_of hos_xbar] 0] getBBox] xMax]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set location [$bterm getFirstPinLocation]
+  if {[lindex $location 2] > [dbu 10] || [lindex $location 1] < $xbar_east} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      $strip_cells addInst [$iterm getInst]
+    }
+  }
 }
 
 # Global placement

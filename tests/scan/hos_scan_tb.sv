@@ -18,15 +18,15 @@ module hos_scan_tb;
   int snapshot_cycle;
 
   // Stage p holds the bit shifted in p + 1 edges earlier, inverted once per stage before it, and drives its
-  // inverse on QN
-  task automatic check_stage(int chain, int position, logic value);
+  // inverse on QN. A lockup latch behind stage p is open while the clock is low, so it shows the same value.
+  task automatic check_stage(int chain, int position, logic value, string pin = "QN");
     logic expected = pattern[chain][snapshot_cycle - 1 - position] ^ ((position + 1) % 2 == 1);
     stages_checked++;
     if (value !== expected) begin
       stage_failures++;
       if (stage_failures <= 20)
-        $error("scan: after %0d shifts: chain %0d stage %0d QN is %b, expected %b", snapshot_cycle, chain, position, value,
-               expected);
+        $error("scan: after %0d shifts: chain %0d stage %0d %s is %b, expected %b", snapshot_cycle, chain, position, pin,
+               value, expected);
     end
   endtask
 
