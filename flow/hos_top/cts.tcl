@@ -16,6 +16,8 @@ set partitions [concat [instances_of hos_bank] [instances_of hos_xbar]]
 set core_root [[[lindex $partitions 0] findITerm clk] getNet]
 set trunk_cell BUFx12f_ASAP7_75t_R
 set delay_cell BUFx4_ASAP7_75t_R
+set trim_cell BUFx2_ASAP7_75t_R
+set trim_tolerance 6.0
 
 # Latency of a partition's own tree at the slow corner, from its view
 proc partition_latency {view} {
@@ -45,7 +47,7 @@ proc arrival {pin_name} {
 # Left on it, the builder matched the partitions' own trees (320 to 390 ps)
 # with delay in every branch of the top's tree: 955 ps at the registers, and
 # the derates on those separate branches asked for 6,900 hold cells. Each
-# partition gets a feed of its own instead, and the delay that the
+# partition is fed from a trunk of its own instead, and the delay that the
 # partitions' trees need goes into the root of the top's tree, ahead of all
 # its branches.
 foreach inst $partitions {
@@ -59,37 +61,54 @@ foreach iterm [$core_root getITerms] {
   }
 }
 
-# A feed runs from the root up the strip to the channel above it, along the
-# channel and then to the pin, with a buffer every feed_step um
+# One trunk feeds every partition: it rises from the root to the channel
+# between the strip and the bank row and runs along it both ways, with a
+# buffer every feed_step um. Each partition's clock pin, a few microns from
+# the channel, hangs on the trunk node nearest to it. The trunk is built from
+# its ends back to the root, so that each node drives its partitions and the
+# next node out, and the crossings between partitions share the trunk up to
+# their last common node.
 set feed_step 80.0
 set xbar_box [[lindex [instances_of hos_xbar] 0] getBBox]
 set channel_y [microns [expr {([$xbar_box yMax] + [[[lindex [instances_of hos_bank] 0] getBBox] yMin]) / 2}]]
 lassign [location_of [$core_root getFirstOutput]] root_x root_y
+set taps [dict create]
 foreach inst $partitions {
-  set name [$inst getName]
   set iterm [$inst findITerm clk]
   $iterm connect $core_root
-  lassign [location_of $iterm] pin_x pin_y
-  set corners [list [list $pin_x $pin_y] [list $pin_x $channel_y] [list $root_x $channel_y] [list $root_x $root_y]]
-  set load [get_pins $name/clk]
-  set stations 0
-  set left 0.0
-  foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
-    lassign $from x0 y0
-    lassign $to x1 y1
-    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    for {set along $left} {$along < $length} {set along [expr {$along + $feed_step}]} {
-      set share [expr {$along / $length}]
-      set location [list [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]]
-      set buffer [insert_buffer -buffer_cell $trunk_cell -load_pins $load -location $location \
-        -buffer_name clock_feed -net_name clock_feed]
-      set load [get_pins [get_full_name $buffer]/A]
-      incr stations
-    }
-    set left [expr {$along - $length}]
-  }
-  puts "clock: $name fed through $stations buffers"
+  set pin_x [lindex [location_of $iterm] 0]
+  set side [expr {$pin_x < $root_x ? -1 : 1}]
+  set node [expr {$side * max(1, int(round(abs($pin_x - $root_x) / $feed_step)))}]
+  dict lappend taps $node [$inst getName]/clk
 }
+set heads {}
+foreach side {-1 1} {
+  set farthest 0
+  foreach node [dict keys $taps] {
+    if {$node * $side > $farthest} {
+      set farthest [expr {$node * $side}]
+    }
+  }
+  set load {}
+  for {set step $farthest} {$step >= 1} {incr step -1} {
+    set node [expr {$side * $step}]
+    if {[dict exists $taps $node]} {
+      lappend load {*}[dict get $taps $node]
+    }
+    set location [list [expr {$root_x + $node * $feed_step}] $channel_y]
+    set buffer [insert_buffer -buffer_cell $trunk_cell -load_pins [get_pins $load] -location $location \
+      -buffer_name clock_trunk -net_name clock_trunk]
+    set load [list [get_full_name $buffer]/A]
+  }
+  lappend heads {*}$load
+}
+set load $heads
+for {set y $channel_y} {$y > $root_y} {set y [expr {$y - $feed_step}]} {
+  set buffer [insert_buffer -buffer_cell $trunk_cell -load_pins [get_pins $load] -location [list $root_x $y] \
+    -buffer_name clock_trunk -net_name clock_trunk]
+  set load [list [get_full_name $buffer]/A]
+}
+puts "clock: trunk with [llength [get_cells clock_trunk*]] buffers, taps [dict keys $taps]"
 detailed_placement
 read_clocked_constraints
 estimate_parasitics -placement
@@ -107,13 +126,16 @@ proc partition_arrivals {} {
 }
 
 # A chain of count delay buffers ahead of the pins; returns the first
-proc add_delay {pin_names count} {
+proc add_delay {pin_names count {cell ""}} {
   global delay_cell
+  if {$cell eq ""} {
+    set cell $delay_cell
+  }
   set pins [get_pins [lmap name $pin_names {string map {[ \\[ ] \\]} $name}]]
   set location [location_of [sta::sta_to_db_pin [lindex $pins 0]]]
   set first ""
   for {set index 0} {$index < $count} {incr index} {
-    set first [get_full_name [insert_buffer -buffer_cell $delay_cell -load_pins $pins -location $location \
+    set first [get_full_name [insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
       -buffer_name clock_delay -net_name clock_delay]]
     set pins [get_pins $first/A]
   }
@@ -128,19 +150,81 @@ if {$latest > $mean} {
   set first [add_delay $tree_pins 1]
   estimate_parasitics -placement
   set step [expr {[mean_register_latency] - $mean}]
-  set count [expr {max(0, int(round(($latest - $mean) / $step)) - 1)}]
+  set count [expr {max(0, int(ceil(($latest - $mean) / $step)) - 1)}]
   add_delay [list $first/A] $count
   puts [format "clock: %d delay buffers of %.1f ps at the root of the top's tree" [expr {$count + 1}] $step]
   estimate_parasitics -placement
 }
+# Each partition takes delay buffers one at a time while it lies more than
+# three quarters of a step ahead of the mean, and then a smaller trim buffer
+# while that brings it nearer. Whole delay buffers alone left the partitions
+# up to 31 ps apart, and counts worked out from one step overshot by 24 ps,
+# since each buffer's delay depends on what it drives.
 set mean [mean_register_latency]
 dict for {name total} [partition_arrivals] {
-  set count [expr {int(round(($mean - $total) / $step))}]
-  if {$count > 0} {
-    add_delay [list $name/clk] $count
-    puts "clock: $count delay buffers ahead of $name"
+  set count 0
+  while {$mean - $total > 0.75 * $step && $count < 40} {
+    add_delay [list $name/clk] 1
+    estimate_parasitics -placement
+    set total [dict get [partition_arrivals] $name]
+    incr count
+  }
+  set trims 0
+  while {$mean - $total > $trim_tolerance && $trims < 4} {
+    set trim [add_delay [list $name/clk] 1 $trim_cell]
+    estimate_parasitics -placement
+    set trimmed [dict get [partition_arrivals] $name]
+    if {abs($mean - $trimmed) >= abs($mean - $total)} {
+      remove_buffers $trim
+      estimate_parasitics -placement
+      break
+    }
+    set total $trimmed
+    incr trims
+  }
+  puts [format "clock: %d delay and %d trim buffers ahead of %s, %.1f ps from the top's mean" \
+    $count $trims $name [expr {$total - $mean}]]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# The ring node's tree is delayed to the core's mean as well. In the shift
+# mode both trees carry scan_clk, and the ring node's outputs and its
+# crossings into the core were timed 400 ps early against the core's tree.
+proc ring_register_latency {} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock ring_clk -edge_triggered -clock_pins] {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+set ring_root ""
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^u_ring_clock_mux\.u_mux$} [$inst getName]]} {
+    set ring_root [[$inst findITerm Y] getNet]
   }
 }
+if {$ring_root eq ""} {
+  error "clock: no output net of the ring clock mux"
+}
+set ring_pins {}
+foreach iterm [$ring_root getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend ring_pins [sta_name $iterm]
+  }
+}
+set mean [mean_register_latency]
+set count 0
+while {$mean - [ring_register_latency] > 0.5 * $step && $count < 40} {
+  set ring_pins [list [add_delay $ring_pins 1]/A]
+  estimate_parasitics -placement
+  incr count
+}
+puts [format "clock: %d delay buffers ahead of the ring tree, ring registers %.1f ps against the core's %.1f ps" \
+  $count [ring_register_latency] $mean]
+
 detailed_placement
 estimate_parasitics -placement
 report_clocked_stage 4_cts_tree

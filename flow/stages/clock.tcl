@@ -90,15 +90,16 @@ proc mean_register_latency {} {
   return [expr {$total / $count}]
 }
 
-# Hangs each detached SRAM clock pin on the tree net whose driver is clocked
-# closest to lead ps before the registers' mean. Each um between the driver
+# Hangs each detached SRAM clock pin, behind a buffer of buffer_delay ps, on
+# the tree net whose driver is clocked closest to lead ps before the
+# registers' mean. Each um between the driver
 # and the pin counts as one ps of error, so that no SRAM takes a long branch.
-proc hang_macro_clocks {detached root_name lead} {
+proc hang_macro_clocks {detached root_name lead {buffer_master BUFx4f_ASAP7_75t_R} {buffer_delay 20.0}} {
   set block [ord::get_db_block]
   set unit [$block getDbUnitsPerMicron]
   estimate_parasitics -placement
   set mean [mean_register_latency]
-  set target [expr {$mean - $lead}]
+  set target [expr {$mean - $lead - $buffer_delay}]
   set candidates [tree_nets [$block findNet $root_name]]
   puts [format "clock: register latency %.1f ps at the slow corner, SRAM target %.1f ps" $mean $target]
 
@@ -123,6 +124,13 @@ proc hang_macro_clocks {detached root_name lead} {
     }
     lassign $best net arrival distance
     $iterm connect $net
+    # The SRAM's clock pin hangs behind a buffer of its own. Hung on the net
+    # directly, its load slowed one branch by 60 ps, and the port registers
+    # under it fell outside the spread allowed at the ports.
+    lassign [iterm_location $iterm] x y
+    insert_buffer -buffer_cell $buffer_master -load_pins [get_pins $inst_name/$pin_name] \
+      -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]] \
+      -buffer_name sram_clock -net_name sram_clock
     puts [format "clock: %s/%s on %s, driver at %.1f ps, %.1f um away" $inst_name $pin_name [$net getName] $arrival $distance]
   }
   estimate_parasitics -placement
