@@ -32,5 +32,13 @@ set port_budget [expr {round(0.70 * 909)}]
 set inputs [delete_from_list [all_inputs] [get_ports clk]]
 set_input_delay {*}$outside -max $port_budget $inputs
 set_input_delay {*}$outside -min 0 $inputs
+# Least delay outside: the top's registers and the crossbar's credit outputs (partition budget file)
+set_input_delay {*}$outside -min 4 [get_ports {commit_* request_* rst}]
+set_input_delay {*}$outside -min 23 [get_ports channel_credit*]
 set_output_delay {*}$outside -max $port_budget [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# The output channels keep 160 ps inside, the crossbar's inputs 300 ps, and
+# the top wire between them the other 419 ps, so that the three shares add up
+# to the period less the uncertainty (partition budget file)
+set_output_delay {*}$outside -max [expr {909 - 30 - 160}] [get_ports {channel_valid* channel_stale* channel_group* channel_lane* channel_tag* channel_data*}]

@@ -29,11 +29,18 @@ set port_budget [expr {round(0.70 * 909)}]
 set inputs [delete_from_list [all_inputs] [get_ports clk]]
 set_input_delay {*}$outside -max $port_budget $inputs
 set_input_delay {*}$outside -min 0 $inputs
+# Least delay outside: the banks' channel registers and the top's reset (partition budget file)
+set_input_delay {*}$outside -min 23 [get_ports {in_valid* in_stale* in_group* in_lane* in_tag* in_data*}]
+set_input_delay {*}$outside -min 4 [get_ports rst]
 set_output_delay {*}$outside -max $port_budget [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
-# The gather outputs take 55% outside: their registers sit in the bit slices,
-# up to 230 um from the pins, and the top wire to the gather ports is short
-# (partition budget file)
+# The channel inputs keep 300 ps inside, the banks' output channels 160 ps,
+# and the top wire between them the other 419 ps, so that the three shares add
+# up to the period less the uncertainty (partition budget file)
+set_input_delay {*}$outside -max [expr {909 - 30 - 300}] [get_ports {in_valid* in_stale* in_group* in_lane* in_tag* in_data*}]
+
+# The gather outputs take 55% outside, since the top wire to the gather ports
+# is a few microns long (partition budget file)
 set gather_budget [expr {round(0.55 * 909)}]
 set_output_delay {*}$outside -max $gather_budget [get_ports {gather_valid* gather_stale* gather_lane* gather_tag* gather_data*}]

@@ -25,6 +25,44 @@ stage = "layout"
 reason = "scan flops and chains are inserted by the layout flow after synthesis"
 
 # Partition ports, 70% of the period outside (partition budget file)
+# Inputs from the top's registers and from the crossbar's credit registers
+# carry their least delay outside (partition budget file)
+[[timing.port]]
+name = "commit_*"
+modes = ["func"]
+input_ns = [0.004, 0.636]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 20
+
+[[timing.port]]
+name = "request_*"
+modes = ["func"]
+input_ns = [0.004, 0.636]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 20
+
+[[timing.port]]
+name = "rst"
+modes = ["func"]
+input_ns = [0.004, 0.636]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 20
+
+[[timing.port]]
+name = "channel_credit*"
+modes = ["func"]
+input_ns = [0.023, 0.636]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 20
+
+# Output channels: 160 ps inside, the rest to the top wire and the crossbar
+[[timing.port]]
+name = "channel_[vsgltd]*"
+modes = ["func"]
+output_ns = [0.0, 0.719]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 20
+
 [[timing.port]]
 name = "*"
 modes = ["func"]

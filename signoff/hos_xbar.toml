@@ -32,6 +32,23 @@ output_ns = [0.0, 0.500]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 20
 
+# The top's reset register drives rst (partition budget file)
+[[timing.port]]
+name = "rst"
+modes = ["func"]
+input_ns = [0.004, 0.636]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 20
+
+# Channel inputs: 300 ps inside, the rest to the bank and the top wire, and
+# at least the bank's channel register's clock-to-output outside
+[[timing.port]]
+name = "in_[vsgltd]*"
+modes = ["func"]
+input_ns = [0.023, 0.579]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 20
+
 [[timing.port]]
 name = "*"
 modes = ["func"]
