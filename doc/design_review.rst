@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before any design work by reviews that saw only the
 requirements and the plan, each hunting one kind of fault: ordinary operation,
 limits and mode changes, and budgets. A second reading of the plan later added
-cases 9 to 13. Each row gives the failing case, its severity, the fix or the
+cases 9 to 13, and the changes after the first full pass were reviewed again (cases 14 to 27). Each row gives the failing case, its severity, the fix or the
 reason for none, and the bench run or layout run that covers it. Bench runs
 are named by their plusargs (``test=NAME``); run records are in ``runs/``.
 
@@ -144,3 +144,142 @@ are named by their plusargs (``test=NAME``); run records are in ``runs/``.
        more than 30,000 cycles after the release of its slot.
      - ``test=wrap`` keeps a stale handle stale across 4,096 reuses of its
        slot; ``test=stale`` (``old_handles``).
+
+Channel transport, clocks and hold
+----------------------------------
+
+The first full pass showed that the top does not route or meet timing with
+the channels spread over the crossbar's width. The changes that followed
+(channel transport, the crossbar's shape, clocks, hold budgets, supply and
+scan) were reviewed in two steps: first against the first pass's results, then
+from the requirements and the revised specification alone, by a review that
+worked the pin, track, timing and area figures through again. Cases 14 to 18
+come from the first step, 19 to 27 from the second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 14
+     - With all eight channels spread inside a 67.5 um crossbar, about
+       2,104 switched bits and 50 control wires cross its middle and its
+       east quarter, against about 2,380 free M4 and M6 tracks (90%).
+     - high
+     - The crossbar is 85.32 um high and 196.56 um wide (72% of 3,002 free
+       tracks). Every channel enters where its bank's wires arrive: bank 0
+       on the north edge, banks 1 to 3 on the east edge.
+     - The specification's cut table (section Crossbar); the crossbar's
+       global route, 52.7% of M4 and 55.3% of M6 used, no overflow, and its
+       usage map (record "Channel transport").
+   * - 15
+     - The area budget (6,000 and 6,800 um2) no longer matches the first
+       pass's routed 8,205 and 9,464 um2, so the planned cores cannot give
+       52% and 50%.
+     - medium
+     - Cores sized from the routed areas less the hold cells that the new
+       budget saves: 130.95 x 163.62 um and 196.56 x 85.32 um.
+     - ``make check-utilization`` on the final layouts.
+   * - 16
+     - A register stage on the channels starves the crossbar if the credit
+       return is registered too (a seven-cycle loop, 6.9 records per cycle
+       with six entries).
+     - medium
+     - Only the channel data would be registered, with six entries and a
+       latency of exactly 10. The corridor meets timing at global route, so
+       the stage is not taken and the latency stays 9.
+     - The top's global route (record "Channel transport"); the patch and
+       its bench figures stay in ``runs/patches``.
+   * - 17
+     - With a clock mismatch of 40 ps, a crossbar input from bank 0 gets
+       25 + 2 - 40 = -13 ps of least delay outside, which needs 1,400 to
+       2,400 hold cells in the crossbar.
+     - medium
+     - The mismatch counted is the one the shared trunk leaves between two
+       partitions (20 ps), which gives 23 ps outside; an input's delay goes
+       in once, ahead of its fan-out.
+     - The hold-budget record; flat timing of the hold paths at FF.
+   * - 18
+     - A top wire of 333 ps covers about 200 um, while bank 3's channel pins
+       lie about 300 um from the crossbar's east edge.
+     - medium
+     - Each channel's shares come from the placed paths: 140 ps in the bank,
+       190 ps in the crossbar and 549 ps for the top wire.
+     - The partition budget file; the top's setup on bank 3's channels at
+       global route (480 ps of top wire, +146 ps).
+   * - 19
+     - The 11.8 um channel over the crossbar must carry the commit and
+       request buses of banks 0 and 1 (about 770 wires) and the part of
+       bank 1's channels that lies over the crossbar, against about 415
+       horizontal tracks.
+     - high
+     - The buses rise from the strip under bank 1 and run on M6 over the
+       banks. The global router chooses the layers; the run judges it.
+     - The top's global route and usage map (record "Channel transport").
+   * - 20
+     - Both partitions took 70% outside on the channel, so their own
+       sign-offs allowed 243 ps each and only 393 ps of top wire, while
+       bank 3's wire needs about 480 ps.
+     - high
+     - The shares of the channel add up to the period less the uncertainty
+       (140, 549 and 190 ps), in both partitions' constraints and sign-off
+       configurations.
+     - The partition budget file; each partition's sign-off port budgets.
+   * - 21
+     - The die is 2.09:1 against about 2.2:1, and 7.9% over the die-area
+       goal of the outline at RTL freeze.
+     - medium
+     - None for the ratio: a 2.2:1 die with these cores is 158,300 um2, and
+       the aspect stays within 2.0 to 2.4. The area is listed as pending
+       with its derivation.
+     - The floorplan check's aspect rule; the top's sign-off goal.
+   * - 22
+     - Banks and crossbar placed off the top's track grid put their pins
+       off the top's tracks.
+     - medium
+     - Banks step by 144.72 um (335 x 0.432) and the crossbar's lower edge
+       sits at 6.528 um (34 x 0.192), so M4, M5 and M6 pins lie on the
+       top's tracks.
+     - The top's floorplan script; the detailed route's pin access.
+   * - 23
+     - 2,112 gather pins on 196.56 um and 1,608 east pins on 85.32 um leave
+       no room for two tracks a pin.
+     - medium
+     - One pin on every free track that the count needs: 2,112 of about
+       3,750 free M5 tracks, and 1,608 of 3,002 M4 and M6 tracks.
+     - The crossbar's floorplan script, which fails when a side has fewer
+       tracks than pins; its detailed route.
+   * - 24
+     - Hold at partition inputs has no budget, and the crossbar's credit
+       register drives bank 0's port register across 12 um.
+     - medium
+     - The budget file gives every input's least delay outside (23 ps from a
+       partition, 4 ps from the top), and the top matches every
+       partition's registers to its own mean with a trim step.
+     - The budget file; ``make check-clock``; flat timing at FF.
+   * - 25
+     - The top's chains mix the ring and core trees, whose insertion
+       delays differ by hundreds of ps in the shift mode.
+     - medium
+     - Chains keep to one tree, with a lockup latch where a chain must
+       change trees, and the ring tree is delayed to the core's mean.
+     - ``make scan-sim-hos_top`` and ``scan-lockup-bad-case``; shift-mode
+       hold at sign-off.
+   * - 26
+     - Figures disagree: the area table against the outline, and 3,474
+       repeaters on 1,608 nets against 1,602 channel wires.
+     - low
+     - One set of figures from the outline. The 1,608 nets are the 1,602
+       channel wires and six credits.
+     - This specification.
+   * - 27
+     - Synthesis could merge the two allocator copies, which have the same
+       inputs and state.
+     - low
+     - None needed: both copies stand in every netlist (64 eligibility
+       flops each).
+     - The synthesized netlist of the crossbar.

@@ -266,46 +266,136 @@ scan               scan_in, scan_out (shift)                     40% of 10 ns
 =================  ============================================  ==================
 
 Drivers are BUFx4_ASAP7_75t_R and loads 5 fF. Every partition port is
-registered on both sides, and each partition's constraints give its ports 70%
-of the period outside (636 ps), which leaves 273 ps inside for the flop and
-its wire to the pin. Between two partition flops the top wire then has about
-909 - 30 - 2 x 273 = 333 ps, enough for the 450 um from the east bank to the
-crossbar with repeaters. The crossbar's gather outputs are the exception:
-they take 55% outside (500 ps) and keep 409 ps inside, because their
-registers sit in the bit slices, up to 230 um from the pins, while the top
-wire from those pins down to the gather ports is a few microns long. The
-partition budget file lists every crossing.
+registered on both sides, and each partition is closed with 70% of the period
+outside its ports (636 ps), which leaves 273 ps inside. Two kinds of port
+differ. A channel from a bank to the crossbar is split so that the three
+shares add up to the period less the uncertainty: 160 ps in the bank (its
+channel register reaches the pin in about 140 ps at SS), 300 ps in the
+crossbar (about 160 ps from the pin to the five buffer entries, plus the hold
+delay ahead of them and the early clock of the first entry), and 419 ps for
+the top wire. The crossbar's gather outputs take 55% outside (500 ps), since
+their top wire to the gather ports is a few microns long. Every partition
+input also carries its least delay outside, for hold: the driving register's
+clock-to-output at FF and its port buffer, less 20 ps of clock mismatch, which
+is 23 ps from a partition and 4 ps from a top register. The partition budget
+file lists every crossing with its shares.
 
 Floorplan
 ---------
 
-The top outline is a rectangle of about 2.2:1. The four banks stand in a row
+The top outline is a rectangle of about 2.1:1. The four banks stand in a row
 along the north edge, west to east. The crossbar sits in the south-west corner
-under the lane-group pins, and the top's own logic fills the south strip east
-of it, over the commit and sort pins. Every plain channel, between banks and
-between the bank row and the strip, is 12 um wide.
+under the lane-group pins, and the top's own logic and the channel corridor
+fill the south strip east of it, over the commit and sort pins. Every plain
+channel, between banks and between the bank row and the strip, is at most
+12 um wide.
 
 The south edge carries lane groups 0 to 7 from the west corner, each group's
 bits contiguous with the least significant bit first, then the commit and
 sort buses. The north edge carries the ring, clock, reset, test and scan pins.
-The pin-order file gives the exact order.
+The pin-order file gives the exact order. Every top port meets a buffer of
+the top's own. The gather ports' buffers stand in eight rows under the
+crossbar, which is raised 4.4 um above the core's lower edge for them.
 
 Each bank places its SRAMs in two columns of two that face a central channel,
 with the west column mirrored so that every pin side faces inward. The 4-to-2
 mux, the read-modify-write merge and the SRAM address logic sit in that
 channel, and each write queue sits beside the SRAM that it feeds. Tag state
 sits in the north rows, and the channel registers along the south edge,
-toward the crossbar.
+under the channel, toward the crossbar.
 
-The crossbar is bit-sliced. Its inputs are interleaved on its north edge (bit
-i of all eight channels together), so each slice switches one bit of all
-eight outputs, and only the outputs travel sideways to their group's span on
-the south edge.
+Channel transport
+~~~~~~~~~~~~~~~~~
+
+A bank's two output channels (534 wires with the credits) leave its south edge
+under its central channel, bit by bit. Each channel pair enters the crossbar
+where its wires arrive, in the bank's own pin order:
+
+- Bank 0 lies over the crossbar, so its channels enter the crossbar's north
+  edge straight under the bank's pins, each wire a single vertical segment
+  across the 12 um channel.
+- Banks 1 to 3 send their channels down into the strip and west along it to
+  the crossbar's east edge, on M4 and M6. Bank 3 takes the top third of that
+  edge, bank 2 the middle and bank 1 the lowest third, so that the longest
+  runs need the shortest drops. No channel net crosses a bank or a channel
+  between banks.
+- The corridor's repeaters (BUFx12f) are placed by script every 100 um along
+  each net's path and stay fixed, shifted by up to 6 um between neighbours so
+  that they don't pile up in one column. The first layouts of this plan
+  placed 2,631 of them on the 1,608 nets (1,602 channel wires and six
+  credits). BUFx4f every 80 um took 75 to 100 ps a stage, which is why the
+  larger buffer is used.
+
+At its densest, just east of the crossbar, the corridor carries 1,608 wires
+over 1,913 M4 and about 1,200 free M6 tracks (52%). The commit and request
+buses of banks 0 and 1 leave the strip's west end and run in the channel over
+the crossbar and on M6 over the two banks.
+
+The top wire of a channel is longest for bank 3, about 360 um. On a global
+route of this plan with routed partition views (SS, estimated wires, ideal
+clocks), bank 3's slowest channel bit left the bank 140 ps after its clock and
+reached the crossbar pin 347 ps later, within the 419 ps of its share. With
+BUFx4f repeaters every 80 um it had taken about 480 ps. In the first pass,
+with every channel spread over the crossbar's width and carried over the
+banks, bank 3's bits arrived 968 ps after the clock and missed by 267 ps.
+
+Crossbar
+~~~~~~~~
+
+Every lane group needs every channel, so each of the 2,104 switched bits
+(eight channels of 263) crosses every vertical line through the crossbar,
+whichever edge it enters by, together with about 50 request, grant and pop
+wires. That horizontal cut is carried by M4 and M6. The crossbar's own M6
+straps (pairs at 10.8 um) take 13.5 tracks each.
+
+=================  ==========  ==========  ==========  ========  ===========
+Crossbar core      M4 tracks   M6 tracks   M6 straps   Free      Cut 2,154
+=================  ==========  ==========  ==========  ========  ===========
+67.50 um (first)   1,406       1,054       81          2,379     90%
+85.32 um (now)     1,777       1,333       108         3,002     72%
+=================  ==========  ==========  ==========  ========  ===========
+
+The cut is the same at the middle and at the east quarter: bank 0's channels
+enter at x = 33 to 100 um and cross the east quarter line eastward, while
+banks 1 to 3 enter on the east edge and cross it westward. The core is
+therefore 85.32 um high, and at 50% its width follows from the area budget
+(196.56 um). On its first global route the crossbar used 52.7% of M4 and
+55.3% of M6 with no overflow.
+
+Each lane group's output registers stand in a band 10.8 um high along the
+south edge under that group's pins, set as a placement region from the pins'
+own places. The input buffers, the allocators and the switch are placed by
+timing. The crossbar's pins lie on the top's tracks: its lower edge at the
+top sits on a multiple of 0.192 um (the least common multiple of the M4 and
+M6 pitches), its east-edge M6 pins avoid the top's M6 straps, and bank 0's
+channel pins share the bank's x.
+
+Supplies
+~~~~~~~~
 
 Signals and supplies stop at M5 in the banks, M6 in the crossbar and M7 at the
-top. The top carries the commit buses over the banks on M6 and M7 and crosses
-the crossbar on M7 only. The 3% static IR-drop limit per rail is split as 1.5%
-at the top and 1.5% inside each partition, with 4 mW taken for each SRAM.
+top. The top crosses the crossbar on M7 only. The 3% static IR-drop limit per
+rail is split as 1.5% at the top and 1.5% inside each partition, with 4 mW
+taken for each SRAM. The top's supply pins are its M7 straps over their whole
+length, as chip integration feeds them from above.
+
+Die outline
+~~~~~~~~~~~
+
+============  ====================  ==================  ===================
+Part          Core (um)             Die (um)            Basis
+============  ====================  ==================  ===================
+bank          130.95 x 163.62       133.11 x 165.78     52% of 7,905 um2 plus 6,224 um2 of SRAMs
+crossbar      196.56 x 85.32        198.72 x 87.48      50% of 8,364 um2, cut at 72%
+top           567.648 x 269.46      571.968 x 273.78    four banks, 11.6 um channels, strip 11.8 um below
+============  ====================  ==================  ===================
+
+The die is 156,593 um2 (2.09:1). The outline at RTL freeze (566.352 x
+256.230 um, 145,116 um2) kept the 67.5 um crossbar, whose cut does not fit;
+the taller crossbar, the rows under it for the gather ports' buffers and the
+resized banks make the difference. The areas are the first pass's routed
+areas less the hold cells that the new hold budget saves, and are corrected
+from the final runs.
 
 Area budget
 -----------
