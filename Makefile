@@ -11,6 +11,7 @@ include tools/tools.mk
 
 include flow/partition.mk
 include flow/top.mk
+include flow/handoff.mk
 include formal/model.mk
 include tests/tests.mk
 include tests/latency.mk
@@ -31,6 +32,8 @@ help:
 	@echo "make latency-pins    gather latency at the top's pins on the layout netlists"
 	@echo "make flat-timing     the top and its partitions timed as one design"
 	@echo "make check-targets   utilization, SLVT share, channels, clocks and IR-drop split"
+	@echo "make handoff         hand-off views of every level (REVISION=B0 for the ECO)"
+	@echo "make check-handoff   the hand-off folder is complete and its SDC stands alone"
 
 # Lock, design description and testbench of every level, through the sign-off command
 bench:
