@@ -72,13 +72,73 @@ if {$timing} {
 }
 save_stage 2_gpl
 
-# Repair
+# The nets between banks 0 and 1 and the top's registers get repeaters along
+# the channel over the crossbar, from where placement put the registers.
+# Left to repair, they met the banks 250 um away through BUFx2 and BUFx3
+# buffers, 173 ps late at global route.
+if {$timing} {
+  set block [ord::get_db_block]
+  set xbar_box [[lindex [instances_of hos_xbar] 0] getBBox]
+  set bank_bottom [[[lindex [instances_of hos_bank] 0] getBBox] yMin]
+  set bus [add_bus_repeaters [west_bus_pins] $corridor_buffer [dbu $corridor_spacing] \
+    [expr {([$xbar_box yMax] + $bank_bottom) / 2}]]
+  set strip_cells [$block findGroup strip_cells]
+  set strip [lindex [[$block findRegion strip] getBoundaries] 0]
+  foreach repeater $bus {
+    lassign [$repeater getLocation] x y
+    if {$x >= [$strip xMin] && $y <= [$strip yMax]} {
+      $strip_cells addInst $repeater
+    }
+  }
+  detailed_placement
+  foreach repeater $bus {
+    $repeater setPlacementStatus FIRM
+  }
+}
+
+# Repair. Buffers that repair puts in the strip join its group, since
+# legalizing would otherwise push them out of the fence into the rows under
+# the crossbar, where 131 of them crowded the gather ports' wires.
+proc join_strip {} {
+  set block [ord::get_db_block]
+  foreach {region_name group_name} {strip strip_cells} {
+    set region [$block findRegion $region_name]
+    if {$region eq "NULL"} {
+      continue
+    }
+    set box [lindex [$region getBoundaries] 0]
+    set members [$block findGroup $group_name]
+    foreach inst [$block getInsts] {
+      # A cell in no group has a null group, which prints as a zero address
+      set group [$inst getGroup]
+      if {($group ne "NULL" && ![string match _0000000000000000_* $group]) || [$inst isFixed] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      # The port buffers keep their places, the gather ports' under the crossbar
+      set at_port 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]] > 0} {
+          set at_port 1
+        }
+      }
+      if {$at_port} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      if {$x >= [$box xMin] - [dbu 10] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        $members addInst $inst
+      }
+    }
+  }
+}
 if {$timing} {
   estimate_parasitics -placement
   repair_design
+  join_strip
   detailed_placement
   estimate_parasitics -placement
   repair_timing -setup
+  join_strip
 }
 
 # Legal rows

@@ -125,8 +125,9 @@ proc corner_slack {corner delay} {
     set worst [expr {min($worst, $slack)}]
     set total [expr {$total + $slack}]
   }
+  # With no failing end, the worst is the least slack over every path group
   if {$worst == 1e30} {
-    set worst [get_property [lindex [find_timing_paths -scenes $corner -path_delay $delay] 0] slack]
+    set worst [get_property [lindex [find_timing_paths -scenes $corner -path_delay $delay -sort_by_slack] 0] slack]
   }
   return [list $worst $total [llength $ends]]
 }
