@@ -16,7 +16,7 @@ set partitions [concat [instances_of hos_bank] [instances_of hos_xbar]]
 set core_root [[[lindex $partitions 0] findITerm clk] getNet]
 set trunk_cell BUFx12f_ASAP7_75t_R
 set delay_cell BUFx4_ASAP7_75t_R
-set trim_cell BUFx2_ASAP7_75t_R
+set trim_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
 set trim_tolerance 6.0
 
 # Latency of a partition's own tree at the slow corner, from its view
@@ -156,34 +156,39 @@ if {$latest > $mean} {
   estimate_parasitics -placement
 }
 # Each partition takes delay buffers one at a time while it lies more than
-# three quarters of a step ahead of the mean, and then a smaller trim buffer
-# while that brings it nearer. Whole delay buffers alone left the partitions
+# half a step ahead of the mean. The last of them, next to the pin, is then
+# sized to whichever buffer brings the partition nearest the mean, which
+# moves it in steps of a few ps. Whole delay buffers alone left the partitions
 # up to 31 ps apart, and counts worked out from one step overshot by 24 ps,
 # since each buffer's delay depends on what it drives.
 set mean [mean_register_latency]
 dict for {name total} [partition_arrivals] {
   set count 0
-  while {$mean - $total > 0.75 * $step && $count < 40} {
-    add_delay [list $name/clk] 1
+  set last ""
+  while {($mean - $total > 0.5 * $step || ($last eq "" && $mean - $total > $trim_tolerance)) && $count < 40} {
+    set last [add_delay [list $name/clk] 1]
     estimate_parasitics -placement
     set total [dict get [partition_arrivals] $name]
     incr count
   }
-  set trims 0
-  while {$mean - $total > $trim_tolerance && $trims < 4} {
-    set trim [add_delay [list $name/clk] 1 $trim_cell]
-    estimate_parasitics -placement
-    set trimmed [dict get [partition_arrivals] $name]
-    if {abs($mean - $trimmed) >= abs($mean - $total)} {
-      remove_buffers $trim
+  if {$last ne ""} {
+    set best [get_property [get_cells $last] ref_name]
+    set best_error [expr {abs($mean - $total)}]
+    foreach master $trim_cells {
+      replace_cell [get_cells $last] $master
       estimate_parasitics -placement
-      break
+      set error [expr {abs($mean - [dict get [partition_arrivals] $name])}]
+      if {$error < $best_error} {
+        set best $master
+        set best_error $error
+      }
     }
-    set total $trimmed
-    incr trims
+    replace_cell [get_cells $last] $best
+    estimate_parasitics -placement
+    set total [dict get [partition_arrivals] $name]
   }
-  puts [format "clock: %d delay and %d trim buffers ahead of %s, %.1f ps from the top's mean" \
-    $count $trims $name [expr {$total - $mean}]]
+  puts [format "clock: %d delay buffers ahead of %s, the last a %s, %.1f ps from the top's mean" \
+    $count $name [expr {$last eq "" ? "none" : [get_property [get_cells $last] ref_name]}] [expr {$total - $mean}]]
 }
 detailed_placement
 estimate_parasitics -placement
