@@ -66,8 +66,8 @@ place_edge_pins $control south $pin_layer $channels_x1 $core_x1 $spans
 set stripe [expr {$core_width / $scan_chains}]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set centre [expr {$core_x0 + ($chain + 0.5) * $stripe}]
-  place_pin -pin_name "scan_in\[$chain\]" -layer M3 -location [list [expr {$centre - $stripe / 4}] 0] -force_to_die_boundary
-  place_pin -pin_name "scan_out\[$chain\]" -layer M3 -location [list [expr {$centre + $stripe / 4}] 0] -force_to_die_boundary
+  place_pin -pin_name "scan_in\[$chain\]" -layer M3 -pin_size [pin_size M3 y] -location [list [expr {$centre - $stripe / 4}] 0] -force_to_die_boundary
+  place_pin -pin_name "scan_out\[$chain\]" -layer M3 -pin_size [pin_size M3 y] -location [list [expr {$centre + $stripe / 4}] 0] -force_to_die_boundary
 }
 
 # Taps, with rows kept clear around the macros

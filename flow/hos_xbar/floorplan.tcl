@@ -55,8 +55,8 @@ place_edge_pins $south south $pin_layer $core_x0 $core_x1 $m5_spans
 set stripe [expr {$core_width / $scan_chains}]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set centre [expr {$core_x0 + ($chain + 0.5) * $stripe}]
-  place_pin -pin_name "scan_in\[$chain\]" -layer M3 -location [list [expr {$centre - $stripe / 4}] $die_height] -force_to_die_boundary
-  place_pin -pin_name "scan_out\[$chain\]" -layer M3 -location [list [expr {$centre + $stripe / 4}] $die_height] -force_to_die_boundary
+  place_pin -pin_name "scan_in\[$chain\]" -layer M3 -pin_size [pin_size M3 y] -location [list [expr {$centre - $stripe / 4}] $die_height] -force_to_die_boundary
+  place_pin -pin_name "scan_out\[$chain\]" -layer M3 -pin_size [pin_size M3 y] -location [list [expr {$centre + $stripe / 4}] $die_height] -force_to_die_boundary
 }
 
 # Taps

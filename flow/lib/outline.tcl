@@ -4,6 +4,9 @@ set site_width 0.054
 set row_height 0.27
 set margin 1.08
 
+# Depth of the partitions' pin shapes (um)
+set pin_depth 0.24
+
 # Bank: 2425 sites by 606 rows. At 52%, 7,905 um2 of routed cells and taps
 # need 15,202 um2 beside the 6,224 um2 of SRAMs. The height keeps the
 # SRAM columns and the die at about 2.1:1.

@@ -36,6 +36,15 @@ proc free_tracks {layer_name x0 x1 spans} {
   return $tracks
 }
 
+# Pin shapes reach pin_depth um into the block. At the default depth (0.084
+# um on M5) the top's wires ran past the pin's inner end into the block's
+# obstruction, and its router reported 72 shorts with the banks.
+proc pin_size {layer_name along} {
+  global pin_depth
+  set width [expr {double([[[ord::get_db_tech] findLayer $layer_name] getWidth]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+  return [expr {$along eq "x" ? [list $pin_depth $width] : [list $width $pin_depth]}]
+}
+
 # Spreads ports evenly, in list order from west to east, over the free tracks
 # between x0 and x1.
 proc place_edge_pins {ports edge layer x0 x1 spans} {
@@ -50,7 +59,7 @@ proc place_edge_pins {ports edge layer x0 x1 spans} {
   set index 0
   foreach port $ports {
     set x [lindex $tracks [expr {int(($index + 0.5) * [llength $tracks] / $count)}]]
-    place_pin -pin_name $port -layer $layer -location [list $x $y] -force_to_die_boundary
+    place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size [pin_size $layer y] -force_to_die_boundary
     incr index
   }
 }
@@ -107,7 +116,7 @@ proc place_east_pins {ports layers y0 y1 spans} {
   set index 0
   foreach port $ports {
     lassign [lindex $rows [expr {[llength $rows] - 1 - int(($index + 0.5) * [llength $rows] / $count)}]] y layer
-    place_pin -pin_name $port -layer $layer -location [list $die_width $y] -force_to_die_boundary
+    place_pin -pin_name $port -layer $layer -location [list $die_width $y] -pin_size [pin_size $layer x] -force_to_die_boundary
     incr index
   }
 }
