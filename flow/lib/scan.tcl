@@ -182,7 +182,7 @@ proc add_lockup_latch {block flop data name} {
   set latch [odb::dbInst_create $block $master $name]
   [$latch findITerm D] connect $data
   [$latch findITerm CLK] connect [[$flop findITerm CLK] getNet]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_q]
   [$latch findITerm Q] connect $output
   foreach supply {VDD VSS} {
     [$latch findITerm $supply] connect [[$flop findITerm $supply] getNet]
