@@ -63,12 +63,14 @@ foreach iterm [$core_root getITerms] {
 
 # One trunk feeds every partition: it rises from the root to the channel
 # between the strip and the bank row and runs along it both ways, with a
-# buffer every feed_step um. Each partition's clock pin, a few microns from
+# buffer every feed_step um. At 80 um the trunk's wires made bank 0's feed 67
+# ps faster on extracted wires than on the estimate, and less slowed at SS
+# than the top's own tree, which is mostly cells. Each partition's clock pin, a few microns from
 # the channel, hangs on the trunk node nearest to it. The trunk is built from
 # its ends back to the root, so that each node drives its partitions and the
 # next node out, and the crossings between partitions share the trunk up to
 # their last common node.
-set feed_step 80.0
+set feed_step 40.0
 set xbar_box [[lindex [instances_of hos_xbar] 0] getBBox]
 set channel_y [microns [expr {([$xbar_box yMax] + [[[lindex [instances_of hos_bank] 0] getBBox] yMin]) / 2}]]
 lassign [location_of [$core_root getFirstOutput]] root_x root_y
@@ -165,6 +167,7 @@ set mean [mean_register_latency]
 dict for {name total} [partition_arrivals] {
   set count 0
   set last ""
+  set untrimmed $total
   while {($mean - $total > 0.5 * $step || ($last eq "" && $mean - $total > $trim_tolerance)) && $count < 40} {
     set last [add_delay [list $name/clk] 1]
     estimate_parasitics -placement
@@ -186,6 +189,15 @@ dict for {name total} [partition_arrivals] {
     replace_cell [get_cells $last] $best
     estimate_parasitics -placement
     set total [dict get [partition_arrivals] $name]
+    # One buffer, even at its fastest size, can leave a partition further
+    # from the mean than none
+    if {$count == 1 && abs($mean - $untrimmed) < abs($mean - $total)} {
+      remove_buffers $last
+      estimate_parasitics -placement
+      set total [dict get [partition_arrivals] $name]
+      set last ""
+      set count 0
+    }
   }
   puts [format "clock: %d delay buffers ahead of %s, the last a %s, %.1f ps from the top's mean" \
     $count $name [expr {$last eq "" ? "none" : [get_property [get_cells $last] ref_name]}] [expr {$total - $mean}]]
