@@ -35,3 +35,8 @@ set_input_delay {*}$outside -max $port_budget $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max $port_budget [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# Least delay outside, as in the functional mode: the top's registers and the
+# crossbar's credit registers shift on the same trees (partition budget file)
+set_input_delay {*}$outside -min 4 [get_ports {commit_* request_* rst}]
+set_input_delay {*}$outside -min 23 [get_ports channel_credit*]

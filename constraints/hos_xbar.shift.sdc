@@ -32,3 +32,8 @@ set_input_delay {*}$outside -max $port_budget $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max $port_budget [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# Least delay outside, as in the functional mode: the banks' channel registers
+# and the top's reset register shift on the same trees (partition budget file)
+set_input_delay {*}$outside -min 23 [get_ports {in_valid* in_stale* in_group* in_lane* in_tag* in_data*}]
+set_input_delay {*}$outside -min 4 [get_ports rst]

@@ -305,8 +305,9 @@ arrival at the partition's registers, and each input's constraints give it as
 the minimum input delay. We take the fastest clock-to-output of the register
 that drives the input, add the output buffer of its partition where there is
 one and the least top wire, apply the sign-off's early derate ($hold_derate) to
-these cells, and subtract the clock mismatch between the two ends. The figures
-come from the kit's FF Liberty:
+these cells, and subtract the clock mismatch between the two ends. The same
+least delays hold in the shift mode, where the same registers shift on the same
+trees. The figures come from the kit's FF Liberty:
 
 * Driving register: every register is a scan flop (SDFHx1 to SDFHx4, RVT or LVT,
   with QN only). The fastest arc is [format %.1f $flop_delay] ps ($fastest_flop, CLK to QN at

@@ -71,6 +71,35 @@ output_ns = [0.0, 0.636]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 20
 
+# The same least delays outside in the shift mode
+[[timing.port]]
+name = "commit_*"
+modes = ["shift"]
+input_ns = [0.004, 7.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 20
+
+[[timing.port]]
+name = "request_*"
+modes = ["shift"]
+input_ns = [0.004, 7.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 20
+
+[[timing.port]]
+name = "rst"
+modes = ["shift"]
+input_ns = [0.004, 7.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 20
+
+[[timing.port]]
+name = "channel_credit*"
+modes = ["shift"]
+input_ns = [0.023, 7.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 20
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]

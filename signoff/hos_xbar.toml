@@ -57,6 +57,21 @@ output_ns = [0.0, 0.636]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 20
 
+# The same least delays outside in the shift mode
+[[timing.port]]
+name = "rst"
+modes = ["shift"]
+input_ns = [0.004, 7.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 20
+
+[[timing.port]]
+name = "in_[vsgltd]*"
+modes = ["shift"]
+input_ns = [0.023, 7.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 20
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]
