@@ -230,6 +230,30 @@ has ``test_mode`` and ``scan_en`` at 0, and mode ``shift`` has both at 1.
 Uncertainty is 30 ps for setup and 8 ps for hold, with 5% on-chip variation.
 Setup is signed off at SS (0.63 V, 100 C), hold at SS and FF.
 
+The top feeds the partitions from one trunk that rises from the clock root
+to the channel over the strip and runs along it both ways, a BUFx12f every
+40 um, each partition on its nearest node. Every partition's feed is then
+trimmed to the top's mean (delay buffers one at a time, the last one sized
+to the nearest match), and the top's own tree takes the delay that the
+partitions' trees (about 320 ps at SS) need, at its root. The ring tree is
+delayed to the core's mean, so that both carry scan_clk alike in the shift
+mode. The 5% derates then cost each kind of crossing this much of its
+slack at SS (record "Top clocks"):
+
+=======================  =================  =====
+Crossing                 First full pass    Now
+=======================  =================  =====
+bank 3 to crossbar       78 ps              66 ps
+bank 0 to crossbar       61 ps              29 ps
+front end to a bank      63 to 70 ps        72 to 74 ps
+a bank to front end      76 ps              88 ps
+crossbar to gather pins  76 ps              90 ps
+=======================  =================  =====
+
+Crossings whose clocks share the trunk cost less; those between the top's
+own registers and a partition cost more, because their clocks part at the
+root, ahead of the top's delay.
+
 ``rst_n`` and ``ring_rst_n`` are asynchronous and active low. ASAP7's scan
 flops have no asynchronous reset, so both are synchronized at the top into
 synchronous resets, and the core reset is pipelined by one register into each

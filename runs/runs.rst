@@ -276,3 +276,57 @@ typical timing view only, so every figure is an estimate.
      - 0
      - 0
      - 8,145
+   * - *Partition hold: input budgets and scan chains by clock gate*, tree stage
+     - bank
+     - clock tree
+     - +1.0
+     - 0
+     - +16.6 SS, +6.0 FF; 1,045 hold cells
+     - not run
+     - not run
+     - 7,883
+   * - *Partition hold: input budgets and scan chains by clock gate*, tree stage
+     - crossbar
+     - clock tree
+     - -72.2 (channel inputs at 190 ps inside)
+     - -83,599
+     - +0.5 SS, +0.2 FF; 991 hold cells
+     - not run
+     - not run
+     - 8,731
+   * - *Channel transport and the crossbar's shape*, partitions
+     - bank
+     - routed, extracted
+     - -1.6
+     - -1.6
+     - +29.6 SS, +10.5 FF; 1,769 hold cells in all
+     - 0
+     - 0 router
+     - 8,050
+   * - *Channel transport and the crossbar's shape*, partitions
+     - crossbar
+     - routed, extracted
+     - +10.1
+     - 0
+     - +7.4 SS, +6.3 FF; 1,847 hold cells in all
+     - 0
+     - 0 router
+     - 8,636
+   * - *Channel transport and the crossbar's shape*, repair on the corridor
+     - top
+     - global route
+     - -173.3 (bank 0's commit bus)
+     - -15,707
+     - -27.1 FF
+     - 21,308, then 0
+     - not run
+     - 4,900
+   * - *Channel transport and the crossbar's shape*, deciding run
+     - top
+     - global route, then detailed route
+     - +10.1
+     - 0
+     - -7.6 FF before the repair on extracted wires
+     - 0
+     - 276 router (72 at the partitions' pins)
+     - 4,997
