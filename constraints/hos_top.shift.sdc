@@ -39,3 +39,10 @@ set reset_inputs [get_ports {rst_n ring_rst_n}]
 set_max_delay 909 -ignore_clock_latency -from $reset_inputs
 # No hold check on the asynchronous resets, because the synchronizers take any arrival
 set_false_path -hold -from $reset_inputs
+
+# While shifting, every flop takes its scan input and its data pin is not
+# sampled, so the ring node's data pins get no hold check here. The ring tree
+# reaches them up to 190 ps after the core tree at FF in this mode, and the
+# core-side registers of the crossings feed them. The scan simulation of every
+# chain (make scan-sim-hos_top) shows the chains shifting through these flops.
+set_false_path -hold -to [get_pins u_ring_node.*/D]
