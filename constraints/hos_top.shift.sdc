@@ -41,8 +41,10 @@ set_max_delay 909 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # While shifting, every flop takes its scan input and its data pin is not
-# sampled, so the ring node's data pins get no hold check here. The ring tree
-# reaches them up to 190 ps after the core tree at FF in this mode, and the
-# core-side registers of the crossings feed them. The scan simulation of every
-# chain (make scan-sim-hos_top) shows the chains shifting through these flops.
-set_false_path -hold -to [get_pins u_ring_node.*/D]
+# sampled. The ring tree reaches the ring node's registers up to 190 ps after
+# the core tree at FF in this mode, so their data pins get no hold check from
+# the core-side registers of the crossings, and the ring inputs, which only
+# those data pins read, are not timed here. The scan simulation of every chain
+# (make scan-sim-hos_top) shows the chains shifting through these flops.
+set_false_path -hold -from [all_registers] -to [get_pins u_ring_node.*/D]
+set_false_path -from [get_ports {ring_in_* ring_node_id*}]

@@ -57,7 +57,42 @@ load_ff = 20
 
 # Output channels: 160 ps inside, the rest to the top wire and the crossbar
 [[timing.port]]
-name = "channel_[vsgltd]*"
+name = "channel_valid*"
+modes = ["func"]
+output_ns = [0.0, 0.719]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 20
+
+[[timing.port]]
+name = "channel_stale*"
+modes = ["func"]
+output_ns = [0.0, 0.719]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 20
+
+[[timing.port]]
+name = "channel_group*"
+modes = ["func"]
+output_ns = [0.0, 0.719]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 20
+
+[[timing.port]]
+name = "channel_lane*"
+modes = ["func"]
+output_ns = [0.0, 0.719]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 20
+
+[[timing.port]]
+name = "channel_tag*"
+modes = ["func"]
+output_ns = [0.0, 0.719]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 20
+
+[[timing.port]]
+name = "channel_data*"
 modes = ["func"]
 output_ns = [0.0, 0.719]
 driver = "BUFx4_ASAP7_75t_R"

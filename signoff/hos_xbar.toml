@@ -43,7 +43,42 @@ load_ff = 20
 # Channel inputs: 300 ps inside, the rest to the bank and the top wire, and
 # at least the bank's channel register's clock-to-output outside
 [[timing.port]]
-name = "in_[vsgltd]*"
+name = "in_valid*"
+modes = ["func"]
+input_ns = [0.023, 0.579]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 20
+
+[[timing.port]]
+name = "in_stale*"
+modes = ["func"]
+input_ns = [0.023, 0.579]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 20
+
+[[timing.port]]
+name = "in_group*"
+modes = ["func"]
+input_ns = [0.023, 0.579]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 20
+
+[[timing.port]]
+name = "in_lane*"
+modes = ["func"]
+input_ns = [0.023, 0.579]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 20
+
+[[timing.port]]
+name = "in_tag*"
+modes = ["func"]
+input_ns = [0.023, 0.579]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 20
+
+[[timing.port]]
+name = "in_data*"
 modes = ["func"]
 input_ns = [0.023, 0.579]
 driver = "BUFx4_ASAP7_75t_R"
@@ -66,7 +101,42 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 20
 
 [[timing.port]]
-name = "in_[vsgltd]*"
+name = "in_valid*"
+modes = ["shift"]
+input_ns = [0.023, 7.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 20
+
+[[timing.port]]
+name = "in_stale*"
+modes = ["shift"]
+input_ns = [0.023, 7.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 20
+
+[[timing.port]]
+name = "in_group*"
+modes = ["shift"]
+input_ns = [0.023, 7.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 20
+
+[[timing.port]]
+name = "in_lane*"
+modes = ["shift"]
+input_ns = [0.023, 7.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 20
+
+[[timing.port]]
+name = "in_tag*"
+modes = ["shift"]
+input_ns = [0.023, 7.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 20
+
+[[timing.port]]
+name = "in_data*"
 modes = ["shift"]
 input_ns = [0.023, 7.0]
 driver = "BUFx4_ASAP7_75t_R"
