@@ -45,10 +45,8 @@ File                            Contents
 
 Corners are SS (0.63 V, 100 C), TT and FF. ASAP7's extraction rules hold
 one process corner, so the three SPEF files of a level carry the same wires.
-The layout tool's extraction refuses the top's route because of its shorts,
-so the top's SPEF is extracted by OpenROAD from the top's DEF. Shorted nets
-are not merged there, so each is extracted on its own wires (*present
-layout*).
+The top's SPEF is extracted like the partitions', from its final database,
+now that the top routes without shorts.
 
 The timing models are written without input drivers, because the model would
 otherwise count the driver into every arc, and with the clock tree

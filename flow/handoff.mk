@@ -33,10 +33,6 @@ handoff_block = $(if $(filter $(1),$(HANDOFF_LEVELS)),$(HANDOFF_DIR)/$(1),$(HAND
 HANDOFF_BANK := $(call handoff_block,hos_bank)
 HANDOFF_XBAR := $(call handoff_block,hos_xbar)
 
-# The layout tool's extraction refuses a route with shorts, which the top has,
-# so OpenROAD extracts the top from its DEF
-HANDOFF_DEF_EXTRACT := openroad -exit -no_init -no_splash -threads $(THREADS)
-
 handoff_fail = { tail -n 20 $(1); exit 1; }
 
 # Files of one level: $(call handoff_files,LEVEL)
@@ -57,16 +53,9 @@ $$($(1)_HANDOFF)/$(1).v: $$($(1)_LAYOUT)/6_final.v
 $$($(1)_HANDOFF)/$(1)_%.spef: $$($(1)_LAYOUT)/6_final.odb $$($(1)_LAYOUT)/6_final.def scripts/handoff_spef.tcl flow/lib/kit.tcl \
     $(if $(filter hos_top,$(1)),$$(HANDOFF_BANK)/hos_bank.lef $$(HANDOFF_XBAR)/hos_xbar.lef)
 	mkdir -p $$(@D) $$($(1)_WORK)/logs
-ifeq ($(1),hos_top)
-	HANDOFF_CORNER=$$* HANDOFF_LAYOUT=$$(abspath $$($(1)_LAYOUT)/6_final.def) HANDOFF_OUT=$$(abspath $$@) \
-	  HANDOFF_BLOCK_LEFS="$$(abspath $$(HANDOFF_BANK)/hos_bank.lef $$(HANDOFF_XBAR)/hos_xbar.lef)" \
-	  $$(HANDOFF_DEF_EXTRACT) -log $$($(1)_WORK)/logs/spef_$$*.log scripts/handoff_spef.tcl > /dev/null \
-	  || $$(call handoff_fail,$$($(1)_WORK)/logs/spef_$$*.log)
-else
 	HANDOFF_CORNER=$$* HANDOFF_LAYOUT=$$(abspath $$($(1)_LAYOUT)/6_final.odb) HANDOFF_OUT=$$(abspath $$@) \
 	  $$(call pnr_run,scripts/handoff_spef.tcl,$$($(1)_WORK)/logs/spef_$$*.log) \
 	  || $$(call handoff_fail,$$($(1)_WORK)/logs/spef_$$*.log)
-endif
 
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_sdc_rule,$(1),$(mode),$(corner))
 ))
