@@ -13,6 +13,11 @@ ROOT = Path(__file__).resolve().parent.parent
 
 UTILIZATION_PCT = {"hos_bank": 52.0, "hos_xbar": 50.0}
 UTILIZATION_TOLERANCE = 2.0
+# The cores are sized for the final cell area. From global placement to the
+# routed layout the clock tree, repair and hold cells added 3.3 points in the
+# bank and 7.7 in the crossbar (second pass), so a placed design is held to
+# the target less that growth; a final layout is held to the target itself.
+PLACED_GROWTH_PCT = {"hos_bank": 3.3, "hos_xbar": 7.7}
 SLVT_MAX_PCT = 35.0
 CHANNEL_MAX_UM = 12.0
 PARTITION_HALO_UM = 2.0
@@ -171,8 +176,8 @@ def unknown_masters(design, masters):
 
 
 # Partition utilization: cells and taps over the core less the macros
-def check_utilization(report, level, design, masters):
-    target = UTILIZATION_PCT[level]
+def check_utilization(report, level, design, masters, growth=0.0):
+    target = UTILIZATION_PCT[level] - growth
     missing = unknown_masters(design, masters)
     if missing:
         report.result(level, "utilization", False, f"masters without LEF: {missing[:5]}, in {design['path']}")
@@ -184,8 +189,9 @@ def check_utilization(report, level, design, masters):
     cells = sum(masters[c["master"]]["size"][0] * masters[c["master"]]["size"][1]
                 for c in design["components"] if not is_block(c, masters) and not NOT_CELL_AREA.match(c["master"]))
     utilization = 100.0 * cells / (core.area() - sum(b.area() for b in blocks))
+    stage = f" ({UTILIZATION_PCT[level]:.0f}% less {growth:.1f} of growth to the final layout)" if growth else ""
     report.result(level, "utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE,
-                  f"{utilization:.1f}% against {target:.0f}% +/- {UTILIZATION_TOLERANCE:.0f}, in {design['path']}")
+                  f"{utilization:.1f}% against {target:.1f}%{stage} +/- {UTILIZATION_TOLERANCE:.0f}, in {design['path']}")
 
 
 # SLVT share of the standard cells, fillers, taps and decaps left out
@@ -540,7 +546,7 @@ def main():
             check_top_floorplan(report, design, masters)
             check_top_pins(report, design, masters, options.pin_order)
         else:
-            check_utilization(report, level, design, masters)
+            check_utilization(report, level, design, masters, PLACED_GROWTH_PCT[level])
             check_halos(report, level, design, masters, MACRO_HALO_UM)
         if level == "hos_bank":
             check_sram_orientation(report, level, design, masters)

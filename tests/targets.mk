@@ -40,7 +40,7 @@ check-utilization-bad-case:
 	@! python3 scripts/check_floorplan.py --only utilization --def hos_bank=tests/cases/targets_bank_30pct.def \
 	  > $(TARGETS_OUT)/bad/utilization.log 2>&1
 	@cat $(TARGETS_OUT)/bad/utilization.log
-	@grep -q "FAIL hos_bank utilization: 30.0% against 52% +/- 2" $(TARGETS_OUT)/bad/utilization.log
+	@grep -q "FAIL hos_bank utilization: 30.0% against 52.0% +/- 2" $(TARGETS_OUT)/bad/utilization.log
 
 # SLVT share at every level
 check-slvt:
