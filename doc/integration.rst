@@ -12,13 +12,14 @@ What each port does is specified in the *Hit-object store: interface
 specification*, and the design behind it in the *Hit-object store: design
 specification*. This note gives what an integrator needs on top of those.
 
-The design is not signed off. The top still has router violations, setup and
-hold misses and an IR-drop miss, listed under `Open items`_ with their
-figures. Every figure below comes from the present layout, the first full
-pass of every level, in which the top is routed with shorts and the
-partitions are routed clean. Figures marked *present layout* will change
-after the closure runs, and the SRAM has a typical timing view only, so every
-timing figure that passes through it is an estimate.
+The design is not signed off. Every level routes without a router
+violation, and the partitions pass every sign-off check that was run on
+them, but the top still misses hold by 0.5 ps on one input and the slew
+limit on 153 pins, bank 0's clock lies 48 ps ahead of the top's at SS, and
+the die is larger than its goal. `Open items`_ lists each with its figure.
+The figures below come from the layouts of the second pass, and the SRAM has
+a typical timing view only, so every timing figure that passes through it is
+an estimate.
 
 Views
 -----
@@ -77,19 +78,20 @@ Outline and pins
 ==================  ============================================================
 Item                Value
 ==================  ============================================================
-Outline             547.3 x 241.4 um (*present layout*)
-Outline at closure  566.4 x 256.2 um, 2.21:1, 145,116 um2 (limit of the top)
+Outline             571.968 x 273.78 um, 2.09:1, 156,593 um2
+Die-area goal       145,116 um2, the outline at RTL freeze (missed, see `Open
+                    items`_)
 Pin layers          M5 on the south edge, M7 on the north edge
 Blockage            M1 to M7 over the whole outline, so the chip routes over the
                     macro on M8 and M9 only
-Bank                126.9 x 165.78 um, four in a row along the north edge
-Crossbar            255.96 x 59.4 um, in the south-west corner
+Bank                133.11 x 165.78 um, four in a row along the north edge
+Crossbar            198.72 x 87.48 um, in the south-west corner, 6.528 um up
 ==================  ============================================================
 
-The outline will grow to the closure figure, because the partitions' routed
-cell areas need it for 52% and 50% utilization with 12 um channels. Pin
-order and edges stay as they are. Each edge is listed from its west end, and
-``constraints/pin_order.csv`` gives every pin in order.
+The outline follows from the partitions' sizes for 52% and 50% utilization,
+the crossbar's height for its horizontal cut, and 12 um channels (design
+specification, section Die outline). Each edge is listed from its west end,
+and ``constraints/pin_order.csv`` gives every pin in order.
 
 ======  ============  =====  ===========================================================
 Edge    Span          Pins   Order
@@ -113,9 +115,9 @@ Supplies
 
 The macro has one supply pair, VDD and VSS, with no power switch and no
 second domain. Its supply pins are the top's M7 straps, which run north to
-south from y = 2.151 um to 239.229 um: 52 pairs 10.8 um apart, each strap
-0.544 um wide, the first VSS strap at x = 3.888 um and the first VDD strap at
-x = 4.592 um (hand-off LEF). The chip's grid must connect to every strap from
+south from y = 2.151 um to 271.629 um: 105 pairs 5.4 um apart, each strap
+0.544 um wide, the first VSS strap centred at x = 4.160 um and the first VDD
+strap at x = 4.864 um (final DEF). The chip's grid must connect to every strap from
 M8, because the top's drop figures assume that every M7 pin is fed. Inside,
 the top's M6 straps feed the banks' M5 supply pins, the M7 straps feed the
 crossbar's M6 pins directly, and the M5 straps with the M1 and M2 rails feed
@@ -128,13 +130,10 @@ the M7 straps is not part of that budget and comes on top.
 ==========  ===============  =================================  ===============================
 Level       Drop (VDD)       Where                              Run
 ==========  ===============  =================================  ===============================
-hos_bank    0.310%, 2.2 mV   fed at its M5 pins, 4 mW a SRAM    whole sign-off run of the bank
-hos_xbar    0.534%, 3.7 mV   fed at its M6 pins                 whole sign-off run of the crossbar
-hos_top     5.19%, 36.3 mV   middle of the crossbar             whole sign-off run of the top
+hos_bank    0.339%, 2.4 mV   fed at its M5 pins, 4 mW a SRAM    whole sign-off run of the bank
+hos_xbar    1.043%, 7.3 mV   fed at its M6 pins                 ``--only ir`` on the crossbar
+hos_top     @TOP_IR_ROW@
 ==========  ===============  =================================  ===============================
-
-The top's figure is *present layout* and misses its 1.5%, because the
-crossbar is reached only through its M6 pins from the M7 straps above it.
 
 Clocks
 ------
@@ -151,43 +150,32 @@ The clocks are asynchronous to each other, and every crossing between clk and
 ring_clk is held data behind a toggle synchronizer. Setup uncertainty is
 30 ps and hold uncertainty 8 ps on every clock.
 
-The insertion delay from each clock pin to the top's own registers is below,
-midway between the early and late arrivals with 5% derates, with the spread
-over those registers as skew. The top's tree is delayed to match the
-partitions' trees, so that the registers on both sides of every partition pin
-are clocked together. The figures come from the headers of the hand-off SDC
-(``make handoff``), on the OpenROAD extraction of the top (*present layout*).
+The insertion delay from the clk pin to the top's own registers is below,
+from ``make check-clock`` on the extracted layout, with the spread over those
+registers as skew. The top's tree is delayed to match the partitions' trees,
+so that the registers on both sides of every partition pin are clocked
+together, and the ring node's tree is delayed to the same mean.
 
-==========  ======  ======================  ======================  ======================
-Clock       Corner  Mean insertion (ps)     Range (ps)              Skew (ps)
-==========  ======  ======================  ======================  ======================
-clk         SS      802.2                   789.8 to 808.7          19.0
-clk         TT      566.0                   554.6 to 572.1          17.4
-clk         FF      431.6                   420.4 to 438.2          17.9
-ring_clk    SS      278.9                   277.7 to 280.4          2.8
-ring_clk    TT      201.0                   199.9 to 202.4          2.5
-ring_clk    FF      156.3                   155.4 to 157.8          2.4
-scan_clk    SS      835.5                   539.8 to 854.9          315.1
-scan_clk    TT      589.0                   383.7 to 603.9          220.3
-scan_clk    FF      448.3                   293.8 to 461.7          167.9
-==========  ======  ======================  ======================  ======================
+==========  ======  ======================  ======================
+Clock       Corner  Mean insertion (ps)     Skew (ps)
+==========  ======  ======================  ======================
+clk         SS      839.9                   16.2
+clk         FF      448.1                   22.6
+==========  ======  ======================  ======================
 
 An integrator uses these to place the clock edge at the pin. The port
 budgets below count from the mean arrival at the top's registers, not from
 the pin, so a neighbour's register that is clocked at the same time as the
 top's registers sees the budget as written. For example, at SS a gather
 output leaves the top at most 909 - 320 = 589 ps after the mean arrival of
-clk at the top's registers, which is 802.2 + 589 = 1,391 ps after the edge
+clk at the top's registers, which is 839.9 + 589 = 1,429 ps after the edge
 at the ``clk`` pin. The clk figures cover the 5,188 registers of the front
-ends and the ring_clk figures the 227 of the ring node. In the shift mode
-scan_clk reaches both, and the ring node's registers are clocked about
-300 ps before the core's, which is the shift-mode hold miss under `Open
-items`_.
+ends; the ring node's 227 registers lie at 936 ps at SS, within 4 ps of that
+mean.
 
-Inside the partitions the insertion delay at SS is 357.3 ps in the bank
-(skew 50.2 ps) and 308.3 ps in the crossbar (skew 40.0 ps), from the
-partitions' hand-off SDC headers. These are part of the top's tree and are
-not seen at the top's pins.
+Inside the partitions the insertion delay at SS is 318.2 ps in the bank
+(skew 23.2 ps) and 339.9 ps in the crossbar (skew 45.2 ps), from the same
+check. These are part of the top's tree and are not seen at the top's pins.
 
 Resets
 ------
@@ -243,20 +231,11 @@ All hold budgets are 0 ps. In the functional mode ``scan_in`` and
 resets have no budget outside. Each must reach its synchronizer within
 909 ps of the pin, and has no hold check.
 
-On the present layout the top's worst port paths have the slacks below, on
-the OpenROAD extraction of the top (``make check-handoff-timing``). The inputs
-miss at SS, so a neighbour that uses its whole budget will miss too until the
-closure runs. The hand-off SDC gives the same input slacks and tighter output
-slacks, for the reason given under `Views`_.
-
-==========  ======  =====================  ======================
-Ports       Check   Project SDC (ps)       Hand-off SDC (ps)
-==========  ======  =====================  ======================
-inputs      setup   -15.7 SS, +199.6 FF    -15.7 SS, +199.6 FF
-inputs      hold    -10.4 SS, -7.1 FF      -10.4 SS, -7.1 FF
-outputs     setup   +74.9 SS, +274.0 FF    +42.5 SS, +257.2 FF
-outputs     hold    +53.7 SS, +38.3 FF     +10.7 SS, +2.1 FF
-==========  ======  =====================  ======================
+The hand-off SDC is written from the project's constraints at each corner
+(``make handoff``), and ``make check-handoff-timing`` compares the port
+slacks under both; on the second pass's layout this has not been run yet.
+The top's own port paths pass setup in sign-off, and hold but for one commit
+input (0.5 ps at FF, see `Open items`_).
 
 Test mode and scan
 ------------------
@@ -325,8 +304,8 @@ Open items
 ----------
 
 Each item stands in ``signoff/pending`` or in the README with its figure,
-from the whole sign-off runs of the present layouts (record *Whole sign-off
-runs of the first full pass*) and the project's own target checks.
+from the sign-off runs of the second pass (record *Sign-off runs of the
+second pass*) and the project's own target checks.
 
 .. list-table::
    :header-rows: 1
@@ -335,51 +314,27 @@ runs of the first full pass*) and the project's own target checks.
    * - Item
      - Figure
      - Source
-   * - Top routing
-     - 28,166 router markers, shorts and spacing faults on M5 to M7 in the
-       channels between banks 1, 2 and 3. The detailed route stopped at
-       24,905 violations.
-     - sign-off routing check
-   * - Top DRC and LVS
-     - 4,264 DRC markers in 13 rules, and 262 shorts that the routing
-       violations make
-     - sign-off drc and lvs checks
-   * - Top setup
-     - -102.2 ps at SS on 159 ends from bank 3 to the crossbar, where the
-       top wire takes about 750 ps against 333 ps
-     - sign-off slack check
    * - Top hold
-     - -10.8 ps at FF on 85 commit inputs, and -329.6 ps at SS in the shift
-       mode on 562 ends where the top's chains pass from ring to core
-       registers
+     - -0.5 ps at FF on one commit input (commit_valid[1] to its lane's
+       allocate buffer), -1.0 ps in the shift mode
      - sign-off slack check
-   * - Top ports
-     - 2,114 ports meet logic with no buffer between, and 57 pins are over
-       the slew limit (worst 533 ps against 320 ps)
+   * - Top slew
+     - 153 pins over the limit at SS, worst 468 ps against 320 ps at the
+       scan enables of the top's gather copy registers, and crossbar
+       inputs at 249 ps against 192 ps at FF
      - sign-off electrical check
-   * - Top IR drop
-     - 5.19% on VDD (36.3 mV) and 4.86% on VSS against 1.5%, so the top and
-       the crossbar add to 5.72% against 3% a rail
-     - sign-off ir check, ``make check-ir-split``
-   * - Crossbar
-     - every check passed, but over two runs, because its timing audit needed
-       longer time-outs than its whole run had
-     - whole sign-off runs
-   * - Utilization
-     - bank 57.8% and crossbar 65.1% after routing against 52% and 50%, with
-       about 4,900 and 14,000 cells of hold repair
-     - ``make check-utilization``
    * - Clock match
-     - partitions' registers -30.7 to +31.0 ps from the top's mean at SS
-       against 20 ps, on estimated top wires
+     - bank 0's registers 48.4 ps ahead of the top's mean at SS against 20 ps;
+       every other partition within 18 ps at SS and FF
      - ``make check-clock``
-   * - Flat timing
-     - incomplete without the top's own extraction. With its wires
-       estimated, setup -79.1 ps at SS and hold -194.3 ps in the shift mode.
-     - ``make flat-timing``
    * - Outline
-     - 547.3 x 241.4 um now, 566.4 x 256.2 um at closure
-     - README
+     - 156,593 um2 against the goal of 145,116 um2
+     - sign-off goals check
+   * - Crossbar
+     - every check run on its layout passes, but its timing audit and
+       function checks have not run on it, and there is no whole run
+     - record *Sign-off runs of the second pass*
    * - Revision B0
-     - ECO not started, no B0 views
-     - README
+     - the ECO is built and proved equal to the B0 RTL, and the B0 top's
+       GDS is merged, but B0 has no whole sign-off run
+     - ``eco/README.rst``

@@ -330,3 +330,39 @@ typical timing view only, so every figure is an estimate.
      - 0
      - 276 router (72 at the partitions' pins)
      - 4,997
+   * - *Channel transport and the crossbar's shape*, partitions with pins 0.24 um deep
+     - bank
+     - routed, extracted; sign-off slack
+     - -0.6 (sign-off +1.2)
+     - -0.6
+     - +26.5 SS (sign-off +9.0 FF)
+     - 0
+     - 0 router, 0 DRC (sign-off)
+     - 7,924
+   * - *Channel transport and the crossbar's shape*, partitions with pins 0.24 um deep
+     - crossbar
+     - routed, extracted; sign-off slack
+     - +8.4 (sign-off +13.1)
+     - 0
+     - +13.2 SS (sign-off +5.3)
+     - 0
+     - 0 router, 0 DRC (sign-off)
+     - 8,667
+   * - *Channel transport and the crossbar's shape*, final top
+     - top
+     - routed, extracted, GDS
+     - -0.5 (flat +17.1)
+     - -0.5
+     - +7.0 SS, +4.3 FF (flat +5.2 FF)
+     - 0
+     - 0 router
+     - 5,160
+   * - *Revision B0: the arbiter ECO*
+     - bank
+     - ECO to GDS
+     - -0.6 (sign-off +2.0)
+     - -0.6
+     - sign-off +9.0
+     - 0
+     - 0
+     - 7,933

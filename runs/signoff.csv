@@ -3,18 +3,18 @@ hos_bank,bench_commit_records_per_cycle,2
 hos_bank,bench_cycles,2048
 hos_bank,bench_gather_latency_cycles,9
 hos_bank,bench_gather_records_per_cycle,8
-hos_bank,cell_area_um2,8144.55
-hos_bank,core_area_um2,20410
-hos_bank,die_area_um2,21037.5
+hos_bank,cell_area_um2,7923.88
+hos_bank,core_area_um2,21426
+hos_bank,die_area_um2,22067
 hos_bank,excepted_endpoints,0
 hos_bank,exceptions,2
-hos_bank,hold_slack_ns,0.008798
+hos_bank,hold_slack_ns,0.008994
 hos_bank,period_ns,0.909
-hos_bank,power_mw,50.0066
-hos_bank,setup_slack_ns,0.00474
+hos_bank,power_mw,50.196
+hos_bank,setup_slack_ns,0.001226
 hos_bank,synth_cells,41309
 hos_bank,timed_endpoints,44630
-hos_bank,wire_length_um,545816
+hos_bank,wire_length_um,532158
 hos_top,bench_commit_records_per_cycle,2
 hos_top,bench_cycles,2048
 hos_top,bench_gather_latency_cycles,9
