@@ -17,6 +17,14 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 {*}[dict_options $strap_m5]
 add_pdn_stripe -grid core -layer M6 {*}[dict_options $strap_m6]
 add_pdn_stripe -grid core -layer M7 {*}[dict_options $strap_m7]
+# The drop analysis feeds a bank at the middle of each of its M5 supply pins,
+# which the straps above pass 2 to 3 um away. Two more M6 pairs cross that
+# middle 0.768 um apart, with the upper VDD strap over it, so that those
+# points reach M6 through vias of their own.
+set bank [[ord::get_db_block] findInst u_bank0]
+set bank_middle [expr {[microns [lindex [$bank getLocation] 1]] + [microns [[$bank getMaster] getHeight]] / 2.0}]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 0.768 -number_of_straps 2 \
+  -offset [expr {$bank_middle - 0.094 - 0.768 - $top_core_y0}] -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
