@@ -65,7 +65,11 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb $(call stamp,hos_top.detail
 $(TOP_BUILD)/5_2_eco.odb: $(TOP_BUILD)/5_2_route.odb $(call stamp,hos_top.eco,flow/stages/eco.tcl)
 	$(call top_stage,flow/stages/eco.tcl,5_2_eco)
 
-$(TOP_BUILD)/5_3_fill.odb: $(TOP_BUILD)/5_2_eco.odb $(call stamp,hos_top.fill,flow/stages/fill.tcl)
+# Slew and input hold mended on the routed database, a stage of the top's own
+$(TOP_BUILD)/5_2_mend.odb: $(TOP_BUILD)/5_2_eco.odb $(call stamp,hos_top.mend,$(TOP_FLOW)/mend.tcl $(TOP_FLOW)/corridor.tcl $(TOP_LIB_SCRIPTS))
+	$(call top_stage,$(TOP_FLOW)/mend.tcl,5_2_mend)
+
+$(TOP_BUILD)/5_3_fill.odb: $(TOP_BUILD)/5_2_mend.odb $(call stamp,hos_top.fill,flow/stages/fill.tcl $(TOP_LIB_SCRIPTS))
 	$(call top_stage,flow/stages/fill.tcl,5_3_fill)
 
 $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def &: $(TOP_BUILD)/5_3_fill.odb $(call stamp,hos_top.final,flow/stages/final.tcl)
@@ -90,8 +94,16 @@ $(TOP_BUILD)/3_groute.def: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/route_trial.tcl
 
 route-trial-hos_top: $(TOP_BUILD)/3_groute.def
 
-# Picture of the placed top, drawn without a display
-picture: doc/layout_top.png
+# Pictures of the placed and the routed top, drawn without a display
+picture: doc/layout_top.png doc/layout_top_routed.png
+
+doc/layout_top_routed.png: $(TOP_BUILD)/6_final.def $(TOP_FLOW)/picture.tcl
+	mkdir -p $(TOP_BUILD)/logs
+	BANK_LEF=$(BANK_LEF) XBAR_LEF=$(XBAR_LEF) PICTURE_DEF=$< PICTURE_PNG=$(TOP_BUILD)/6_final.png PICTURE_ROUTED=1 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(TOP_FLOW)/picture.tcl \
+	  > $(TOP_BUILD)/logs/picture_routed.log 2>&1
+	convert $(TOP_BUILD)/6_final.png -colors 16 $@
+	test $$(stat -c %s $@) -lt 300000
 
 doc/layout_top.png: $(TOP_BUILD)/3_place.def $(TOP_FLOW)/picture.tcl
 	mkdir -p $(TOP_BUILD)/logs

@@ -40,6 +40,30 @@ set output_slew_limit 60
 set hold_margin 5
 set hold_setup_margin 10
 
+# Mending of the routed top (mend.tcl): pins over mend_slew_share of the
+# kit's 320 ps slew limit, and partition inputs over mend_block_slew, get
+# buffers, one for each group of at most mend_group loads, where the loads
+# keep mend_setup_floor ps of setup slack; small buffers that then drive the
+# groups' buffers grow to mend_driver. Register inputs under mend_hold_margin
+# ps of hold slack get a delay cell each, and sizing wins back setup to
+# mend_setup_margin ps.
+set kit_slew_limit 320
+set mend_slew_share 0.85
+set mend_group 8
+set mend_setup_floor 40
+set mend_buffer BUFx4_ASAP7_75t_R
+set mend_driver BUFx6f_ASAP7_75t_R
+set mend_small_drivers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L}
+set mend_hold_margin 11
+# A buffer for a partition's pin stands this far (um) from it, past the 2.16 um halo
+set mend_pin_step 3.5
+# An input port's buffer, where setup repair took it out
+set mend_port_buffer BUFx6f_ASAP7_75t_L
+set mend_setup_margin 6
+# A partition's input above this slew (ps) gets a buffer beside it
+set mend_block_slew 180
+set routed_stage 5_2_mend
+
 # No design repair on routed wires. On the global routes it found 6,100 long
 # wires among the partitions' nets and put 19,000 buffers on them, which could
 # only stand in the channels, and the route then overflowed on 55,000 tracks.

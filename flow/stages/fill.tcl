@@ -3,7 +3,8 @@
 source [file dirname [info script]]/../$::env(PARTITION)/setup.tcl
 source $root/flow/lib/report.tcl
 
-open_clocked_stage 5_2_eco
+# The last routed stage: the ECO's, or a level's own stage after it
+open_clocked_stage [expr {[info exists routed_stage] ? $routed_stage : "5_2_eco"}]
 
 # Plain fillers of every threshold flavour, since each row takes its
 # neighbours' implant. Decap cells are left out because their M1 can clash

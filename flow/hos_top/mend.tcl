@@ -1,0 +1,446 @@
+# Mending of the routed top, a scripted stage on the ECO stage's database.
+#
+# Slew: the repairs before routing left long nets with weak drivers: the scan
+# enables behind repair's own buffers, hold cells that drive a long wire, and
+# the last leg of the channels into the crossbar. The repairs never saw the
+# scan enables' slews, which the functional mode's constants hide. Every pin
+# above mend_slew_share of its limit gets a buffer: one at the centre of each
+# group of its loads, beside a partition's pin, or halfway along any other
+# net with one load.
+#
+# Hold: sign-off's extraction read the hold of the input ports about 5 ps
+# below this flow's, so the input delays run again with mend_hold_margin, and
+# each register input that still misses it gets a delay cell of its own.
+#
+# Ports: every input port meets a buffer again where setup repair took it out.
+#
+# Setup: what the buffers and delay cells cost is won back by sizes alone,
+# with mend_setup_margin ps in hand, since sign-off read setup about 4 ps
+# below this flow's extraction.
+#
+# Cells that stand stay where they are: only new and resized cells are placed,
+# and only the nets on them are routed again.
+
+source [file dirname [info script]]/setup.tcl
+source $root/flow/lib/report.tcl
+source $root/flow/hos_top/corridor.tcl
+source $root/flow/lib/scan.tcl
+
+open_clocked_stage 5_2_eco
+set_routing_layers -signal $signal_layers -clock $signal_layers
+read_spef $results/5_2_eco.spef
+read_clocked_constraints
+read_spef $results/5_2_eco.spef
+report_clocked_stage 5_2_mend_before none
+
+set block [ord::get_db_block]
+
+# Pins over share of their slew limit at the slow corner, as a list of
+# {instance pin} pairs. The limit of a partition's pin is its view's. Ports
+# are counted and left out: every port has its buffer, and the outputs carry
+# the layout's own tighter limit. The test inputs are let go for the count,
+# since the constants that the functional mode puts on them would hide the
+# slews of the scan enable nets, which still switch in the shift mode.
+proc slew_violators {share report} {
+  global kit_slew_limit
+  set test_inputs [get_ports {scan_en test_mode}]
+  unset_case_analysis $test_inputs
+  set_max_transition [expr {$share * $kit_slew_limit}] [current_design]
+  report_check_types -max_slew -violators -scenes ss > $report
+  set_max_transition $kit_slew_limit [current_design]
+  set_case_analysis 0 $test_inputs
+  set pins {}
+  set ports 0
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)$} $line - inst pin]} {
+      lappend pins [list $inst $pin]
+    } elseif {[regexp {^[^/ ]+\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)$} $line]} {
+      incr ports
+    } elseif {[regexp {VIOLATED} $line]} {
+      close $file
+      error "mend: unread line in $report: $line"
+    }
+  }
+  close $file
+  puts "mend: [llength $pins] pins and $ports ports over [expr {round($share * 100)}]% of the slew limit ([file tail $report])"
+  return $pins
+}
+
+# Partition inputs whose slew is over mend_block_slew ps. A view's own limit
+# is the first cell's inside (190 to 300 ps at the crossbar), which the count
+# above can't hold to a share, so the partitions' pins have this bound of
+# their own.
+proc block_slews {} {
+  global mend_block_slew
+  set block [ord::get_db_block]
+  set test_inputs [get_ports {scan_en test_mode}]
+  unset_case_analysis $test_inputs
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        set slew [get_property [sta_pin $iterm] slew_max]
+        if {[string is double -strict $slew] && $slew > $mend_block_slew} {
+          lappend pins [list [$inst getName] [[$iterm getMTerm] getName]]
+        }
+      }
+    }
+  }
+  set_case_analysis 0 $test_inputs
+  puts "mend: [llength $pins] partition pins over $mend_block_slew ps"
+  return $pins
+}
+
+# The group (fence) of an instance, or "" for none
+proc fence_of {inst} {
+  set group [$inst getGroup]
+  if {$group eq "NULL" || [string match _0000000000000000_* $group]} {
+    return ""
+  }
+  return $group
+}
+
+# The fence of the region that holds a point (dbu), or ""
+proc fence_at {x y} {
+  foreach region [[ord::get_db_block] getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        foreach group [$region getGroups] {
+          return $group
+        }
+      }
+    }
+  }
+  return ""
+}
+
+# A new cell joins the fence of the first of its loads that has one, else its
+# driver's, else the fence around its place, since legalizing keeps a cell
+# that is outside a fence out of it
+proc join_fence {inst} {
+  set fence ""
+  set driver ""
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq $inst} {
+        continue
+      }
+      if {[$iterm isOutputSignal] && $fence eq ""} {
+        set fence [fence_of [$other getInst]]
+      } elseif {![$iterm isOutputSignal] && [$other isOutputSignal]} {
+        set driver [fence_of [$other getInst]]
+      }
+    }
+  }
+  if {$fence eq ""} {
+    set fence $driver
+  }
+  if {$fence eq ""} {
+    lassign [$inst getLocation] x y
+    set fence [fence_at $x $y]
+  }
+  if {$fence ne ""} {
+    $fence addInst $inst
+  }
+}
+
+proc group_centre {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [iterm_centre $iterm] ix iy
+    incr x $ix
+    incr y $iy
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+# Buffers on the nets of the pins over share of their limit. A net keeps
+# its driver; each group of at most mend_group loads gets a buffer at its
+# centre, and a net with one load gets one halfway. Loads with under
+# mend_setup_floor ps of setup slack are left alone. Returns the buffers.
+proc mend_slew {share} {
+  global mend_buffer mend_driver mend_small_drivers mend_group mend_setup_floor mend_pin_step results
+  set block [ord::get_db_block]
+  set nets [dict create]
+  foreach pair [concat [slew_violators $share $results/reports/5_2_mend_slew_before.rpt] [block_slews]] {
+    lassign $pair inst_name pin_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "mend: no instance $inst_name"
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    dict set nets [$net getName] $net
+  }
+
+  set buffers {}
+  set skipped 0
+  dict for {name net} $nets {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend loads $iterm
+      }
+    }
+    if {[llength [$net getBTerms]] > 0 || $driver eq "" || [llength $loads] == 0} {
+      puts "mend: $name left alone: a port, or no driver or load"
+      incr skipped
+      continue
+    }
+    set tight ""
+    foreach iterm $loads {
+      set slack [get_property [sta_pin $iterm] slack_max]
+      if {[string is double -strict $slack] && $slack < $mend_setup_floor} {
+        set tight "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] has [format %.1f $slack] ps of setup slack"
+      }
+    }
+    if {$tight ne ""} {
+      puts "mend: $name left alone: $tight"
+      incr skipped
+      continue
+    }
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    if {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+      # A partition's pin gets its buffer beside it, mend_pin_step um
+      # towards the driver, past the halo that keeps cells off the
+      # partition: the buffer's input takes the kit's limit, above the pin's
+      lassign [iterm_centre $driver] x0 y0
+      lassign [iterm_centre [lindex $loads 0]] x1 y1
+      set step [dbu $mend_pin_step]
+      set x [expr {$x0 > $x1 ? $x1 + $step : ($x0 < $x1 ? $x1 - $step : $x1)}]
+      set y [expr {$x0 == $x1 ? ($y0 > $y1 ? $y1 + $step : $y1 - $step) : $y1}]
+      set groups [list [list $x $y $loads]]
+    } elseif {[llength $loads] == 1} {
+      lassign [iterm_centre $driver] x0 y0
+      lassign [iterm_centre [lindex $loads 0]] x1 y1
+      set groups [list [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $loads]]
+    } else {
+      set sinks [lmap iterm $loads {concat [list $iterm] [iterm_centre $iterm]}]
+      set groups {}
+      foreach group [split_sinks $sinks $mend_group] {
+        set members [lmap sink $group {lindex $sink 0}]
+        lappend groups [concat [group_centre $members] [list $members]]
+      }
+    }
+    # A small buffer left by repair drives the groups' buffers from the old place
+    set driver_inst [$driver getInst]
+    if {[llength $groups] > 1 && [lsearch -exact $mend_small_drivers [[$driver_inst getMaster] getName]] >= 0} {
+      replace_cell [get_cells [string map {[ \\[ ] \\]} [$driver_inst getName]]] $mend_driver
+    }
+    set new_nets [list $net]
+    foreach group $groups {
+      lassign $group x y members
+      set pins [lmap iterm $members {sta_pin $iterm}]
+      set buffer [insert_buffer -buffer_cell $mend_buffer -load_pins $pins \
+        -location [list [microns $x] [microns $y]] -buffer_name mend_slew -net_name mend_slew]
+      set inst [$block findInst [get_full_name $buffer]]
+      lappend buffers $inst
+      join_fence $inst
+      lappend new_nets [[$inst findITerm Y] getNet]
+    }
+    if {$held} {
+      foreach new_net $new_nets {
+        $new_net setDoNotTouch 1
+      }
+    }
+  }
+  puts "mend: [llength $buffers] buffers on [expr {[dict size $nets] - $skipped}] nets over [expr {round($share * 100)}]% of the slew limit; $skipped nets left alone"
+  return $buffers
+}
+
+# Every input port meets a buffer; setup repair before routing can take one
+# out. Returns the buffers added.
+proc mend_port_buffers {} {
+  global mend_port_buffer
+  set block [ord::get_db_block]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set buffers {}
+  set outputs 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
+      continue
+    }
+    set iterms [$net getITerms]
+    set buffered [expr {[llength $iterms] == 1
+      && [regexp {^(BUF|HB)} [[[[lindex $iterms 0] getInst] getMaster] getName]]}]
+    if {$buffered} {
+      continue
+    }
+    if {[$bterm getIoType] ne "INPUT"} {
+      incr outputs
+      puts "mend: output [$bterm getName] has no buffer of its own"
+      continue
+    }
+    set box [$bterm getBBox]
+    set location [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    set buffer [insert_buffer -buffer_cell $mend_port_buffer -net [get_nets [string map {[ \\[ ] \\]} [$net getName]]] \
+      -location $location -buffer_name port_buffer -net_name port_buffer]
+    set inst [$block findInst [get_full_name $buffer]]
+    join_fence $inst
+    lappend buffers $inst
+  }
+  puts "mend: [llength $buffers] input ports given back their buffer; $outputs outputs without one, left to sign-off's port check"
+  return $buffers
+}
+
+# A delay cell before each register input that misses hold by margin ps, at
+# either corner, grown until hold is met; none where it would leave under
+# setup_margin ps of setup slack. Only the ends that miss get a cell.
+proc mend_hold {margin setup_margin} {
+  set block [ord::get_db_block]
+  set cells 0
+  set short 0
+  set skipped 0
+  foreach corner {ff ss} {
+    set ends [find_timing_paths -scenes $corner -path_delay min -group_path_count 1000000 \
+      -endpoint_path_count 1 -slack_max $margin]
+    foreach end $ends {
+      set pin [get_property $end endpoint]
+      if {[get_property $pin slack_min] >= $margin} {
+        continue
+      }
+      set name [get_full_name $pin]
+      if {[get_property $pin is_port] || [get_property $pin slack_max] < $setup_margin + 30} {
+        incr skipped
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        incr skipped
+        continue
+      }
+      lassign [iterm_centre $iterm] x y
+      set cell [insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $pin \
+        -location [list [microns $x] [microns $y]] -buffer_name hold_mend -net_name hold_mend]
+      incr cells
+      if {[grow_delay_cell [get_full_name $cell] $margin $setup_margin]} {
+        incr short
+      }
+    }
+  }
+  puts "hold: $cells delay cells before register inputs; $short still short of the margin, $skipped ends left alone"
+  return $cells
+}
+
+# Masters and places before the mending
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Port buffers first, which the input delays may grow; then hold, since its
+# delay cells can drive long wires themselves
+global_route -start_incremental
+set port_buffers [mend_port_buffers]
+set delay_cells [get_lib_cells -quiet {*/HB?xp67_ASAP7_75t_R}]
+unset_dont_use $delay_cells
+set cells_before [llength [$block getInsts]]
+delay_inputs $mend_hold_margin $hold_setup_margin
+mend_hold $mend_hold_margin $hold_setup_margin
+set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]] && [fence_of $inst] eq ""} {
+    join_fence $inst
+  }
+}
+set_dont_use $delay_cells
+puts "hold: mending added $hold_cells cells"
+set slew_buffers [mend_slew $mend_slew_share]
+
+# Setup where the port buffers and delay cells took it, by cell sizes and
+# thresholds only, so that no buffer goes again
+repair_timing -setup -setup_margin $mend_setup_margin -skip_buffering -skip_buffer_removal -skip_gate_cloning \
+  -skip_pin_swap
+
+# Only new and resized cells are placed
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+optimize_mirroring
+check_placement
+
+# The wires of every net on a new, resized or moved cell are routed again
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "mend: $changed cells new, resized or moved; [dict size $touched] nets routed again"
+global_route -end_incremental
+
+set top_layer [lindex [split $signal_layers -] 1]
+detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer \
+  -droute_stop_file $results/stop_route -output_drc $results/reports/5_2_mend_drc.rpt -verbose 1
+
+set antennas [check_antennas -report_file $results/reports/5_2_mend_antennas.rpt]
+puts "antennas: $antennas nets over the ratio after the mending route"
+
+check_endpoints $results/reports/5_2_mend_endpoints.txt
+check_supplies {VDD VSS}
+save_stage 5_2_mend
+
+# Timing of the mended layout, after the save because extraction drops the
+# router's patches from the database
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/5_2_mend.spef
+read_spef $results/5_2_mend.spef
+read_clocked_constraints
+read_spef $results/5_2_mend.spef
+report_clocked_stage 5_2_mend none
+slew_violators $mend_slew_share $results/reports/5_2_mend_slew.rpt
+block_slews
+report_check_types -max_slew -violators -scenes ss > $results/reports/5_2_mend_slew_limit.rpt
+set file [open $results/reports/5_2_mend_summary.txt a]
+puts $file "port_buffers [llength $port_buffers]"
+puts $file "slew_buffers [llength $slew_buffers]"
+puts $file "hold_cells $hold_cells"
+puts $file "cells_placed $changed"
+puts $file "nets_routed [dict size $touched]"
+close $file
