@@ -18,7 +18,7 @@ HANDOFF_LEVELS_B0 := hos_bank hos_top
 HANDOFF_LAYOUT_A0_hos_bank ?= $(BUILD)/hos_bank
 HANDOFF_LAYOUT_A0_hos_xbar ?= $(BUILD)/hos_xbar
 HANDOFF_LAYOUT_A0_hos_top ?= $(BUILD)/hos_top
-HANDOFF_LAYOUT_B0_hos_bank ?= $(BUILD)/hos_bank_b0
+HANDOFF_LAYOUT_B0_hos_bank ?= $(BUILD)/eco/b0/layout
 HANDOFF_LAYOUT_B0_hos_top ?= $(BUILD)/hos_top
 
 HANDOFF_DIR := $(HANDOFF_DIR_$(REVISION))
