@@ -13,13 +13,14 @@ specification*, and the design behind it in the *Hit-object store: design
 specification*. This note gives what an integrator needs on top of those.
 
 The design is not signed off. Every level routes without a router
-violation, and the partitions pass every sign-off check that was run on
-them, but the top still misses hold by 0.5 ps on one input and the slew
-limit on 153 pins, bank 0's clock lies 48 ps ahead of the top's at SS, and
-the die is larger than its goal. `Open items`_ lists each with its figure.
-The figures below come from the layouts of the second pass, and the SRAM has
-a typical timing view only, so every timing figure that passes through it is
-an estimate.
+violation. In whole sign-off runs the bank, the crossbar and revision B0's
+bank pass, and the top passes every check but its die-area goal: the die is
+larger than the outline at RTL freeze. The partitions' clocks lie up to
+45.9 ps from the top's at SS and 22.9 ps at FF, against 20 ps. `Open items`_
+lists each with its figure.
+The figures below come from the partitions of the second pass and the top
+of the third, and the SRAM has a typical timing view only, so every timing
+figure that passes through it is an estimate.
 
 Views
 -----
@@ -131,8 +132,8 @@ the M7 straps is not part of that budget and comes on top.
 Level       Drop (VDD)       Where                              Run
 ==========  ===============  =================================  ===============================
 hos_bank    0.339%, 2.4 mV   fed at its M5 pins, 4 mW a SRAM    whole sign-off run of the bank
-hos_xbar    1.043%, 7.3 mV   fed at its M6 pins                 ``--only ir`` on the crossbar
-hos_top     @TOP_IR_ROW@
+hos_xbar    1.043%, 7.3 mV   fed at its M6 pins                 whole sign-off run of the crossbar
+hos_top     1.225%, 8.6 mV   fed at its M7 straps               whole sign-off run of the top
 ==========  ===============  =================================  ===============================
 
 Clocks
@@ -159,8 +160,8 @@ together, and the ring node's tree is delayed to the same mean.
 ==========  ======  ======================  ======================
 Clock       Corner  Mean insertion (ps)     Skew (ps)
 ==========  ======  ======================  ======================
-clk         SS      839.9                   16.2
-clk         FF      448.1                   22.6
+clk         SS      793.6                   26.2
+clk         FF      417.2                   18.2
 ==========  ======  ======================  ======================
 
 An integrator uses these to place the clock edge at the pin. The port
@@ -168,10 +169,9 @@ budgets below count from the mean arrival at the top's registers, not from
 the pin, so a neighbour's register that is clocked at the same time as the
 top's registers sees the budget as written. For example, at SS a gather
 output leaves the top at most 909 - 320 = 589 ps after the mean arrival of
-clk at the top's registers, which is 839.9 + 589 = 1,429 ps after the edge
+clk at the top's registers, which is 793.6 + 589 = 1,383 ps after the edge
 at the ``clk`` pin. The clk figures cover the 5,188 registers of the front
-ends; the ring node's 227 registers lie at 936 ps at SS, within 4 ps of that
-mean.
+ends; the ring node's 227 registers are delayed to the same mean.
 
 Inside the partitions the insertion delay at SS is 318.2 ps in the bank
 (skew 23.2 ps) and 339.9 ps in the crossbar (skew 45.2 ps), from the same
@@ -233,9 +233,9 @@ resets have no budget outside. Each must reach its synchronizer within
 
 The hand-off SDC is written from the project's constraints at each corner
 (``make handoff``), and ``make check-handoff-timing`` compares the port
-slacks under both; on the second pass's layout this has not been run yet.
-The top's own port paths pass setup in sign-off, and hold but for one commit
-input (0.5 ps at FF, see `Open items`_).
+slacks under both. On the third pass's layout it passes for A0 and B0: no
+port has more slack under the hand-off SDC than under the project's. The
+top's own port paths pass setup and hold in sign-off.
 
 Test mode and scan
 ------------------
@@ -297,15 +297,17 @@ hos_top    ``hos_top/``          ``b0/hos_top/``           GDS and Liberty hold 
 =========  ====================  ========================  ==========================================
 
 Folders are under ``build/handoff/``. ``make handoff REVISION=B0`` writes
-the B0 views once the ECO's final bank is in ``build/hos_bank_b0``. The B0
-views have not been written yet, because the ECO has not been started.
+the B0 views from the ECO's final bank in ``build/eco/b0/layout`` (``make
+eco-b0``), after the A0 views. On the third pass's layouts both revisions'
+views were written, and ``make check-handoff`` and ``make
+check-handoff-timing`` passed for each.
 
 Open items
 ----------
 
 Each item stands in ``signoff/pending`` or in the README with its figure,
-from the sign-off runs of the second pass (record *Sign-off runs of the
-second pass*) and the project's own target checks.
+from the whole sign-off runs of the third pass (record *Sign-off runs of the
+third pass*) and the project's own target checks.
 
 .. list-table::
    :header-rows: 1
@@ -314,27 +316,15 @@ second pass*) and the project's own target checks.
    * - Item
      - Figure
      - Source
-   * - Top hold
-     - -0.5 ps at FF on one commit input (commit_valid[1] to its lane's
-       allocate buffer), -1.0 ps in the shift mode
-     - sign-off slack check
-   * - Top slew
-     - 153 pins over the limit at SS, worst 468 ps against 320 ps at the
-       scan enables of the top's gather copy registers, and crossbar
-       inputs at 249 ps against 192 ps at FF
-     - sign-off electrical check
-   * - Clock match
-     - bank 0's registers 48.4 ps ahead of the top's mean at SS against 20 ps;
-       every other partition within 18 ps at SS and FF
-     - ``make check-clock``
    * - Outline
-     - 156,593 um2 against the goal of 145,116 um2
+     - 571.968 x 273.78 um, 156,593 um2, against the goal of 145,116 um2 from
+       the outline at RTL freeze; the crossbar's cut needs an 85 um core
      - sign-off goals check
-   * - Crossbar
-     - every check run on its layout passes, but its timing audit and
-       function checks have not run on it, and there is no whole run
-     - record *Sign-off runs of the second pass*
-   * - Revision B0
-     - the ECO is built and proved equal to the B0 RTL, and the B0 top's
-       GDS is merged, but B0 has no whole sign-off run
-     - ``eco/README.rst``
+   * - Clock match
+     - partitions against the top's mean on extracted wires, against 20 ps:
+       bank 0 45.9 ps early at SS; banks 1 and 2 20.7 ps and the crossbar
+       22.9 ps late at FF; the others within 20 ps
+     - ``make check-clock``
+   * - Hold cells
+     - about 1,770 in each bank against the budget of about 1,500
+     - record *Partition hold: input budgets and scan chains by clock gate*

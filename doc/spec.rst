@@ -401,7 +401,11 @@ Signals and supplies stop at M5 in the banks, M6 in the crossbar and M7 at the
 top. The top crosses the crossbar on M7 only. The 3% static IR-drop limit per
 rail is split as 1.5% at the top and 1.5% inside each partition, with 4 mW
 taken for each SRAM. The top's supply pins are its M7 straps over their whole
-length, as chip integration feeds them from above.
+length, as chip integration feeds them from above. The top's M6 straps cross
+the banks' M5 supply pins every 5.4 um, and two more VDD/VSS pairs, 0.768 um
+apart, cross the middle of those pins, where the drop analysis takes each
+bank's current in (record *Top: the banks' feed points, and a mending stage
+on the routed top*).
 
 Die outline
 ~~~~~~~~~~~

@@ -149,13 +149,16 @@ port budget named ``channel_[vsgltd]*`` matched no port. The B0 configuration
 is now written from A0's (``make eco-b0-configs``), and with A0's present one
 the check passed.
 
-Not checked
------------
+Whole runs
+----------
 
-No whole sign-off run was made. Coverage, mutants, gate-level simulation, the
-sign-off equivalence of the final netlist with the B0 synthesis, crossings,
-power, IR drop, DRC and LVS were not run for B0, nor anything of the B0 top,
-whose configuration *hos_top_b0* only takes the B0 bank's views.
+On the second pass's A0 bank the whole run of *hos_bank_b0* (74 minutes,
+``-j 4``) gives SIGNOFF PASS: 29 checks pass, frozen and goals among them,
+with setup +2.0 ps, hold +9.0 ps and a drop of 0.339% (record *Sign-off
+runs of the third pass*). The whole run of *hos_top_b0*, on the third
+pass's top with the B0 bank's views and GDS, had passed 19 checks and
+failed none when this was written; its timing audit, DRC, routing and drop
+checks had not reported.
 
 On the first base the router left five markers between nets ``_010602_`` and
 ``_013063_`` at (98.96, 83.00) um on M4 and V4, and sign-off's ``routing``

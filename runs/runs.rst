@@ -366,3 +366,12 @@ typical timing view only, so every figure is an estimate.
      - 0
      - 0
      - 7,933
+   * - *Top: the banks' feed points, and a mending stage on the routed top*
+     - top
+     - routed, mended, extracted, GDS
+     - +10.0 (sign-off +5.5, flat +17.1)
+     - 0
+     - +11.2 SS, +9.1 FF (sign-off +4.5, flat +5.4 FF)
+     - 0
+     - 0 router
+     - 5,115
