@@ -1,12 +1,13 @@
 #!/bin/bash
-# Whole sign-off of every level, one level at a time, then the project's own
+# Whole sign-off of every level of revisions A0 and B0, one level at a time,
+# then the project's own
 # checks. Every step runs even when one before it fails; the summary lists
 # each step with its result and log, and the exit status is 1 if any failed.
 
 set -u
 build=${BUILD:-build}
 cores=${SIGNOFF_CORES:-8}
-levels=${LEVELS:-"hos_bank hos_xbar hos_top"}
+levels=${LEVELS:-"hos_bank hos_xbar hos_top hos_bank_b0 hos_top_b0"}
 checks=${CHECKS:-"scan-sim-all xsim latency-pins flat-timing check-floorplan check-targets"}
 summary=$build/signoff/summary.txt
 mkdir -p $build/signoff/logs
