@@ -103,7 +103,13 @@ Left open
   partitions' clock pins moved against the top's mean: at FF banks 1 and 2
   are 20.7 ps and the crossbar 22.9 ps late, against 20 ps, and at SS bank 0
   is 45.9 ps early (``make check-clock``; record *Top clocks* for the three
-  earlier attempts).
+  earlier attempts). A feed's delay cells move its arrival at SS about twice
+  as far as at FF, while the top's own tree, mostly cells, slows about as
+  much. Bank 1 spans 39.7 ps from SS (-19.0) to FF (+20.7), and bank 0
+  59.6 ps (-45.9 to +13.7), against a window of 40 ps, so no trim of their
+  delay cells brings either inside at both corners. The crossbar (+8.6 and
+  +22.9) and bank 2 (-7.6 and +20.7) could be trimmed in; that was not done,
+  since the top's whole sign-off runs would have had to be made again.
 - The flow's extraction still differs from sign-off's, so the mending stage
   keeps margins (11 ps of hold, 85% of the slew limit) in place of reading
   sign-off's parasitics.
