@@ -120,9 +120,10 @@ south from y = 2.151 um to 271.629 um: 105 pairs 5.4 um apart, each strap
 0.544 um wide, the first VSS strap centred at x = 4.160 um and the first VDD
 strap at x = 4.864 um (final DEF). The chip's grid must connect to every strap from
 M8, because the top's drop figures assume that every M7 pin is fed. Inside,
-the top's M6 straps feed the banks' M5 supply pins, the M7 straps feed the
-crossbar's M6 pins directly, and the M5 straps with the M1 and M2 rails feed
-the top's own cells in the strip.
+the top's M6 straps feed the banks' M5 supply pins, with two more pairs
+across the middle of those pins, the M7 straps feed the crossbar's M6 pins
+directly, and the M5 straps with the M1 and M2 rails feed the top's own
+cells in the strip.
 
 The 3% static drop of each rail is shared as 1.5% inside the top and 1.5%
 inside each partition, since their drops add. The chip's own drop down to
