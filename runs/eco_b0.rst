@@ -156,9 +156,9 @@ On the second pass's A0 bank the whole run of *hos_bank_b0* (74 minutes,
 ``-j 4``) gives SIGNOFF PASS: 29 checks pass, frozen and goals among them,
 with setup +2.0 ps, hold +9.0 ps and a drop of 0.339% (record *Sign-off
 runs of the third pass*). The whole run of *hos_top_b0*, on the third
-pass's top with the B0 bank's views and GDS, had passed 19 checks and
-failed none when this was written; its timing audit, DRC, routing and drop
-checks had not reported.
+pass's top with the B0 bank's views and GDS, had passed 22 checks and
+failed none when this was written; its DRC and the shift mode's half of its
+timing audit had not finished.
 
 On the first base the router left five markers between nets ``_010602_`` and
 ``_013063_`` at (98.96, 83.00) um on M4 and V4, and sign-off's ``routing``

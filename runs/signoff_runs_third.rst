@@ -18,7 +18,8 @@ hos_xbar       SIGNOFF PASS     72        26 pass; 8 not applicable
 hos_bank       SIGNOFF PASS     28        27 pass; 7 not applicable
 hos_top        SIGNOFF OPEN     110       28 pass; goals open (pending); 5 not applicable
 hos_bank_b0    SIGNOFF PASS     74        29 pass (frozen and goals too); 5 not applicable
-hos_top_b0     not ended        --        19 pass when this was written; no failure
+hos_top_b0     not ended        --        22 pass after 135 minutes, none failed; DRC and
+                                          the shift audit unfinished
 =============  ===============  ========  ====================================
 
 The top's one open check::
