@@ -15,14 +15,19 @@ UTILIZATION_PCT = {"hos_bank": 52.0, "hos_xbar": 50.0}
 UTILIZATION_TOLERANCE = 2.0
 # The cores are sized for the final cell area. From global placement to the
 # routed layout the clock tree, repair and hold cells added 3.3 points in the
-# bank and 7.7 in the crossbar (second pass), so a placed design is held to
-# the target less that growth; a final layout is held to the target itself.
-PLACED_GROWTH_PCT = {"hos_bank": 3.3, "hos_xbar": 7.7}
+# bank and 7.4 in the crossbar (third pass: 49.22 to 52.55% and 44.59 to
+# 51.98%; the second pass had 3.3 and 7.7), so a placed design is held to the
+# target less that growth; a final layout is held to the target itself.
+PLACED_GROWTH_PCT = {"hos_bank": 3.3, "hos_xbar": 7.4}
 SLVT_MAX_PCT = 35.0
 CHANNEL_MAX_UM = 12.0
 PARTITION_HALO_UM = 2.0
 MACRO_HALO_UM = 1.0
 ASPECT_RANGE = (2.0, 2.4)
+# The crossbar stands this far above the core's lower edge, over the rows of
+# the gather ports' buffers (specification, section Floorplan)
+XBAR_RAISE_UM = 4.4
+CORNER_SLACK_UM = 5.0
 CHAIN_MAX = 2000
 CHAIN_BALANCE = 0.05
 SYNC_FIRST_STAGE = re.compile(r"_sync\.stage\\?\[0\\?\]")
@@ -321,7 +326,7 @@ def check_top_floorplan(report, design, masters):
         faults.append("banks not west to east in name order")
     if die.y1 - max(b.y1 for b in bank_boxes) > 5.0:
         faults.append("bank row not on the north edge")
-    if xbar.x0 - die.x0 > 5.0 or xbar.y0 - die.y0 > 5.0:
+    if xbar.x0 - die.x0 > CORNER_SLACK_UM or xbar.y0 - die.y0 > CORNER_SLACK_UM + XBAR_RAISE_UM:
         faults.append("crossbar not in the south-west corner")
     if xbar.y1 > min(b.y0 for b in bank_boxes):
         faults.append("crossbar overlaps the bank row")
