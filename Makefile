@@ -55,7 +55,7 @@ ci:
 	bash scripts/ci_checks.sh
 
 # Every level from its RTL to GDS, revision B0's bank and top as well, then
-# each level's whole sign-off, one at a time, and the project's own checks
+# each level's whole sign-off (two lanes side by side) and the project's own checks
 signoff: gds-hos_bank gds-hos_xbar views-hos_bank views-hos_xbar gds-hos_top eco-b0 eco-b0-top-gds
 	bash scripts/signoff_all.sh
 

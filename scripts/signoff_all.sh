@@ -1,20 +1,51 @@
 #!/bin/bash
-# Whole sign-off of every level of revisions A0 and B0, one level at a time,
-# then the project's own
-# checks. Every step runs even when one before it fails; the summary lists
-# each step with its result and log, and the exit status is 1 if any failed.
+# Whole sign-off of every level of revisions A0 and B0, then the project's own
+# checks. The levels run in lanes: the lanes side by side, the levels of a
+# lane one after another (LANES, lanes separated by ';'). Every step runs even
+# when one before it fails; the summary lists each step with its result and
+# log, and the exit status is 1 if any failed.
 
 set -u
 build=${BUILD:-build}
-cores=${SIGNOFF_CORES:-8}
-levels=${LEVELS:-"hos_bank hos_xbar hos_top hos_bank_b0 hos_top_b0"}
+cores=${SIGNOFF_CORES:-7}
+# The two tops are the heaviest runs: they share a lane, beside the partitions
+lanes=${LANES:-"hos_top hos_top_b0;hos_bank hos_xbar hos_bank_b0"}
 checks=${CHECKS:-"scan-sim-all xsim latency-pins flat-timing check-floorplan check-targets"}
 summary=$build/signoff/summary.txt
 mkdir -p $build/signoff/logs
 
+# One level's whole run; its verdict goes to a file of its own
+run_level() {
+  local level=$1
+  local log=$build/signoff/logs/$level.log
+  echo "sign-off: $level, log in $log"
+  signoff run signoff/$level.toml -j $cores --record --out $build/signoff/$level > $log 2>&1
+  local status=$?
+  # SIGNOFF OPEN exits 0 with every failure on the pending list; only PASS is signed off
+  if ! tail -n 1 $log | grep -q '^SIGNOFF PASS'; then
+    status=1
+  fi
+  echo "$level: $(tail -n 1 $log)"
+  echo "$status $log" > $build/signoff/logs/$level.status
+}
+
+levels=()
+pids=()
+IFS=';' read -ra lane_list <<< "$lanes"
+for lane in "${lane_list[@]}"; do
+  for level in $lane; do
+    levels+=($level)
+    rm -f $build/signoff/logs/$level.status
+  done
+  ( for level in $lane; do run_level $level; done ) &
+  pids+=($!)
+done
+for pid in "${pids[@]}"; do
+  wait $pid
+done
+
 results=()
 failed=0
-
 record() {
   local step=$1 status=$2 log=$3
   local verdict=PASS
@@ -25,17 +56,15 @@ record() {
   results+=("$(printf '%-28s %-5s %s' "$step" "$verdict" "$log")")
 }
 
-for level in $levels; do
-  log=$build/signoff/logs/$level.log
-  echo "sign-off: $level, log in $log"
-  signoff run signoff/$level.toml -j $cores --record --out $build/signoff/$level > $log 2>&1
-  status=$?
-  tail -n 1 $log
-  # SIGNOFF OPEN exits 0 with every failure on the pending list; only PASS is signed off
-  if ! tail -n 1 $log | grep -q '^SIGNOFF PASS'; then
+for level in "${levels[@]}"; do
+  # A lane that died leaves no verdict: that is a failure
+  if [ -f $build/signoff/logs/$level.status ]; then
+    read status log < $build/signoff/logs/$level.status
+  else
     status=1
+    log="no verdict written"
   fi
-  record "signoff $level" $status $log
+  record "signoff $level" $status "$log"
 done
 
 for check in $checks; do
