@@ -98,9 +98,10 @@ ECO_START ?= $(BUILD)/hos_bank/6_final.odb
 ECO_LAYOUT := $(ECO_B0)/layout
 ECO_CELL_LIMIT := 300
 
+eco_log = $(ECO_LAYOUT)/logs/$(or $(2),$(basename $(notdir $(1)))).log
 eco_pnr = mkdir -p $(ECO_LAYOUT)/logs && RESULTS_DIR=$(abspath $(ECO_LAYOUT)) $(2) \
-  $(call pnr_run,$(1),$(ECO_LAYOUT)/logs/$(basename $(notdir $(1))).log) \
-  || { tail -n 20 $(ECO_LAYOUT)/logs/$(basename $(notdir $(1))).log; exit 1; }
+  $(call pnr_run,$(1),$(call eco_log,$(1),$(3))) \
+  || { tail -n 20 $(call eco_log,$(1),$(3)); exit 1; }
 
 # The A0 database is copied when its content differs from the copy, and is never a target here, so that
 # nothing in this file rebuilds A0.
@@ -133,10 +134,10 @@ $(ECO_LAYOUT)/6_final.gds: $(ECO_LAYOUT)/6_final.def
 	$(GDS_MERGE) --def $< $(GDS_KIT_ARGS) --out $@ > $(ECO_LAYOUT)/logs/gds.log 2>&1 \
 	  || { tail -n 20 $(ECO_LAYOUT)/logs/gds.log; exit 1; }
 
-# Each corner's view in a session of its own, as for A0
+# Each corner's view in a session of its own, as for A0, each with a log of
+# its own (make -j runs the three corners side by side)
 $(ECO_LAYOUT)/hos_bank_%.lib: $(ECO_LAYOUT)/6_final.odb flow/lib/abstract.tcl
-	@$(call eco_pnr,flow/lib/abstract.tcl,PARTITION=hos_bank CORNER=$* STAGE=6_final)
-	@mv $(ECO_LAYOUT)/logs/abstract.log $(ECO_LAYOUT)/logs/views_$*.log
+	@$(call eco_pnr,flow/lib/abstract.tcl,PARTITION=hos_bank CORNER=$* STAGE=6_final,views_$*)
 
 $(ECO_LAYOUT)/hos_bank.lef: $(ECO_LAYOUT)/hos_bank_ss.lib
 
