@@ -55,8 +55,14 @@ ci:
 	bash scripts/ci_checks.sh
 
 # Every level from its RTL to GDS, revision B0's bank and top as well, then
-# each level's whole sign-off (two lanes side by side) and the project's own checks
-signoff: gds-hos_bank gds-hos_xbar views-hos_bank views-hos_xbar gds-hos_top eco-b0 eco-b0-top-gds
+# each level's whole sign-off (two lanes side by side) and the project's own checks.
+# The B0 rules read A0's routed bank and top in place and never build them, so
+# the steps go in order: the partitions, then the top beside the bank's ECO,
+# then B0's top GDS (a single make -j gave the ECO no A0 database).
+signoff:
+	$(MAKE) gds-hos_bank views-hos_bank gds-hos_xbar views-hos_xbar
+	$(MAKE) gds-hos_top eco-b0
+	$(MAKE) eco-b0-top-gds
 	bash scripts/signoff_all.sh
 
 clean:
