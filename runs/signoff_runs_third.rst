@@ -18,9 +18,19 @@ hos_xbar       SIGNOFF PASS     72        26 pass; 8 not applicable
 hos_bank       SIGNOFF PASS     28        27 pass; 7 not applicable
 hos_top        SIGNOFF OPEN     110       28 pass; goals open (pending); 5 not applicable
 hos_bank_b0    SIGNOFF PASS     74        29 pass (frozen and goals too); 5 not applicable
-hos_top_b0     not ended        --        22 pass after 135 minutes, none failed; DRC and
-                                          the shift audit unfinished
+hos_top_b0     SIGNOFF FAIL     102       28 pass; goals failed on die area, which had no
+                                          pending row then; 5 not applicable
 =============  ===============  ========  ====================================
+
+The first whole run of *hos_top_b0* ended with the landing before its DRC
+and the shift mode's half of its audit were done (22 checks had passed).
+It was made again in one piece at ``-j 10``, alone on the machine, in 102
+minutes. Every check passed but goals, which failed on the die area as at
+A0's top, because revision B0 keeps A0's frozen outline; ``signoff/pending``
+had no row for *hos_top_b0* then, so the verdict read FAIL, and the row was
+added afterwards (``hos_top_b0:goals``). Its figures: setup +5.475 ps, hold
++4.45 ps, power 286.169 mW, die 156,593 um2 (``runs/signoff.csv``). Its DRC
+check passed 3 of 3 after 4,582 seconds.
 
 The top's one open check::
 
