@@ -16,6 +16,16 @@ set partitions [concat [instances_of hos_bank] [instances_of hos_xbar]]
 set core_root [[[lindex $partitions 0] findITerm clk] getNet]
 set trunk_cell BUFx12f_ASAP7_75t_R
 set delay_cell BUFx4_ASAP7_75t_R
+# The delay at the root of the top's own tree and of the ring tree is of low
+# threshold cells. Built of regular ones, the top's registers slowed from FF
+# to SS about as the cells do (417 to 794 ps), more than the partitions'
+# feeds and trees, which carry more wire (431 to 747 ps at bank 0), so the
+# partitions lay up to 23 ps late at FF once they were matched at SS, and no
+# trim could hold bank 0 or 1 within 20 ps at both corners. A low threshold
+# cell slows less from FF to SS (BUFx4: 25 to 43 ps, against 30 to 55 ps),
+# which brings the top's own tree to the partitions' ratio. Super-low
+# threshold cells went 49 ps past it at FF.
+set root_delay_cell BUFx4_ASAP7_75t_L
 set trim_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
 set trim_tolerance 6.0
 
@@ -149,11 +159,11 @@ set latest [tcl::mathfunc::max {*}[dict values [partition_arrivals]]]
 puts [format "clock: top registers %.1f ps, latest partition %.1f ps" $mean $latest]
 set step 20.0
 if {$latest > $mean} {
-  set first [add_delay $tree_pins 1]
+  set first [add_delay $tree_pins 1 $root_delay_cell]
   estimate_parasitics -placement
   set step [expr {[mean_register_latency] - $mean}]
   set count [expr {max(0, int(ceil(($latest - $mean) / $step)) - 1)}]
-  add_delay [list $first/A] $count
+  add_delay [list $first/A] $count $root_delay_cell
   puts [format "clock: %d delay buffers of %.1f ps at the root of the top's tree" [expr {$count + 1}] $step]
   estimate_parasitics -placement
 }
@@ -163,45 +173,49 @@ if {$latest > $mean} {
 # moves it in steps of a few ps. Whole delay buffers alone left the partitions
 # up to 31 ps apart, and counts worked out from one step overshot by 24 ps,
 # since each buffer's delay depends on what it drives.
-set mean [mean_register_latency]
-dict for {name total} [partition_arrivals] {
-  set count 0
-  set last ""
-  set untrimmed $total
-  while {($mean - $total > 0.5 * $step || ($last eq "" && $mean - $total > $trim_tolerance)) && $count < 40} {
-    set last [add_delay [list $name/clk] 1]
-    estimate_parasitics -placement
-    set total [dict get [partition_arrivals] $name]
-    incr count
-  }
-  if {$last ne ""} {
-    set best [get_property [get_cells $last] ref_name]
-    set best_error [expr {abs($mean - $total)}]
-    foreach master $trim_cells {
-      replace_cell [get_cells $last] $master
-      estimate_parasitics -placement
-      set error [expr {abs($mean - [dict get [partition_arrivals] $name])}]
-      if {$error < $best_error} {
-        set best $master
-        set best_error $error
-      }
-    }
-    replace_cell [get_cells $last] $best
-    estimate_parasitics -placement
-    set total [dict get [partition_arrivals] $name]
-    # One buffer, even at its fastest size, can leave a partition further
-    # from the mean than none
-    if {$count == 1 && abs($mean - $untrimmed) < abs($mean - $total)} {
-      remove_buffers $last
+proc trim_partitions {pass} {
+  global step trim_tolerance trim_cells
+  set mean [mean_register_latency]
+  dict for {name total} [partition_arrivals] {
+    set count 0
+    set last ""
+    set untrimmed $total
+    while {($mean - $total > 0.5 * $step || ($last eq "" && $mean - $total > $trim_tolerance)) && $count < 40} {
+      set last [add_delay [list $name/clk] 1]
       estimate_parasitics -placement
       set total [dict get [partition_arrivals] $name]
-      set last ""
-      set count 0
+      incr count
     }
+    if {$last ne ""} {
+      set best [get_property [get_cells $last] ref_name]
+      set best_error [expr {abs($mean - $total)}]
+      foreach master $trim_cells {
+        replace_cell [get_cells $last] $master
+        estimate_parasitics -placement
+        set error [expr {abs($mean - [dict get [partition_arrivals] $name])}]
+        if {$error < $best_error} {
+          set best $master
+          set best_error $error
+        }
+      }
+      replace_cell [get_cells $last] $best
+      estimate_parasitics -placement
+      set total [dict get [partition_arrivals] $name]
+      # One buffer, even at its fastest size, can leave a partition further
+      # from the mean than none
+      if {$count == 1 && abs($mean - $untrimmed) < abs($mean - $total)} {
+        remove_buffers $last
+        estimate_parasitics -placement
+        set total [dict get [partition_arrivals] $name]
+        set last ""
+        set count 0
+      }
+    }
+    puts [format "clock: pass %d, %d delay buffers ahead of %s, the last a %s, %.1f ps from the top's mean" \
+      $pass $count $name [expr {$last eq "" ? "none" : [get_property [get_cells $last] ref_name]}] [expr {$total - $mean}]]
   }
-  puts [format "clock: %d delay buffers ahead of %s, the last a %s, %.1f ps from the top's mean" \
-    $count $name [expr {$last eq "" ? "none" : [get_property [get_cells $last] ref_name]}] [expr {$total - $mean}]]
 }
+trim_partitions 1
 detailed_placement
 estimate_parasitics -placement
 
@@ -235,13 +249,20 @@ foreach iterm [$ring_root getITerms] {
 set mean [mean_register_latency]
 set count 0
 while {$mean - [ring_register_latency] > 0.5 * $step && $count < 40} {
-  set ring_pins [list [add_delay $ring_pins 1]/A]
+  set ring_pins [list [add_delay $ring_pins 1 $root_delay_cell]/A]
   estimate_parasitics -placement
   incr count
 }
 puts [format "clock: %d delay buffers ahead of the ring tree, ring registers %.1f ps against the core's %.1f ps" \
   $count [ring_register_latency] $mean]
 
+# Legalizing the stacked delay buffers (those of the ring tree among them)
+# moved the partitions 3 to 34 ps earlier against the top's mean, bank 0 the
+# most, and bank 0 reached the routed top 46 ps early at SS; a second pass
+# trims them again on the legal places
+detailed_placement
+estimate_parasitics -placement
+trim_partitions 2
 detailed_placement
 estimate_parasitics -placement
 report_clocked_stage 4_cts_tree

@@ -216,14 +216,20 @@ proc mend_slew {share} {
     set held [$net isDoNotTouch]
     $net setDoNotTouch 0
     if {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] isBlock]} {
-      # A partition's pin gets its buffer beside it, mend_pin_step um
-      # towards the driver, past the halo that keeps cells off the
-      # partition: the buffer's input takes the kit's limit, above the pin's
-      lassign [iterm_centre $driver] x0 y0
+      # A partition's pin gets its buffer beside it, mend_pin_step um out
+      # from the partition's edge that the pin lies on, past the halo that
+      # keeps cells off the partition: the buffer's input takes the kit's
+      # limit, above the pin's. Stepped towards the driver instead, a pin on
+      # the crossbar's east edge with its driver to the west had its buffer
+      # put inside the crossbar, and legalized 30 um from the pin.
       lassign [iterm_centre [lindex $loads 0]] x1 y1
+      set box [[[lindex $loads 0] getInst] getBBox]
       set step [dbu $mend_pin_step]
-      set x [expr {$x0 > $x1 ? $x1 + $step : ($x0 < $x1 ? $x1 - $step : $x1)}]
-      set y [expr {$x0 == $x1 ? ($y0 > $y1 ? $y1 + $step : $y1 - $step) : $y1}]
+      set edges [list [list [expr {$x1 - [$box xMin]}] [expr {$x1 - $step}] $y1] \
+        [list [expr {[$box xMax] - $x1}] [expr {$x1 + $step}] $y1] \
+        [list [expr {$y1 - [$box yMin]}] $x1 [expr {$y1 - $step}]] \
+        [list [expr {[$box yMax] - $y1}] $x1 [expr {$y1 + $step}]]]
+      lassign [lindex [lsort -real -index 0 $edges] 0] - x y
       set groups [list [list $x $y $loads]]
     } elseif {[llength $loads] == 1} {
       lassign [iterm_centre $driver] x0 y0
@@ -331,8 +337,17 @@ proc mend_hold {margin setup_margin} {
         continue
       }
       lassign [iterm_centre $iterm] x y
+      # A net held from repair (a channel's bus) is let go for the delay cell
+      # alone, and held again with the net that the cell drives
+      set net [$iterm getNet]
+      set held [$net isDoNotTouch]
+      $net setDoNotTouch 0
       set cell [insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $pin \
         -location [list [microns $x] [microns $y]] -buffer_name hold_mend -net_name hold_mend]
+      if {$held} {
+        $net setDoNotTouch 1
+        [[[ord::get_db_block] findInst [get_full_name $cell]] findITerm Y] getNet] setDoNotTouch 1
+      }
       incr cells
       if {[grow_delay_cell [get_full_name $cell] $margin $setup_margin]} {
         incr short
