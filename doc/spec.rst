@@ -234,11 +234,16 @@ The top feeds the partitions from one trunk that rises from the clock root
 to the channel over the strip and runs along it both ways, a BUFx12f every
 40 um, each partition on its nearest node. Every partition's feed is then
 trimmed to the top's mean (delay buffers one at a time, the last one sized
-to the nearest match), and the top's own tree takes the delay that the
-partitions' trees (about 320 ps at SS) need, at its root. The ring tree is
-delayed to the core's mean, so that both carry scan_clk alike in the shift
-mode. The 5% derates then cost each kind of crossing this much of its
-slack at SS (record "Top clocks"):
+to the nearest match, and a second pass once the buffers are legalized),
+and the top's own tree takes the delay that the partitions' trees (about
+320 ps at SS) need, at its root. That root delay is of low-threshold cells:
+the partitions' feeds and trees carry more wire than the top's own tree and
+slow less from FF to SS, and regular-threshold delay there left the
+partitions up to 23 ps late at FF once they were matched at SS (record "Top
+clocks at both corners"). The ring tree is delayed to the core's mean in the
+same cells, so that both carry scan_clk alike in the shift mode. The 5%
+derates cost each kind of crossing this much of its slack at SS (record "Top
+clocks"; not measured again since the root delay changed threshold):
 
 =======================  =================  =====
 Crossing                 First full pass    Now

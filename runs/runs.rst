@@ -375,3 +375,12 @@ typical timing view only, so every figure is an estimate.
      - 0
      - 0 router
      - 5,115
+   * - *Top clocks at both corners: low-threshold root delay and a second trim pass*
+     - top
+     - routed, mended, extracted, GDS
+     - +12.0 (sign-off +3.6)
+     - 0
+     - +21.0 SS, +7.6 FF (sign-off +6.5)
+     - 0
+     - 0 router
+     - 5,352
