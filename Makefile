@@ -55,7 +55,7 @@ ci:
 	bash scripts/ci_checks.sh
 
 # Every level from its RTL to GDS, revision B0's bank and top as well, then
-# each level's whole sign-off (two lanes side by side) and the project's own checks.
+# each level's whole sign-off (the partitions, then the tops) and the project's own checks.
 # The B0 rules read A0's routed bank and top in place and never build them, so
 # the steps go in order: the partitions, then the top beside the bank's ECO,
 # then B0's top GDS (a single make -j gave the ECO no A0 database).

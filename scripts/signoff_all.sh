@@ -1,25 +1,29 @@
 #!/bin/bash
 # Whole sign-off of every level of revisions A0 and B0, then the project's own
-# checks. The levels run in lanes: the lanes side by side, the levels of a
-# lane one after another (LANES, lanes separated by ';'). Every step runs even
-# when one before it fails; the summary lists each step with its result and
-# log, and the exit status is 1 if any failed.
+# checks. A top's levels check needs its partitions' own runs to have passed
+# on the same GDS, so the partitions go first and the tops after them. Each
+# phase runs in lanes: the lanes side by side, the levels of a lane one after
+# another (lanes separated by ';'). The two tops share one lane, since one top
+# run takes up to about 21 GB. Every step runs even when one before it fails;
+# the summary lists each step with its result and log, and the exit status is
+# 1 if any failed.
 
 set -u
 build=${BUILD:-build}
 cores=${SIGNOFF_CORES:-7}
-# The two tops are the heaviest runs: they share a lane, beside the partitions
-lanes=${LANES:-"hos_top hos_top_b0;hos_bank hos_xbar hos_bank_b0"}
-checks=${CHECKS:-"scan-sim-all xsim latency-pins flat-timing check-floorplan check-targets"}
+top_cores=${SIGNOFF_TOP_CORES:-14}
+partition_lanes=${PARTITION_LANES-"hos_bank hos_bank_b0;hos_xbar"}
+top_lanes=${TOP_LANES-"hos_top hos_top_b0"}
+checks=${CHECKS-"scan-sim-all xsim latency-pins flat-timing check-floorplan check-targets"}
 summary=$build/signoff/summary.txt
 mkdir -p $build/signoff/logs
 
 # One level's whole run; its verdict goes to a file of its own
 run_level() {
-  local level=$1
+  local level=$1 jobs=$2
   local log=$build/signoff/logs/$level.log
   echo "sign-off: $level, log in $log"
-  signoff run signoff/$level.toml -j $cores --record --out $build/signoff/$level > $log 2>&1
+  signoff run signoff/$level.toml -j $jobs --record --out $build/signoff/$level > $log 2>&1
   local status=$?
   # SIGNOFF OPEN exits 0 with every failure on the pending list; only PASS is signed off
   if ! tail -n 1 $log | grep -q '^SIGNOFF PASS'; then
@@ -30,19 +34,28 @@ run_level() {
 }
 
 levels=()
-pids=()
-IFS=';' read -ra lane_list <<< "$lanes"
-for lane in "${lane_list[@]}"; do
-  for level in $lane; do
-    levels+=($level)
-    rm -f $build/signoff/logs/$level.status
+# One phase: its lanes side by side, each lane's levels in turn
+run_phase() {
+  local lanes=$1 jobs=$2 lane level pid
+  local pids=()
+  local lane_list=()
+  IFS=';' read -ra lane_list <<< "$lanes"
+  for lane in "${lane_list[@]}"; do
+    for level in $lane; do
+      levels+=($level)
+      rm -f $build/signoff/logs/$level.status
+    done
   done
-  ( for level in $lane; do run_level $level; done ) &
-  pids+=($!)
-done
-for pid in "${pids[@]}"; do
-  wait $pid
-done
+  for lane in "${lane_list[@]}"; do
+    ( for level in $lane; do run_level $level $jobs; done ) &
+    pids+=($!)
+  done
+  for pid in "${pids[@]}"; do
+    wait $pid
+  done
+}
+run_phase "$partition_lanes" $cores
+run_phase "$top_lanes" $top_cores
 
 results=()
 failed=0
