@@ -14,12 +14,12 @@ specification*. This note gives what an integrator needs on top of those.
 
 The design is not signed off. Every level routes without a router
 violation. In whole sign-off runs the bank, the crossbar and revision B0's
-bank pass, and the top passes every check but its die-area goal: the die is
-larger than the outline at RTL freeze. The partitions' clocks lie up to
-45.9 ps from the top's at SS and 22.9 ps at FF, against 20 ps. `Open items`_
-lists each with its figure.
-The figures below come from the partitions of the second pass and the top
-of the third, and the SRAM has a typical timing view only, so every timing
+bank pass, and both revisions' tops pass every check but their die-area
+goal: the die is larger than the outline at RTL freeze. `Open items`_ lists
+each open item with its figure.
+The figures below come from the layouts built from an empty build folder
+with the scripts of commit ``6b56986`` (record *Sign-off from an empty build
+folder*), and the SRAM has a typical timing view only, so every timing
 figure that passes through it is an estimate.
 
 Views
@@ -65,7 +65,10 @@ take the early one off the setup budget and the late one off the hold budget.
 Input paths then time as they do under the project's constraints. Output
 paths time tighter by the reconvergence credit that the reference register
 shared with the launching register, which an outside register does not share.
-At the top that is 32 to 43 ps at SS (see `Port budgets`_).
+At the top the worst output slack at SS is 34.0 ps less for setup and
+37.6 ps less for hold under the hand-off SDC than under the project's
+(``make check-handoff-timing`` on the layouts built from an empty build
+folder; see `Port budgets`_).
 
 For example, the bank's ``stale_update`` output has 636 ps outside for setup
 and 0 ps for hold. At SS the reference register's clock arrives at 330.866 ps
@@ -161,8 +164,8 @@ together, and the ring node's tree is delayed to the same mean.
 ==========  ======  ======================  ======================
 Clock       Corner  Mean insertion (ps)     Skew (ps)
 ==========  ======  ======================  ======================
-clk         SS      793.6                   26.2
-clk         FF      417.2                   18.2
+clk         SS      818.4                   27.0
+clk         FF      452.7                   21.3
 ==========  ======  ======================  ======================
 
 An integrator uses these to place the clock edge at the pin. The port
@@ -170,7 +173,7 @@ budgets below count from the mean arrival at the top's registers, not from
 the pin, so a neighbour's register that is clocked at the same time as the
 top's registers sees the budget as written. For example, at SS a gather
 output leaves the top at most 909 - 320 = 589 ps after the mean arrival of
-clk at the top's registers, which is 793.6 + 589 = 1,383 ps after the edge
+clk at the top's registers, which is 818.4 + 589 = 1,407 ps after the edge
 at the ``clk`` pin. The clk figures cover the 5,188 registers of the front
 ends; the ring node's 227 registers are delayed to the same mean.
 
@@ -234,8 +237,8 @@ resets have no budget outside. Each must reach its synchronizer within
 
 The hand-off SDC is written from the project's constraints at each corner
 (``make handoff``), and ``make check-handoff-timing`` compares the port
-slacks under both. On the third pass's layout it passes for A0 and B0: no
-port has more slack under the hand-off SDC than under the project's. The
+slacks under both. On the layouts built from an empty build folder it passes
+for A0 and B0: no port has more slack under the hand-off SDC than under the project's. The
 top's own port paths pass setup and hold in sign-off.
 
 Test mode and scan
@@ -299,16 +302,16 @@ hos_top    ``hos_top/``          ``b0/hos_top/``           GDS and Liberty hold 
 
 Folders are under ``build/handoff/``. ``make handoff REVISION=B0`` writes
 the B0 views from the ECO's final bank in ``build/eco/b0/layout`` (``make
-eco-b0``), after the A0 views. On the third pass's layouts both revisions'
-views were written, and ``make check-handoff`` and ``make
-check-handoff-timing`` passed for each.
+eco-b0``), after the A0 views. On the layouts built from an empty build
+folder both revisions' views were written, and ``make check-handoff`` and
+``make check-handoff-timing`` passed for each.
 
 Open items
 ----------
 
 Each item stands in ``signoff/pending`` or in the README with its figure,
-from the whole sign-off runs of the third pass (record *Sign-off runs of the
-third pass*) and the project's own target checks.
+from the whole sign-off runs of the record *Sign-off from an empty build
+folder* and the project's own target checks.
 
 .. list-table::
    :header-rows: 1
@@ -321,11 +324,9 @@ third pass*) and the project's own target checks.
      - 571.968 x 273.78 um, 156,593 um2, against the goal of 145,116 um2 from
        the outline at RTL freeze; the crossbar's cut needs an 85 um core
      - sign-off goals check
-   * - Clock match
-     - partitions against the top's mean on extracted wires, against 20 ps:
-       bank 0 45.9 ps early at SS; banks 1 and 2 20.7 ps and the crossbar
-       22.9 ps late at FF; the others within 20 ps
-     - ``make check-clock``
    * - Hold cells
-     - about 1,770 in each bank against the budget of about 1,500
-     - record *Partition hold: input budgets and scan chains by clock gate*
+     - 1,588 in the bank (1,184 at the clock tree, 345 at global route, 59
+       on extracted wires) against about 1,500; the crossbar's 2,096 are
+       within its 2,500
+     - the flow's repair counts in the record *Sign-off from an empty build
+       folder*

@@ -156,9 +156,13 @@ On the second pass's A0 bank the whole run of *hos_bank_b0* (74 minutes,
 ``-j 4``) gives SIGNOFF PASS: 29 checks pass, frozen and goals among them,
 with setup +2.0 ps, hold +9.0 ps and a drop of 0.339% (record *Sign-off
 runs of the third pass*). The whole run of *hos_top_b0*, on the third
-pass's top with the B0 bank's views and GDS, had passed 22 checks and
-failed none when this was written; its DRC and the shift mode's half of its
-timing audit had not finished.
+pass's top with the B0 bank's views and GDS, passed 28 checks and failed
+goals on die area only (record *Sign-off runs of the third pass*). On the
+layouts built from an empty build folder (record *Sign-off from an empty
+build folder*) the B0 bank gives SIGNOFF PASS again with the same 73 ECO
+cells, setup +2.0 ps and hold +9.0 ps, and the B0 top gives SIGNOFF OPEN:
+28 checks pass, and die area, which B0 keeps from A0's frozen outline,
+stands in ``signoff/pending``.
 
 On the first base the router left five markers between nets ``_010602_`` and
 ``_013063_`` at (98.96, 83.00) um on M4 and V4, and sign-off's ``routing``

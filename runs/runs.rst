@@ -384,3 +384,12 @@ typical timing view only, so every figure is an estimate.
      - 0
      - 0 router
      - 5,352
+   * - *Sign-off from an empty build folder*
+     - top
+     - whole sign-off runs of both revisions
+     - +3.6 (flat +17.1)
+     - 0
+     - +6.5 FF (flat +3.4 FF, +0.3 FF in the shift mode)
+     - 0
+     - 0 router, DRC and LVS pass
+     - 5,139

@@ -36,36 +36,36 @@ hos_top,bench_commit_records_per_cycle,2
 hos_top,bench_cycles,2048
 hos_top,bench_gather_latency_cycles,9
 hos_top,bench_gather_records_per_cycle,8
-hos_top,cell_area_um2,4902.28
+hos_top,cell_area_um2,5139.29
 hos_top,core_area_um2,152958
 hos_top,die_area_um2,156593
 hos_top,excepted_endpoints,1038
 hos_top,exceptions,16
-hos_top,hold_slack_ns,0.00445
+hos_top,hold_slack_ns,0.00646
 hos_top,max_delays_ns,0.909
 hos_top,period_ns,0.909
-hos_top,power_mw,286.076
-hos_top,setup_slack_ns,0.005475
+hos_top,power_mw,286.771
+hos_top,setup_slack_ns,0.003595
 hos_top,synth_cells,14497
 hos_top,timed_endpoints,33280
-hos_top,wire_length_um,953878
+hos_top,wire_length_um,949109
 hos_top_b0,bench_commit_records_per_cycle,2
 hos_top_b0,bench_cycles,2048
 hos_top_b0,bench_gather_latency_cycles,9
 hos_top_b0,bench_gather_records_per_cycle,8
-hos_top_b0,cell_area_um2,4902.28
+hos_top_b0,cell_area_um2,5139.29
 hos_top_b0,core_area_um2,152958
 hos_top_b0,die_area_um2,156593
 hos_top_b0,excepted_endpoints,1038
 hos_top_b0,exceptions,16
-hos_top_b0,hold_slack_ns,0.00445
+hos_top_b0,hold_slack_ns,0.00646
 hos_top_b0,max_delays_ns,0.909
 hos_top_b0,period_ns,0.909
-hos_top_b0,power_mw,286.169
-hos_top_b0,setup_slack_ns,0.005475
+hos_top_b0,power_mw,286.865
+hos_top_b0,setup_slack_ns,0.003595
 hos_top_b0,synth_cells,14497
 hos_top_b0,timed_endpoints,33280
-hos_top_b0,wire_length_um,953878
+hos_top_b0,wire_length_um,949109
 hos_xbar,bench_commit_records_per_cycle,2
 hos_xbar,bench_cycles,2048
 hos_xbar,bench_gather_latency_cycles,9
