@@ -134,4 +134,55 @@ proc hang_macro_clocks {detached root_name lead {buffer_master BUFx4f_ASAP7_75t_
     puts [format "clock: %s/%s on %s, driver at %.1f ps, %.1f um away" $inst_name $pin_name [$net getName] $arrival $distance]
   }
   estimate_parasitics -placement
+
+  # The buffer and its wires take more than buffer_delay: at SS the buffer
+  # alone took 63 ps into the SRAM's clock pin, so the SRAMs led the
+  # registers' mean by about 15 ps instead of lead, and at FF they came after
+  # the write data's registers (hold cells on most write-data bits). Each SRAM
+  # is therefore hung again, on the net whose driver is clocked its measured
+  # buffer-and-wire delay ahead of the pin's target.
+  set pin_target [expr {$mean - $lead}]
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    foreach item $detached {
+      lassign $item inst_name pin_name
+      set iterm [[$block findInst $inst_name] findITerm $pin_name]
+      set buffer_input [[[$iterm getNet] getFirstOutput] getInst]
+      set input [$buffer_input findITerm A]
+      set net [$input getNet]
+      set driver [$net getFirstOutput]
+      set driven [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+      set reached [get_property [get_pins $inst_name/$pin_name] arrival_max_rise]
+      set offset [expr {$reached - $driven}]
+      set target [expr {$pin_target - $offset}]
+      lassign [iterm_location $iterm] x y
+      set best ""
+      set best_cost 1e30
+      foreach candidate $candidates {
+        lassign $candidate candidate_net place arrival
+        lassign $place net_x net_y
+        set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($unit)}]
+        set cost [expr {abs($arrival - $target) + $distance}]
+        if {$cost < $best_cost} {
+          set best_cost $cost
+          set best [list $candidate_net $arrival $distance]
+        }
+      }
+      lassign $best best_net arrival distance
+      puts [format "clock: pass %d, %s/%s at %.1f ps against %.1f, buffer and wires %.1f ps" \
+        $pass $inst_name $pin_name $reached $pin_target $offset]
+      if {[$best_net getName] ne [$net getName]} {
+        $input disconnect
+        $input connect $best_net
+        puts [format "clock: %s/%s moved to %s, driver at %.1f ps, %.1f um away" \
+          $inst_name $pin_name [$best_net getName] $arrival $distance]
+      }
+    }
+    estimate_parasitics -placement
+  }
+  foreach item $detached {
+    lassign $item inst_name pin_name
+    set reached [get_property [get_pins $inst_name/$pin_name] arrival_max_rise]
+    puts [format "clock: %s/%s at %.1f ps, %.1f ps ahead of the registers' mean" \
+      $inst_name $pin_name $reached [expr {$mean - $reached}]]
+  }
 }
