@@ -32,7 +32,7 @@ help:
 	@echo "make scan-sim-all    a shift through every scan chain of every level"
 	@echo "make latency-pins    gather latency at the top's pins on the layout netlists"
 	@echo "make flat-timing     the top and its partitions timed as one design"
-	@echo "make check-targets   utilization, SLVT share, channels, clocks and IR-drop split"
+	@echo "make check-targets   utilization, SLVT share, channels, clocks, IR-drop split and hold cells"
 	@echo "make eco-b0          revision B0: patched RTL and bench, the ECO on A0's bank, its checks"
 	@echo "make handoff         hand-off views of every level (REVISION=B0 for the ECO)"
 	@echo "make check-handoff   the hand-off folder is complete and its SDC stands alone"

@@ -23,12 +23,12 @@ TARGET_VIEWS_hos_xbar ?= $(BUILD)/hos_xbar
 
 .PHONY: check-targets check-targets-bad-case check-utilization check-utilization-bad-case check-slvt \
   check-slvt-bad-case check-channels check-channels-bad-case check-clock check-clock-bad-case \
-  check-ir-split check-ir-split-bad-case
+  check-ir-split check-ir-split-bad-case check-hold-cells check-hold-cells-bad-case
 
-check-targets: check-utilization check-slvt check-channels check-clock check-ir-split
+check-targets: check-utilization check-slvt check-channels check-clock check-ir-split check-hold-cells
 
 check-targets-bad-case: check-utilization-bad-case check-slvt-bad-case check-channels-bad-case \
-  check-clock-bad-case check-ir-split-bad-case
+  check-clock-bad-case check-ir-split-bad-case check-hold-cells-bad-case
 
 # Utilization of the partitions
 check-utilization:
@@ -41,6 +41,19 @@ check-utilization-bad-case:
 	  > $(TARGETS_OUT)/bad/utilization.log 2>&1
 	@cat $(TARGETS_OUT)/bad/utilization.log
 	@grep -q "FAIL hos_bank utilization: 30.0% against 52.0% +/- 2" $(TARGETS_OUT)/bad/utilization.log
+
+# Hold cells of the partitions, counted in the routed layouts
+check-hold-cells:
+	python3 scripts/count_hold_cells.py --def hos_bank=$(TARGET_DEF_hos_bank) --def hos_xbar=$(TARGET_DEF_hos_xbar)
+
+# The crossbar's final DEF with every buffer that setup repair inserted named as a hold cell
+check-hold-cells-bad-case:
+	@mkdir -p $(TARGETS_OUT)/bad
+	@sed '/^COMPONENTS/,/^END COMPONENTS/ s/^\( *- *\)rebuffer/\1hold/' $(TARGET_DEF_hos_xbar) > $(TARGETS_OUT)/bad/hold.def
+	@! python3 scripts/count_hold_cells.py --def hos_xbar=$(TARGETS_OUT)/bad/hold.def > $(TARGETS_OUT)/bad/hold.log 2>&1
+	@rm -f $(TARGETS_OUT)/bad/hold.def
+	@cat $(TARGETS_OUT)/bad/hold.log
+	@grep -qE "FAIL hos_xbar hold cells: [0-9]+ against at most 2500" $(TARGETS_OUT)/bad/hold.log
 
 # SLVT share at every level
 check-slvt:
