@@ -318,9 +318,11 @@ trees. The figures come from the kit's FF Liberty:
   register drives the partition pin without one.
 * Least top wire: $least_top_wire ps. A top register can stand next to the pin, and the banks' channel
   pins face the crossbar's inputs across one channel (12 um at most), which is about 1 ps.
-* Clock mismatch: $clock_mismatch ps, the top's target for the partitions' registers against its own
-  mean at SS and FF. What the shared clock trunk really leaves is not measured yet, so this is
-  the target and not a result. On estimated top wires the partitions were up to 31 ps off.
+* Clock mismatch: $clock_mismatch ps, the limit to which make check-clock holds each partition's
+  register mean against the top's mean at SS and FF on the extracted top. The figure counted
+  here is that limit, not a measurement: the mismatch that the shared trunk leaves on the final
+  layouts, with the spread of the top's own registers about their mean, is given in the run
+  records and must stay within it.
 
 From the crossbar or a bank: $hold_derate x ([format %.1f $flop_delay] + [format %.1f $buffer_delay]) + $least_top_wire - $clock_mismatch = $from_partition ps.
 From a top register: $hold_derate x [format %.1f $flop_delay] + $least_top_wire - $clock_mismatch = $from_top ps.
