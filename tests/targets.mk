@@ -23,7 +23,7 @@ TARGET_VIEWS_hos_xbar ?= $(BUILD)/hos_xbar
 
 .PHONY: check-targets check-targets-bad-case check-utilization check-utilization-bad-case check-slvt \
   check-slvt-bad-case check-channels check-channels-bad-case check-clock check-clock-bad-case \
-  check-ir-split check-ir-split-bad-case check-hold-cells check-hold-cells-bad-case
+  check-ir-split check-ir-split-bad-case check-hold-cells check-hold-cells-bad-case hold-cell-loads
 
 check-targets: check-utilization check-slvt check-channels check-clock check-ir-split check-hold-cells
 
@@ -45,6 +45,17 @@ check-utilization-bad-case:
 # Hold cells of the partitions, counted in the routed layouts
 check-hold-cells:
 	python3 scripts/count_hold_cells.py --def hos_bank=$(TARGET_DEF_hos_bank) --def hos_xbar=$(TARGET_DEF_hos_xbar)
+
+# Where the hold cells stand, by the kind of their first load (a table, not a check)
+hold-cell-loads:
+	@mkdir -p $(TARGETS_OUT)/logs
+	@for level in hos_bank hos_xbar; do \
+	  case $$level in hos_bank) odb=$(TARGET_ODB_hos_bank);; hos_xbar) odb=$(TARGET_ODB_hos_xbar);; esac; \
+	  HOLD_LOADS_ODB=$$odb HOLD_LOADS_OUT=$(TARGETS_OUT)/hold_loads_$$level.txt \
+	    $(call pnr_run,scripts/hold_cell_loads.tcl,$(TARGETS_OUT)/logs/hold_loads_$$level.log) \
+	    || { tail -n 20 $(TARGETS_OUT)/logs/hold_loads_$$level.log; exit 1; }; \
+	  cat $(TARGETS_OUT)/hold_loads_$$level.txt; \
+	done
 
 # The crossbar's final DEF with every buffer that setup repair inserted named as a hold cell
 check-hold-cells-bad-case:
