@@ -22,7 +22,7 @@ TOP_ENV = PARTITION=hos_top RESULTS_DIR=$(abspath $(TOP_BUILD)) NETLIST=$(abspat
 # One stage: script, stage name. A stage that fails after saving loses its
 # database, so that make runs it again, and keeps its DEF and reports to look at.
 top_stage = mkdir -p $(TOP_BUILD)/logs && \
-  $(TOP_ENV) $(call pnr_run,$(1),$(TOP_BUILD)/logs/$(2).log) \
+  $(TOP_ENV) $(3) $(call pnr_run,$(1),$(TOP_BUILD)/logs/$(2).log) \
   || { rm -f $(TOP_BUILD)/$(2).odb; tail -n 30 $(TOP_BUILD)/logs/$(2).log; exit 1; }
 
 .PHONY: pin-order check-pin-order place-hos_top route-trial-hos_top picture check-floorplan check-floorplan-ci check-floorplan-bad-case
@@ -66,8 +66,12 @@ $(TOP_BUILD)/5_2_eco.odb: $(TOP_BUILD)/5_2_route.odb $(call stamp,hos_top.eco,fl
 	$(call top_stage,flow/stages/eco.tcl,5_2_eco)
 
 # Slew and input hold mended on the routed database, a stage of the top's own
-$(TOP_BUILD)/5_2_mend.odb: $(TOP_BUILD)/5_2_eco.odb $(call stamp,hos_top.mend,$(TOP_FLOW)/mend.tcl $(TOP_FLOW)/corridor.tcl $(TOP_LIB_SCRIPTS))
-	$(call top_stage,$(TOP_FLOW)/mend.tcl,5_2_mend)
+# The mending matches the partitions' clocks to the top's on extracted wires,
+# with each partition's register mean from its clock report (tests/targets.mk)
+TOP_CLOCK_REPORTS := $(foreach level,hos_bank hos_xbar,$(foreach corner,ss ff,build/targets/clock_$(level)_$(corner).txt))
+$(TOP_BUILD)/5_2_mend.odb: $(TOP_BUILD)/5_2_eco.odb $(call stamp,hos_top.mend,$(TOP_FLOW)/mend.tcl $(TOP_FLOW)/corridor.tcl $(TOP_LIB_SCRIPTS)) \
+    $(TOP_CLOCK_REPORTS)
+	$(call top_stage,$(TOP_FLOW)/mend.tcl,5_2_mend,CLOCK_REPORTS='$(abspath $(TOP_CLOCK_REPORTS))')
 
 $(TOP_BUILD)/5_3_fill.odb: $(TOP_BUILD)/5_2_mend.odb $(call stamp,hos_top.fill,flow/stages/fill.tcl $(TOP_LIB_SCRIPTS))
 	$(call top_stage,flow/stages/fill.tcl,5_3_fill)

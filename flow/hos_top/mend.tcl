@@ -232,9 +232,13 @@ proc mend_slew {share} {
       lassign [lindex [lsort -real -index 0 $edges] 0] - x y
       set groups [list [list $x $y $loads]]
     } elseif {[llength $loads] == 1} {
+      # Halfway along, except behind a delay cell: an input port's buffer
+      # grown into one for hold drove half of a ring input's wire from the
+      # halfway buffer at 410 ps of slew, so its buffer stands beside it
       lassign [iterm_centre $driver] x0 y0
       lassign [iterm_centre [lindex $loads 0]] x1 y1
-      set groups [list [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $loads]]
+      set along [expr {[string match HB* [[[$driver getInst] getMaster] getName]] ? 0.1 : 0.5}]
+      set groups [list [list [expr {$x0 + ($x1 - $x0) * $along}] [expr {$y0 + ($y1 - $y0) * $along}] $loads]]
     } else {
       set sinks [lmap iterm $loads {concat [list $iterm] [iterm_centre $iterm]}]
       set groups {}
@@ -318,6 +322,7 @@ proc mend_hold {margin setup_margin} {
   set cells 0
   set short 0
   set skipped 0
+  set small 0
   foreach corner {ff ss} {
     set ends [find_timing_paths -scenes $corner -path_delay min -group_path_count 1000000 \
       -endpoint_path_count 1 -slack_max $margin]
@@ -327,10 +332,14 @@ proc mend_hold {margin setup_margin} {
         continue
       }
       set name [get_full_name $pin]
-      if {[get_property $pin is_port] || [get_property $pin slack_max] < $setup_margin + 30} {
+      # An end without setup for a delay cell (about 30 ps at SS) takes a
+      # small buffer (about 15 ps at SS, 8 at FF) where that fits
+      set setup [get_property $pin slack_max]
+      if {[get_property $pin is_port] || $setup < $setup_margin + 15} {
         incr skipped
         continue
       }
+      set master [expr {$setup < $setup_margin + 30 ? "BUFx2_ASAP7_75t_R" : "HB1xp67_ASAP7_75t_R"}]
       set iterm [sta::sta_to_db_pin $pin]
       if {[[[$iterm getInst] getMaster] isBlock]} {
         incr skipped
@@ -342,20 +351,150 @@ proc mend_hold {margin setup_margin} {
       set net [$iterm getNet]
       set held [$net isDoNotTouch]
       $net setDoNotTouch 0
-      set cell [insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $pin \
+      set cell [insert_buffer -buffer_cell $master -load_pins $pin \
         -location [list [microns $x] [microns $y]] -buffer_name hold_mend -net_name hold_mend]
       if {$held} {
         $net setDoNotTouch 1
         [[[ord::get_db_block] findInst [get_full_name $cell]] findITerm Y] getNet] setDoNotTouch 1
       }
       incr cells
-      if {[grow_delay_cell [get_full_name $cell] $margin $setup_margin]} {
+      if {$master ne "HB1xp67_ASAP7_75t_R"} {
+        incr small
+        if {[get_property [get_pins [get_full_name $cell]/Y] slack_min] < $margin} {
+          incr short
+        }
+      } elseif {[grow_delay_cell [get_full_name $cell] $margin $setup_margin]} {
         incr short
       }
     }
   }
-  puts "hold: $cells delay cells before register inputs; $short still short of the margin, $skipped ends left alone"
+  puts "hold: $cells delay cells before register inputs ($small of them small buffers); $short still short of the margin, $skipped ends left alone"
   return $cells
+}
+
+# Clock match on the extracted wires. The clock tree stage trims each
+# partition's feed on placement estimates, against the latest register of its
+# view; on the extracted top that left the partitions' register means 3 ps
+# early to 21 ps late against the top's mean at SS. Here each partition's
+# mean (its pin's arrival and its own registers' mean at the same corner) is
+# held to the top's at SS and FF, by the sizes of the delay buffers on its
+# own feed, the one change that the routed tree allows without new wires.
+# Each partition is held within mend_clock_tolerance ps at both corners where
+# the sizes reach, well inside the 20 ps that the specification allows.
+set mend_clock_tolerance 10.0
+set trim_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
+set partitions [concat [instances_of hos_bank] [instances_of hos_xbar]]
+set to_ps [expr {[sta::unit_scale time] / 1e-12}]
+proc rising_arrival {pin scene} {
+  global to_ps
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+  if {![regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    error "clock: no rising arrival of clk at [get_full_name $pin] at $scene"
+  }
+  return [expr {($early + $late) / 2 * $to_ps}]
+}
+
+# The partitions' register means at each corner, from their own extracted
+# layouts (the clock reports that make check-clock reads)
+set partition_means [dict create]
+foreach path [split [setting CLOCK_REPORTS ""]] {
+  if {$path eq ""} {
+    continue
+  }
+  set text [read [set file [open $path]]][close $file]
+  if {![regexp -line {^level (\S+)$} $text -> level] || ![regexp -line {^corner (\S+)$} $text -> corner]
+      || ![regexp -line {^registers_mean_ps ([0-9.]+)$} $text -> mean]} {
+    error "clock: no level, corner or register mean in $path"
+  }
+  dict set partition_means $level $corner $mean
+}
+proc view_mean {inst corner} {
+  global partition_means
+  set level [[$inst getMaster] getName]
+  if {![dict exists $partition_means $level $corner]} {
+    error "clock: no clock report of $level at $corner (CLOCK_REPORTS)"
+  }
+  return [dict get $partition_means $level $corner]
+}
+
+# The delay buffers that feed only this partition's clock pin, nearest first
+proc feed_buffers {inst} {
+  set chain {}
+  set net [[$inst findITerm clk] getNet]
+  while {$net ne "NULL" && [llength [$net getITerms]] == 2} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clock_delay* [[$driver getInst] getName]]} {
+      break
+    }
+    lappend chain [$driver getInst]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $chain
+}
+
+proc clock_mismatch {inst top_mean} {
+  set worst 0.0
+  set figures {}
+  foreach corner {ss ff} {
+    set pin [get_pins [$inst getName]/clk]
+    set mismatch [expr {[rising_arrival $pin $corner] + [view_mean $inst $corner] - [dict get $top_mean $corner]}]
+    lappend figures $corner [format %+.1f $mismatch]
+    set worst [expr {max($worst, abs($mismatch))}]
+  }
+  return [list $worst $figures]
+}
+
+proc mend_clock {tolerance} {
+  global partitions trim_cells block_masters
+  set top_mean [dict create]
+  foreach corner {ss ff} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+      if {[get_property [get_property $pin instance] ref_name] in $block_masters} {
+        continue
+      }
+      set total [expr {$total + [rising_arrival $pin $corner]}]
+      incr count
+    }
+    dict set top_mean $corner [expr {$total / $count}]
+  }
+  puts [format "clock: top registers %.1f ps at SS, %.1f ps at FF" [dict get $top_mean ss] [dict get $top_mean ff]]
+  set resized 0
+  foreach inst $partitions {
+    lassign [clock_mismatch $inst $top_mean] worst figures
+    set chain [feed_buffers $inst]
+    puts "clock: [$inst getName] $figures ps against the top's mean, [llength $chain] delay buffers on its feed"
+    for {set round 0} {$worst > $tolerance && $round < 8} {incr round} {
+      set best ""
+      set best_worst $worst
+      foreach buffer $chain {
+        set master [[$buffer getMaster] getName]
+        foreach candidate $trim_cells {
+          if {$candidate eq $master} {
+            continue
+          }
+          replace_cell [get_cells [$buffer getName]] $candidate
+          lassign [clock_mismatch $inst $top_mean] trial
+          if {$trial < $best_worst - 0.2} {
+            set best [list $buffer $candidate]
+            set best_worst $trial
+          }
+          replace_cell [get_cells [$buffer getName]] $master
+        }
+      }
+      if {$best eq ""} {
+        break
+      }
+      lassign $best buffer candidate
+      replace_cell [get_cells [$buffer getName]] $candidate
+      incr resized
+      lassign [clock_mismatch $inst $top_mean] worst figures
+      puts "clock: [$buffer getName] to $candidate, [$inst getName] $figures ps"
+    }
+  }
+  puts "clock: $resized delay buffers resized"
+  return $resized
 }
 
 # Masters and places before the mending
@@ -367,6 +506,7 @@ foreach inst [$block getInsts] {
 # Port buffers first, which the input delays may grow; then hold, since its
 # delay cells can drive long wires themselves
 global_route -start_incremental
+set clock_buffers [mend_clock $mend_clock_tolerance]
 set port_buffers [mend_port_buffers]
 set delay_cells [get_lib_cells -quiet {*/HB?xp67_ASAP7_75t_R}]
 unset_dont_use $delay_cells
@@ -416,7 +556,7 @@ foreach inst [$block getInsts] {
   incr changed
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
       dict set touched [$net getName] $net
     }
   }
@@ -453,6 +593,7 @@ slew_violators $mend_slew_share $results/reports/5_2_mend_slew.rpt
 block_slews
 report_check_types -max_slew -violators -scenes ss > $results/reports/5_2_mend_slew_limit.rpt
 set file [open $results/reports/5_2_mend_summary.txt a]
+puts $file "clock_buffers_resized $clock_buffers"
 puts $file "port_buffers [llength $port_buffers]"
 puts $file "slew_buffers [llength $slew_buffers]"
 puts $file "hold_cells $hold_cells"
