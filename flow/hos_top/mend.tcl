@@ -231,14 +231,17 @@ proc mend_slew {share} {
         [list [expr {[$box yMax] - $y1}] $x1 [expr {$y1 + $step}]]]
       lassign [lindex [lsort -real -index 0 $edges] 0] - x y
       set groups [list [list $x $y $loads]]
+    } elseif {[string match HB* [[[$driver getInst] getMaster] getName]]} {
+      # A delay cell (an input port's buffer grown for hold) drives little
+      # wire: one buffer beside it takes every load. Put at the loads'
+      # centre, one left a ring input's delay cell driving 89 um at 410 ps.
+      lassign [iterm_centre $driver] x0 y0
+      lassign [group_centre $loads] x1 y1
+      set groups [list [list [expr {$x0 + ($x1 - $x0) * 0.1}] [expr {$y0 + ($y1 - $y0) * 0.1}] $loads]]
     } elseif {[llength $loads] == 1} {
-      # Halfway along, except behind a delay cell: an input port's buffer
-      # grown into one for hold drove half of a ring input's wire from the
-      # halfway buffer at 410 ps of slew, so its buffer stands beside it
       lassign [iterm_centre $driver] x0 y0
       lassign [iterm_centre [lindex $loads 0]] x1 y1
-      set along [expr {[string match HB* [[[$driver getInst] getMaster] getName]] ? 0.1 : 0.5}]
-      set groups [list [list [expr {$x0 + ($x1 - $x0) * $along}] [expr {$y0 + ($y1 - $y0) * $along}] $loads]]
+      set groups [list [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $loads]]
     } else {
       set sinks [lmap iterm $loads {concat [list $iterm] [iterm_centre $iterm]}]
       set groups {}
