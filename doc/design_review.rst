@@ -92,8 +92,15 @@ are named by their plusargs (``test=NAME``); run records are in ``runs/``.
        mostly on the input ports, against the budget of about 1,000. On
        the routed bank (record *Partitions closed on extracted wires*) the
        SRAM pins keep +30.9 ps at FF, and hold repair took 3,751 cells at
-       the tree and 1,156 on the extracted wires. Open: the input ports
-       carry no minimum delay outside, which is most of the cells.
+       the tree and 1,156 on the extracted wires. The input ports then
+       took least delays outside (record *Partition hold: input budgets
+       and scan chains by clock gate*). Counted in the routed layout
+       (``make check-hold-cells``), the bank still held 1,881 hold cells,
+       1,223 of them before the SRAMs' write data: the SRAMs' clock
+       buffers took 73 to 87 ps, so the SRAMs came after the registers'
+       mean instead of 40 ps before it. With each SRAM hung again on its
+       measured delay the bank holds 627 hold cells, 21 of them at the
+       SRAMs (record *Bank hold cells: the SRAM clocks on their lead*).
    * - 8
      - The first die geometry leaves a 16 um gap between the south strip
        and the bank row, over the 12 um limit.
