@@ -240,7 +240,12 @@ and the top's own tree takes the delay that the partitions' trees (about
 the partitions' feeds and trees carry more wire than the top's own tree and
 slow less from FF to SS, and regular-threshold delay there left the
 partitions up to 23 ps late at FF once they were matched at SS (record "Top
-clocks at both corners"). The ring tree is delayed to the core's mean in the
+clocks at both corners"). Those trims work on placement estimates; on the
+routed top the mending stage measures each partition's registers (its pin's
+arrival and its own registers' mean) against the top's mean at SS and FF on
+the extracted wires, and resizes the delay buffers of a partition's feed
+that lies more than 10 ps off (record "Top mending: clock match on extracted
+wires, a thin shift-mode hold, a slew"). The ring tree is delayed to the core's mean in the
 same cells, so that both carry scan_clk alike in the shift mode. The 5%
 derates cost each kind of crossing this much of its slack at SS (record "Top
 clocks"; not measured again since the root delay changed threshold):
@@ -446,7 +451,12 @@ clock tree and repair. Utilization is the standard-cell area (taps included,
 fill and decap not) over the core area less the macros. The SRAMs need 50 ps
 of hold on 264 inputs each at every corner, so their clock pins are to be
 clocked ahead of the bank's registers by a planned skew, with delay cells for
-the remainder (budget about 1,000 per bank).
+the remainder. The statement of work allows about 1,500 hold cells per bank
+and 2,500 in the crossbar, counted in the routed layout (``make
+check-hold-cells``). The tree stage hangs each SRAM's clock pin, behind a
+buffer, on the tree net that brings it 40 ps ahead of the registers' mean at
+SS, measuring the buffer's and wires' delay and hanging it again (record
+"Bank hold cells: the SRAM clocks on their lead").
 
 The SRAM's timing view is typical only. Every figure that depends on it is an
 estimate.

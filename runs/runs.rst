@@ -393,3 +393,21 @@ typical timing view only, so every figure is an estimate.
      - 0
      - 0 router, DRC and LVS pass
      - 5,139
+   * - *Bank hold cells: the SRAM clocks on their lead*
+     - bank
+     - routed, extracted, GDS; whole sign-off run
+     - +0.7 (sign-off +3.0)
+     - 0
+     - +25.9 SS, +9.5 FF (sign-off +9.5); 627 hold cells
+     - 0
+     - 0 router, DRC and LVS pass
+     - 7,909.8
+   * - *Top mending: clock match on extracted wires, a thin shift-mode hold, a slew*
+     - top
+     - routed, mended, extracted, GDS
+     - +3.9 (sign-off +1.3, flat +7.0)
+     - 0
+     - +12.0 SS, +9.8 FF (sign-off +7.1; flat +5.4 FF, +2.6 FF in the shift mode)
+     - 0
+     - 0 router
+     - 5,250.9
