@@ -17,9 +17,9 @@ violation. In whole sign-off runs the bank, the crossbar and revision B0's
 bank pass, and both revisions' tops pass every check but their die-area
 goal: the die is larger than the outline at RTL freeze. `Open items`_ lists
 each open item with its figure.
-The figures below come from the layouts built from an empty build folder
-with the scripts of commit ``6b56986`` (record *Sign-off from an empty build
-folder*), and the SRAM has a typical timing view only, so every timing
+The figures below come from the layouts that one ``make signoff`` built
+from an empty build folder with the scripts of commit ``28f2f9d`` (record
+*Release run*), and the SRAM has a typical timing view only, so every timing
 figure that passes through it is an estimate.
 
 Views
@@ -65,15 +65,15 @@ take the early one off the setup budget and the late one off the hold budget.
 Input paths then time as they do under the project's constraints. Output
 paths time tighter by the reconvergence credit that the reference register
 shared with the launching register, which an outside register does not share.
-At the top the worst output slack at SS is 34.0 ps less for setup and
-37.6 ps less for hold under the hand-off SDC than under the project's
-(``make check-handoff-timing`` on the layouts built from an empty build
-folder; see `Port budgets`_).
+At the top the worst output slack at SS is 38.7 ps less for setup and
+24.1 ps less for hold under the hand-off SDC than under the project's
+(``make check-handoff-timing`` on the layouts of the record *Release run*;
+see `Port budgets`_).
 
 For example, the bank's ``stale_update`` output has 636 ps outside for setup
-and 0 ps for hold. At SS the reference register's clock arrives at 330.866 ps
-early and 383.743 ps late, so ``hos_bank.func.ss.sdc`` gives the port
-``-max 305.134`` (636 - 330.866) and ``-min -383.743``. Each file's header
+and 0 ps for hold. At SS the reference register's clock arrives at 293.391 ps
+early and 342.971 ps late, so ``hos_bank.func.ss.sdc`` gives the port
+``-max 342.609`` (636 - 293.391) and ``-min -342.971``. Each file's header
 lists the arrivals that it used and the insertion delay of every clock.
 
 Outline and pins
@@ -135,9 +135,9 @@ the M7 straps is not part of that budget and comes on top.
 ==========  ===============  =================================  ===============================
 Level       Drop (VDD)       Where                              Run
 ==========  ===============  =================================  ===============================
-hos_bank    0.339%, 2.4 mV   fed at its M5 pins, 4 mW a SRAM    whole sign-off run of the bank
+hos_bank    0.354%, 2.5 mV   fed at its M5 pins, 4 mW a SRAM    whole sign-off run of the bank
 hos_xbar    1.043%, 7.3 mV   fed at its M6 pins                 whole sign-off run of the crossbar
-hos_top     1.225%, 8.6 mV   fed at its M7 straps               whole sign-off run of the top
+hos_top     1.115%, 7.8 mV   fed at its M7 straps               whole sign-off run of the top
 ==========  ===============  =================================  ===============================
 
 Clocks
@@ -164,8 +164,8 @@ together, and the ring node's tree is delayed to the same mean.
 ==========  ======  ======================  ======================
 Clock       Corner  Mean insertion (ps)     Skew (ps)
 ==========  ======  ======================  ======================
-clk         SS      818.4                   27.0
-clk         FF      452.7                   21.3
+clk         SS      821.7                   29.5
+clk         FF      460.0                   21.9
 ==========  ======  ======================  ======================
 
 An integrator uses these to place the clock edge at the pin. The port
@@ -173,12 +173,12 @@ budgets below count from the mean arrival at the top's registers, not from
 the pin, so a neighbour's register that is clocked at the same time as the
 top's registers sees the budget as written. For example, at SS a gather
 output leaves the top at most 909 - 320 = 589 ps after the mean arrival of
-clk at the top's registers, which is 818.4 + 589 = 1,407 ps after the edge
+clk at the top's registers, which is 821.7 + 589 = 1,411 ps after the edge
 at the ``clk`` pin. The clk figures cover the 5,188 registers of the front
 ends; the ring node's 227 registers are delayed to the same mean.
 
 Inside the partitions the insertion delay at SS is 318.2 ps in the bank
-(skew 23.2 ps) and 339.9 ps in the crossbar (skew 45.2 ps), from the same
+(skew 30.3 ps) and 339.9 ps in the crossbar (skew 45.2 ps), from the same
 check. These are part of the top's tree and are not seen at the top's pins.
 
 Resets
@@ -237,7 +237,7 @@ resets have no budget outside. Each must reach its synchronizer within
 
 The hand-off SDC is written from the project's constraints at each corner
 (``make handoff``), and ``make check-handoff-timing`` compares the port
-slacks under both. On the layouts built from an empty build folder it passes
+slacks under both. On the layouts of the record *Release run* it passes
 for A0 and B0: no port has more slack under the hand-off SDC than under the project's. The
 top's own port paths pass setup and hold in sign-off.
 
@@ -302,16 +302,16 @@ hos_top    ``hos_top/``          ``b0/hos_top/``           GDS and Liberty hold 
 
 Folders are under ``build/handoff/``. ``make handoff REVISION=B0`` writes
 the B0 views from the ECO's final bank in ``build/eco/b0/layout`` (``make
-eco-b0``), after the A0 views. On the layouts built from an empty build
-folder both revisions' views were written, and ``make check-handoff`` and
+eco-b0``), after the A0 views. On the layouts of the record *Release run*
+both revisions' views were written, and ``make check-handoff`` and
 ``make check-handoff-timing`` passed for each.
 
 Open items
 ----------
 
 Each item stands in ``signoff/pending`` or in the README with its figure,
-from the whole sign-off runs of the record *Sign-off from an empty build
-folder* and the project's own target checks.
+from the whole sign-off runs of the record *Release run* and the project's
+own target checks.
 
 .. list-table::
    :header-rows: 1
@@ -324,9 +324,13 @@ folder* and the project's own target checks.
      - 571.968 x 273.78 um, 156,593 um2, against the goal of 145,116 um2 from
        the outline at RTL freeze; the crossbar's cut needs an 85 um core
      - sign-off goals check
-   * - Hold cells
-     - 1,588 in the bank (1,184 at the clock tree, 345 at global route, 59
-       on extracted wires) against about 1,500; the crossbar's 2,096 are
-       within its 2,500
-     - the flow's repair counts in the record *Sign-off from an empty build
-       folder*
+   * - Top setup at SS
+     - +1.3 ps at sign-off, on a commit input's path that took a small
+       buffer for hold
+     - whole sign-off run of the top
+   * - Flat timing hold at FF
+     - +5.4 ps in the functional mode and +2.6 ps in the shift mode
+     - ``make flat-timing``
+   * - Crossbar hold cells
+     - 2,475 against at most 2,500 (the bank's 627 against 1,500)
+     - ``make check-hold-cells``

@@ -411,3 +411,12 @@ typical timing view only, so every figure is an estimate.
      - 0
      - 0 router
      - 5,250.9
+   * - *Release run*
+     - top
+     - whole sign-off runs of both revisions, one make signoff
+     - +1.3 (flat +7.0)
+     - 0
+     - +7.1 FF (flat +5.4 FF, +2.6 FF in the shift mode)
+     - 0
+     - 0 router, DRC and LVS pass
+     - 5,038.0
