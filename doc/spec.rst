@@ -451,10 +451,11 @@ clock tree and repair. Utilization is the standard-cell area (taps included,
 fill and decap not) over the core area less the macros. The SRAMs need 50 ps
 of hold on 264 inputs each at every corner, so their clock pins are to be
 clocked ahead of the bank's registers by a planned skew, with delay cells for
-the remainder. The statement of work allows about 1,500 hold cells per bank
+the remainder. This specification budgets about 1,500 hold cells per bank
 and 2,500 in the crossbar, counted in the routed layout (``make
-check-hold-cells``). The tree stage hangs each SRAM's clock pin, behind a
-buffer, on the tree net that brings it 40 ps ahead of the registers' mean at
+check-hold-cells``). These budgets are its own, since the statement of work
+sets no count of hold cells. The tree stage hangs each SRAM's clock pin,
+behind a buffer, on the tree net that brings it 40 ps ahead of the registers' mean at
 SS, measuring the buffer's and wires' delay and hanging it again (record
 "Bank hold cells: the SRAM clocks on their lead").
 

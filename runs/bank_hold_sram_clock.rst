@@ -1,9 +1,9 @@
 Bank hold cells: the SRAM clocks on their lead
 ==============================================
 
-This is the third attempt at the bank's hold-cell budget of about 1,500
-cells. The first (record *Partition hold: input budgets and scan chains by
-clock gate*) took the bank from about 4,900 to about 1,770; the second, a
+This is the third attempt at the specification's hold-cell budget of about
+1,500 cells per bank. The first (record *Partition hold: input budgets and
+scan chains by clock gate*) took the bank from about 4,900 to about 1,770; the second, a
 trial of smaller input budgets, gave 1,442 by the flow's counts and was not
 kept (record *Sign-off from an empty build folder*, section Hold cells).
 
