@@ -98,9 +98,10 @@ are named by their plusargs (``test=NAME``); run records are in ``runs/``.
        (``make check-hold-cells``), the bank still held 1,881 hold cells,
        1,223 of them before the SRAMs' write data: the SRAMs' clock
        buffers took 73 to 87 ps, so the SRAMs came after the registers'
-       mean instead of 40 ps before it. With each SRAM hung again on its
-       measured delay the bank holds 627 hold cells, 21 of them at the
-       SRAMs (record *Bank hold cells: the SRAM clocks on their lead*).
+       mean instead of 40 ps before it. With each SRAM's clock pin tapped
+       again from the tree at its measured lead, the bank holds 627 hold
+       cells, 21 of them at the SRAMs (record *Bank hold cells: the SRAM
+       clock pins tapped at their measured lead*).
    * - 8
      - The first die geometry leaves a 16 um gap between the south strip
        and the bank row, over the 12 um limit.

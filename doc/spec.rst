@@ -240,15 +240,16 @@ and the top's own tree takes the delay that the partitions' trees (about
 the partitions' feeds and trees carry more wire than the top's own tree and
 slow less from FF to SS, and regular-threshold delay there left the
 partitions up to 23 ps late at FF once they were matched at SS (record "Top
-clocks at both corners"). Those trims work on placement estimates; on the
-routed top the mending stage measures each partition's registers (its pin's
+clocks at both corners"). Those trims work on placement estimates. On the
+routed top the post-route ECO measures each partition's registers (its pin's
 arrival and its own registers' mean) against the top's mean at SS and FF on
-the extracted wires, and resizes the delay buffers of a partition's feed
-that lies more than 10 ps off (record "Top mending: clock match on extracted
-wires, a thin shift-mode hold, a slew"). The ring tree is delayed to the core's mean in the
-same cells, so that both carry scan_clk alike in the shift mode. The 5%
-derates cost each kind of crossing this much of its slack at SS (record "Top
-clocks"; not measured again since the root delay changed threshold):
+the extracted wires, and resizes the delay buffers on the feed of any
+partition that lies more than 10 ps off (record "Top post-route ECO: clock
+match on extracted wires, a thin shift-mode hold, a slew"). The ring tree is
+delayed to the core's mean in the same cells, so that both carry scan_clk
+alike in the shift mode. The 5% derates cost each kind of crossing this
+much of its slack at SS (record "Top clocks"; not measured again since the
+root delay changed threshold):
 
 =======================  =================  =====
 Crossing                 First full pass    Now
@@ -414,8 +415,8 @@ taken for each SRAM. The top's supply pins are its M7 straps over their whole
 length, as chip integration feeds them from above. The top's M6 straps cross
 the banks' M5 supply pins every 5.4 um, and two more VDD/VSS pairs, 0.768 um
 apart, cross the middle of those pins, where the drop analysis takes each
-bank's current in (record *Top: the banks' feed points, and a mending stage
-on the routed top*).
+bank's current in (record *Top: the banks' feed points, and a post-route
+ECO stage*).
 
 Die outline
 ~~~~~~~~~~~
@@ -454,10 +455,11 @@ clocked ahead of the bank's registers by a planned skew, with delay cells for
 the remainder. This specification budgets about 1,500 hold cells per bank
 and 2,500 in the crossbar, counted in the routed layout (``make
 check-hold-cells``). These budgets are its own, since the statement of work
-sets no count of hold cells. The tree stage hangs each SRAM's clock pin,
-behind a buffer, on the tree net that brings it 40 ps ahead of the registers' mean at
-SS, measuring the buffer's and wires' delay and hanging it again (record
-"Bank hold cells: the SRAM clocks on their lead").
+sets no count of hold cells. The tree stage connects each SRAM's clock pin,
+behind a buffer, to a tap on the tree net that brings it 40 ps ahead of the
+registers' mean at SS. It then measures the delay of the buffer and its
+wires and moves the tap to a net that is earlier by that delay (record
+"Bank hold cells: the SRAM clock pins tapped at their measured lead").
 
 The SRAM's timing view is typical only. Every figure that depends on it is an
 estimate.

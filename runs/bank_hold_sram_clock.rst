@@ -1,5 +1,5 @@
-Bank hold cells: the SRAM clocks on their lead
-==============================================
+Bank hold cells: the SRAM clock pins tapped at their measured lead
+==================================================================
 
 This is the third attempt at the specification's hold-cell budget of about
 1,500 cells per bank. The first (record *Partition hold: input budgets and
@@ -48,9 +48,9 @@ all                         1,881           627
 
 Two thirds stood before the SRAMs' write-data pins. The SRAM's view gives
 50 ps of hold on them at every corner (it has a typical view only), and the
-tree stage hangs each SRAM's clock on the tree net whose driver is clocked
-``sram_clock_lead`` (40 ps) ahead of the registers' mean at SS, behind a
-buffer counted at 20 ps. The log of that build::
+tree stage taps each SRAM's clock, behind a buffer counted at 20 ps, from
+the tree net whose driver is clocked ``sram_clock_lead`` (40 ps) ahead of
+the registers' mean at SS. The log of that build::
 
   clock: register latency 349.6 ps at the slow corner, SRAM target 289.6 ps
   clock: u_subbank0.u_sram.u_macro/clk on clknet_8_9__f_clk, driver at 305.2 ps, 16.2 um away
@@ -71,10 +71,11 @@ before repair 544 SRAM inputs missed hold at FF (worst -19.0 ps).
 Fix
 ---
 
-``hang_macro_clocks`` (``flow/stages/clock.tcl``, commit ``b27aaed``) now
-measures, after the first hanging, each SRAM's buffer-and-wire delay from
-its tree net to its clock pin, and hangs it again on the net whose driver is
-clocked that much ahead of the pin's target; two passes. The run's log::
+The procedure ``hang_macro_clocks`` (``flow/stages/clock.tcl``, commit
+``b27aaed``) now measures, after the first tap, each SRAM's buffer-and-wire
+delay from its tree net to its clock pin, and moves the tap to the net whose
+driver is clocked that much ahead of the pin's target. It makes two passes.
+The run's log::
 
   clock: pass 1, u_subbank0.u_sram.u_macro/clk at 378.4 ps against 309.6, buffer and wires 72.8 ps
   clock: u_subbank0.u_sram.u_macro/clk moved to clknet_6_8_0_clk, driver at 245.2 ps, 16.6 um away

@@ -33,7 +33,7 @@ Causes
   partition matched at SS lies late at FF. Delay cells in a partition's feed
   move it about twice as far at SS as at FF, so no trim could place bank 0
   or bank 1 within 20 ps at both corners (record *Top: the banks' feed
-  points, and a mending stage on the routed top*). The kit's BUFx4 at 20 ps
+  points, and a post-route ECO stage*). The kit's BUFx4 at 20 ps
   of input slew and 11.52 fF goes from 29.7 to 55.1 ps with regular
   threshold (ratio 0.539), 25.1 to 43.4 ps with low threshold (0.578) and
   22.1 to 36.4 ps with super-low threshold (0.607).
@@ -50,27 +50,27 @@ Attempts
 1. (Fourth on bank 0, first at FF.) The root delay of the top's own tree
    and of the ring tree in super-low threshold BUFx4 cells, the trims as
    before. The tree stage put 18 such buffers of 19.1 ps at the root. On
-   the extracted ECO-stage database the partitions moved 44 to 54 ps earlier
-   at FF (-28.5 to -35.0 ps), past the window, while bank 0 stayed at
-   -48.3 ps and bank 1 went to -33.1 ps at SS. The mending stage then
-   stopped: a hold cell was due on a channel net held from repair
+   the extracted database of ``5_2_eco`` the partitions moved 44 to 54 ps
+   earlier at FF (-28.5 to -35.0 ps), past the window, while bank 0 stayed
+   at -48.3 ps and bank 1 went to -33.1 ps at SS. The post-route ECO then
+   stopped, because a hold cell was due on a channel net held from repair
    (``u_commit.copy_slot[1]``).
 2. (Fifth on bank 0, second at FF.) Low-threshold root delay, which by the
    ratios above should move the FF figures about half as far; a second trim
-   pass after the ring tree and legalization; and the mending stage lets a
+   pass after the ring tree and legalization; and the post-route ECO lets a
    held net take its hold cell and holds the new net again. The tree stage
    put 14 buffers of 24.1 ps at the root; the second pass added one buffer
    each to banks 0 and 1 and the crossbar, and left every partition within
    4 ps of the mean on the estimate. On the routed top the check passed, but
    sign-off's electrical check failed on slew at ten crossbar input pins
-   (``u_xbar/in_data[782]`` 265.7 ps against 192.7 ps at SS). The mending
-   stage had given each pin its buffer one step towards the driver: for a
-   pin on the crossbar's east edge with its driver to the west, that is
-   inside the crossbar, and legalization put the buffer at (154.2, 3.8) um,
-   30 um from its pin at (200.6, 33.5) um.
+   (``u_xbar/in_data[782]`` 265.7 ps against 192.7 ps at SS). The post-route
+   ECO had given each pin its buffer one step towards the driver: for a pin
+   on the crossbar's east edge with its driver to the west, that is inside
+   the crossbar, and legalization put the buffer at (154.2, 3.8) um, 30 um
+   from its pin at (200.6, 33.5) um.
 3. As 2, with the pin's buffer placed one step out from the partition's
-   edge that the pin lies on. Partition pins over 180 ps after mending went
-   from 48 to 0.
+   edge that the pin lies on. Partition pins over 180 ps after the
+   post-route ECO went from 48 to 0.
 
 After
 -----
@@ -88,21 +88,21 @@ FF         +4.4     +1.6     -2.8     -3.2     -0.7
 ``make check-clock`` passes 16 of 16. The top's mean is 818.4 ps at SS and
 452.7 ps at FF (ratio 0.553), its skew 27.0 and 21.3 ps.
 
-====================================  ============  ============
-Figure                                Before        After
-====================================  ============  ============
-Worst partition mismatch, SS (ps)     -45.9         -19.4
-Worst partition mismatch, FF (ps)     +22.9         +4.4
-Root delay buffers                    10 (regular)  14 (low)
-Trim buffers, banks 0 to 3 and xbar   0, 4, 8, 7, 1 2, 5, 9, 8, 2
-Flow's setup at SS after mending      +10.0         +12.0
-Flow's hold at FF after mending       +9.1          +7.6
-Delay cells added by mending          312           208
-Partition pins over 180 ps, mended    12            0
-Sign-off setup (slack check)          +5.5          +3.6
-Sign-off hold (slack check)           +4.5          +6.5
-Sign-off electrical                   13 of 13      13 of 13
-====================================  ============  ============
+====================================================  ==============  ==============
+Figure                                                Before          After
+====================================================  ==============  ==============
+Worst partition mismatch, SS (ps)                     -45.9           -19.4
+Worst partition mismatch, FF (ps)                     +22.9           +4.4
+Root delay buffers                                    10 (regular)    14 (low)
+Trim buffers, banks 0 to 3 and xbar                   0, 4, 8, 7, 1   2, 5, 9, 8, 2
+Flow's setup at SS after the post-route ECO           +10.0           +12.0
+Flow's hold at FF after the post-route ECO            +9.1            +7.6
+Delay cells added by the post-route ECO               312             208
+Partition pins over 180 ps after the post-route ECO   12              0
+Sign-off setup (slack check)                          +5.5            +3.6
+Sign-off hold (slack check)                           +4.5            +6.5
+Sign-off electrical                                   13 of 13        13 of 13
+====================================================  ==============  ==============
 
 The sign-off figures after are from ``signoff run --only slack,electrical``
 on that layout; the whole runs are in *Sign-off from an empty build folder*.

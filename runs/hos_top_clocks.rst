@@ -10,17 +10,17 @@ so the 5% derates cost 61 to 78 ps on every crossing.
 Changes
 -------
 
-* Partition trees. Each SRAM's clock pin now hangs behind a buffer of its
-  own. Hung straight on a tree net, its load slowed one branch by 60 ps, and
-  the bank's offer registers under it lay 76 ps after the mean, outside the
-  spread allowed at the ports (-57.6 ps of setup at the offer outputs).
+* Partition trees. Each SRAM's clock pin is now tapped from the tree through
+  a buffer of its own. Tapped directly, its load slowed one branch by 60 ps,
+  and the bank's offer registers under it lay 76 ps after the mean, outside
+  the spread allowed at the ports (-57.6 ps of setup at the offer outputs).
   Lower insertion was tried on the crossbar's placement with four tree
   settings; none moved the range by more than 30 ps (322 to 343 ps as built,
   334 to 357 with larger buffers, 331 to 359 with sink clustering, 301 to 332
   with 55 ps of slew, which the clock-slew limit does not allow), so the
   partitions keep their trees.
-* One trunk. The partitions hang on one trunk that rises from the root to
-  the channel over the strip and runs both ways along it, a BUFx12f every
+* One trunk. The partitions are fed from one trunk that rises from the root
+  to the channel over the strip and runs both ways along it, a BUFx12f every
   40 um, each partition on its nearest node, so the crossings share the trunk
   up to their last common node.
 * Trims. Each partition takes delay buffers one at a time while it lies more

@@ -1,11 +1,11 @@
-Top: the banks' feed points, and a mending stage on the routed top
-==================================================================
+Top: the banks' feed points, and a post-route ECO stage
+=======================================================
 
 The whole sign-off run of the second pass (layout of commit ``124b6f4``)
 left three classes open at the top: hold 0.5 ps short at FF on one input,
 the slew limit broken on 153 pins, and a static drop of 2.56% on VDD inside
 bank 1's outline against 1.5%. This record gives their causes and the fixes
-of commits ``405ab90`` (power grid) and ``a78ac43`` (mending stage). The
+of commits ``405ab90`` (power grid) and ``a78ac43`` (post-route ECO). The
 layout was built again from the power grid stage with those scripts; the
 floorplan, pins and scan chains are unchanged.
 
@@ -54,30 +54,30 @@ Causes.
 - On the rebuilt layout, setup repair at global route took out the buffer
   of ``commit_valid[0]``, which sign-off's port check then failed.
 
-Fix: a stage of the top's own between the ECO stage and fill
-(``flow/hos_top/mend.tcl``, settings in ``flow/hos_top/setup.tcl``). It
-works on the routed database: an input port whose buffer was taken out gets
-one again; each register input with under 11 ps of hold slack at FF or SS
-gets a delay cell grown until it meets that margin, where setup keeps 40 ps;
-every net with a pin over 85% of its slew limit (counted with the test
-inputs free), or a partition input over 180 ps, gets a buffer for each group
-of at most 8 loads, beside a partition's pin or halfway along a net with one
-load, inside its loads' fence; and sizing alone wins back setup to 6 ps.
-Cells that stand are locked while the new and resized ones are placed, and
-only the nets on them are routed again.
+Fix: a post-route ECO stage of the top's own (``flow/hos_top/mend.tcl``,
+settings in ``flow/hos_top/setup.tcl``), which runs after the flow's repair
+on the routed database (``5_2_eco``) and before fill. In it, an input port
+whose buffer was taken out gets one again; each register input with under
+11 ps of hold slack at FF or SS gets a delay cell grown until it meets that
+margin, where setup keeps 40 ps; every net with a pin over 85% of its slew
+limit (counted with the test inputs free), or a partition input over 180 ps,
+gets a buffer for each group of at most 8 loads, beside a partition's pin or
+halfway along a net with one load, inside its loads' fence; and sizing alone
+wins back setup to 6 ps. Cells that stand are locked while the new and
+resized ones are placed, and only the nets on them are routed again.
 
 Before and after
 ----------------
 
 "Before" is the whole sign-off run of the second pass on the layout of
-commit ``124b6f4``. "First mend" is a run of the stage with the tool's hold
-repair and no bound on the partition inputs, checked with ``--only
+commit ``124b6f4``. "First version" is a run of the stage with the tool's
+hold repair and no bound on the partition inputs, checked with ``--only
 slack,electrical,ir``. "After" is the stage as committed, checked with
 ``--only slack,electrical``, and with the whole sign-off run recorded in
 *Sign-off runs of the third pass*.
 
 =====================================  =============  =============  =============
-Sign-off figure                        Before         First mend     After
+Sign-off figure                        Before         First version  After
 =====================================  =============  =============  =============
 Setup, worst (ps)                      +1.4           +5.3           +5.5
 Hold, worst (ps)                       -1.0           +1.7           +4.5
@@ -92,9 +92,9 @@ The stage as committed added 1 port buffer, 312 delay cells and 261 slew
 buffers, grew 17 input buffers into delay cells, placed 588 cells and
 routed 972 nets again, with 0 router violations and no antenna fault. The
 flow's own figures on its extraction went from setup +9.8 ps and FF hold
-+3.9 ps after the ECO stage to +10.0 ps and +9.1 ps. Flat timing of the
-mended top (``make flat-timing``) passes: setup +17.1 ps at SS, hold +5.4 ps
-at FF in both modes.
++3.9 ps after ``5_2_eco`` to +10.0 ps and +9.1 ps after the post-route ECO.
+Flat timing of the repaired top (``make flat-timing``) passes: setup
++17.1 ps at SS, hold +5.4 ps at FF in both modes.
 
 Left open
 ---------
@@ -110,6 +110,6 @@ Left open
   delay cells brings either inside at both corners. The crossbar (+8.6 and
   +22.9) and bank 2 (-7.6 and +20.7) could be trimmed in; that was not done,
   since the top's whole sign-off runs would have had to be made again.
-- The flow's extraction still differs from sign-off's, so the mending stage
-  keeps margins (11 ps of hold, 85% of the slew limit) in place of reading
-  sign-off's parasitics.
+- The flow's extraction still differs from sign-off's, so the post-route
+  ECO works to margins (11 ps of hold, 85% of the slew limit) in place of
+  reading sign-off's parasitics.

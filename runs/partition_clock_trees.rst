@@ -13,22 +13,24 @@ Bank: SRAM clock pins
 ---------------------
 
 The tree builder would put the four SRAMs on a tree of their own, so their
-clock pins are taken off the clock net before the tree is built and hung on
-the register tree afterwards (``flow/stages/clock.tcl``). We measured the hold
-into the SRAMs with them hung on leaf nets first, clocked like the registers.
-At FF, 923 of the 1,056 SRAM inputs missed their 50 ps of hold before repair::
+clock pins are taken off the clock net before the tree is built and tapped
+from the register tree afterwards (``flow/stages/clock.tcl``). We first
+measured the hold into the SRAMs with their clock pins tapped from leaf nets,
+clocked like the registers. At FF, 923 of the 1,056 SRAM inputs missed their
+50 ps of hold before repair::
 
   sram_hold_ff_worst_slack_ps -33.7
   sram_hold_ff_failing_pins 923
   [WARNING RSZ-0508] Max buffer count reached ... (8000 buffers)
 
 Hold repair then stopped at its buffer limit with 8,000 cells, far over the
-1,000 that the plan budgets (design-review finding 7). The SRAMs now hang on
-the tree net whose driver is clocked nearest to 40 ps ahead of the registers'
-mean, each micron between driver and pin counting as a picosecond of error.
-A first version searched a fixed radius and then widened it, and hung all four
-SRAMs on one net up to 95 um away, which made hold worse (-106.7 ps on every
-SRAM input). With the distance in the cost each SRAM found a net within 25 um::
+1,000 that the plan budgets (design-review finding 7). The SRAM clock pins are
+now tapped from the tree net whose driver is clocked nearest to 40 ps ahead of
+the registers' mean, each micron between driver and pin counting as a
+picosecond of error. A first version searched a fixed radius and then widened
+it, and tapped all four SRAMs from one net up to 95 um away, which made hold
+worse (-106.7 ps on every SRAM input). With the distance in the cost each SRAM
+found a net within 25 um::
 
   clock: register latency 402.9 ps at the slow corner, SRAM target 362.9 ps
   clock: u_subbank0.u_sram.u_macro/clk on clknet_6_6__f_clk, driver at 338.1 ps, 14.9 um away

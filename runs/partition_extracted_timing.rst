@@ -43,10 +43,10 @@ that wire from an SDFHx1, because the scan flops were kept out of every
 repair. The 5% derates on about 340 ps of tree take a further 34 ps from every
 port path.
 
-We first moved each output register, with its buffers, to the south rows
-under its own pin before the tree was built. Setup then met at the clock tree
-stage (+7.2 ps), but at global route the switch side missed by 389 ps and 58%
-of the die was over capacity, because the long wire now hung on a NAND2x1 at
+We first moved each output register, with its buffers, to the south rows under
+its own pin before the tree was built. Setup then met at the clock tree stage
+(+7.2 ps), but at global route the switch side missed by 389 ps and 58% of the
+die was over capacity, because the long wire was now driven by a NAND2x1 at
 the end of the allocator's select path. That move was taken out again.
 
 The runs that followed made three changes:
@@ -93,7 +93,7 @@ The flow reads the output paths about 30 ps worse than the sign-off command
 does (-59.4 against -30.2 ps), so the flow's figures for the output paths are
 the cautious ones.
 
-The crossbar is not closed. The output paths cannot be mended by placement,
+The crossbar is not closed. The output paths cannot be fixed by placement,
 because the switch side has about 100 ps to spare at the allocator's select
 and the wire needs about 200. It needs one of three changes outside the
 layout flow: the south pins ordered by bit like the north edge (which moves

@@ -36,11 +36,11 @@ Scan chains by clock gate
 
 Most cells stood in front of the scan inputs. Before repair, 6,897 of the
 crossbar's 13,121 SI pins missed the 5 ps margin at FF. The chains were
-stitched by place alone, so neighbours on a chain often hung on different
-clock gates, whose branches arrive up to 47 ps apart at FF. For example,
-``entry[3].payload[121]`` to ``entry[4].payload[121]`` had clocks at 150.5
-and 197.5 ps and missed by 17.0 ps. The same tree serves the shift mode, so
-these are real misses, not ones that an exception may remove. With the SI
+stitched by place alone, so neighbours on a chain were often clocked through
+different clock gates, whose branches arrive up to 47 ps apart at FF. For
+example, ``entry[3].payload[121]`` to ``entry[4].payload[121]`` had clocks at
+150.5 and 197.5 ps and missed by 17.0 ps. The same tree serves the shift mode,
+so these are real misses, not ones that an exception may remove. With the SI
 pins left out as an experiment (not kept), the tree stage took 189 cells in
 the bank and 1,550 in the crossbar.
 

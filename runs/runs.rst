@@ -366,9 +366,9 @@ typical timing view only, so every figure is an estimate.
      - 0
      - 0
      - 7,933
-   * - *Top: the banks' feed points, and a mending stage on the routed top*
+   * - *Top: the banks' feed points, and a post-route ECO stage*
      - top
-     - routed, mended, extracted, GDS
+     - routed, post-route ECO, extracted, GDS
      - +10.0 (sign-off +5.5, flat +17.1)
      - 0
      - +11.2 SS, +9.1 FF (sign-off +4.5, flat +5.4 FF)
@@ -377,7 +377,7 @@ typical timing view only, so every figure is an estimate.
      - 5,115
    * - *Top clocks at both corners: low-threshold root delay and a second trim pass*
      - top
-     - routed, mended, extracted, GDS
+     - routed, post-route ECO, extracted, GDS
      - +12.0 (sign-off +3.6)
      - 0
      - +21.0 SS, +7.6 FF (sign-off +6.5)
@@ -393,7 +393,7 @@ typical timing view only, so every figure is an estimate.
      - 0
      - 0 router, DRC and LVS pass
      - 5,139
-   * - *Bank hold cells: the SRAM clocks on their lead*
+   * - *Bank hold cells: the SRAM clock pins tapped at their measured lead*
      - bank
      - routed, extracted, GDS; whole sign-off run
      - +0.7 (sign-off +3.0)
@@ -402,9 +402,9 @@ typical timing view only, so every figure is an estimate.
      - 0
      - 0 router, DRC and LVS pass
      - 7,909.8
-   * - *Top mending: clock match on extracted wires, a thin shift-mode hold, a slew*
+   * - *Top post-route ECO: clock match on extracted wires, a thin shift-mode hold, a slew*
      - top
-     - routed, mended, extracted, GDS
+     - routed, post-route ECO, extracted, GDS
      - +3.9 (sign-off +1.3, flat +7.0)
      - 0
      - +12.0 SS, +9.8 FF (sign-off +7.1; flat +5.4 FF, +2.6 FF in the shift mode)

@@ -10,11 +10,11 @@ during the run. It started at 21:17 and ended at 23:54 (157 minutes in all, on 1
 Build
 -----
 
-Synthesis, both partitions, A0's top, B0's bank ECO and B0's top took
-15 minutes. The bank is the one of the record *Bank hold cells:
-the SRAM clocks on their lead* and the top the one of the record *Top
-mending: clock match on extracted wires, a thin shift-mode hold, a slew*:
-a trial build of the same commit at the same thread count in a second
+Synthesis, both partitions, A0's top, B0's bank ECO and B0's top took 15
+minutes. The bank is the one of the record *Bank hold cells: the SRAM clock
+pins tapped at their measured lead* and the top the one of the record *Top
+post-route ECO: clock match on extracted wires, a thin shift-mode hold, a
+slew*. A trial build of the same commit at the same thread count in a second
 folder gave the same DEF files for the bank, the crossbar and the top
 (``cmp``). The hand-off views were written in that second folder, on those
 same layouts (``make handoff`` and ``make handoff REVISION=B0``, then
@@ -65,10 +65,10 @@ shift  TT      +807.8   +12.0
 shift  FF      +823.9   +7.1
 =====  ======  =======  ======
 
-The worst setup at SS is the end of the record *Top mending: clock match on
-extracted wires, a thin shift-mode hold, a slew*, ``commit_update[0]`` to
-``u_commit.tail_order[0]``, behind the small buffer it took for hold. The
-top's open check::
+The worst setup at SS is the end of the record *Top post-route ECO: clock
+match on extracted wires, a thin shift-mode hold, a slew*,
+``commit_update[0]`` to ``u_commit.tail_order[0]``, behind the small buffer
+it took for hold. The top's open check::
 
   OPEN  goals        3 of 4 items passed, 0 s
         fail die_area_um2: 1.5659e+05 (at most 1.4512e+05)

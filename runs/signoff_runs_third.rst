@@ -4,7 +4,7 @@ Sign-off runs of the third pass
 The partitions are the layouts of the second pass (scripts of commit
 ``baea873``). The top was built again from its power grid stage with the
 scripts of commits ``405ab90`` and ``a78ac43`` (record *Top: the banks' feed
-points, and a mending stage on the routed top*). Revision B0 is the ECO of
+points, and a post-route ECO stage*). Revision B0 is the ECO of
 the record *Revision B0: the arbiter ECO* on that bank, and the B0 top is
 the A0 top's layout with the B0 bank's views and GDS (``make
 eco-b0-top-gds``). Each level had one whole ``signoff run`` in one piece,
