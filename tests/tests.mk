@@ -28,6 +28,7 @@ SCAN_CHAINS_hos_bank ?= $(BUILD)/hos_bank/scan_chains.txt
 SCAN_CHAINS_hos_xbar ?= $(BUILD)/hos_xbar/scan_chains.txt
 SCAN_CHAINS_hos_top ?= $(BUILD)/hos_top/scan_chains.txt
 SCAN_LOCKUPS_hos_top ?= $(BUILD)/hos_top/scan_lockups.txt
+SCAN_OUT ?= $(BUILD)/scan
 
 SCAN_FILES_hos_bank = $(SCAN_NETLIST_hos_bank) model/fakeram7_64x256.sv
 SCAN_FILES_hos_xbar = $(SCAN_NETLIST_hos_xbar)
@@ -46,7 +47,7 @@ scan_sim = mkdir -p $(3) && \
     grep -E 'scan:|RESULT|SCAN' $(3)/scan.log | head -n 20; exit $$status; }
 
 scan-sim-hos_bank scan-sim-hos_xbar scan-sim-hos_top: scan-sim-%:
-	@$(call scan_sim,$*,$(SCAN_CHAINS_$*),$(BUILD)/scan/$*)
+	@$(call scan_sim,$*,$(SCAN_CHAINS_$*),$(SCAN_OUT)/$*)
 
 scan-sim-all: scan-sim-hos_bank scan-sim-hos_xbar scan-sim-hos_top
 
@@ -64,22 +65,22 @@ xsim-bad-case:
 
 # Stages 99 and 100 of the bank's chain 0 swapped in a copy of its list
 scan-sim-bad-case:
-	@mkdir -p $(BUILD)/scan/bad
+	@mkdir -p $(SCAN_OUT)/bad
 	@awk 'NR == FNR { if ($$1 == 0 && $$2 == 99) first = $$3; if ($$1 == 0 && $$2 == 100) second = $$3; next } \
 	  $$1 == 0 && $$2 == 99 { $$3 = second } $$1 == 0 && $$2 == 100 { $$3 = first } { print }' \
-	  $(SCAN_CHAINS_hos_bank) $(SCAN_CHAINS_hos_bank) > $(BUILD)/scan/bad/scan_chains.txt
-	@! ( $(call scan_sim,hos_bank,$(BUILD)/scan/bad/scan_chains.txt,$(BUILD)/scan/bad) )
-	@grep -qE 'chain 0 stage (99|100) QN' $(BUILD)/scan/bad/scan.log
+	  $(SCAN_CHAINS_hos_bank) $(SCAN_CHAINS_hos_bank) > $(SCAN_OUT)/bad/scan_chains.txt
+	@! ( $(call scan_sim,hos_bank,$(SCAN_OUT)/bad/scan_chains.txt,$(SCAN_OUT)/bad) )
+	@grep -qE 'chain 0 stage (99|100) QN' $(SCAN_OUT)/bad/scan.log
 
 # The top's chains with their lockup latches left out of the list, so that they change clock trees unguarded
 scan-lockup-bad-case:
-	@mkdir -p $(BUILD)/scan/bad-lockup
+	@mkdir -p $(SCAN_OUT)/bad-lockup
 	@test $$(grep -vc '^#' $(SCAN_LOCKUPS_hos_top)) -gt 0
-	@grep '^#' $(SCAN_LOCKUPS_hos_top) > $(BUILD)/scan/bad-lockup/scan_lockups.txt
+	@grep '^#' $(SCAN_LOCKUPS_hos_top) > $(SCAN_OUT)/bad-lockup/scan_lockups.txt
 	@! python3 scripts/scan_bench.py --level hos_top --chains $(SCAN_CHAINS_hos_top) \
-	  --lockups $(BUILD)/scan/bad-lockup/scan_lockups.txt --bank-chains $(SCAN_CHAINS_hos_bank) \
+	  --lockups $(SCAN_OUT)/bad-lockup/scan_lockups.txt --bank-chains $(SCAN_CHAINS_hos_bank) \
 	  --xbar-chains $(SCAN_CHAINS_hos_xbar) --netlists $(SCAN_NETLIST_hos_top) $(SCAN_NETLIST_hos_bank) \
 	  $(SCAN_NETLIST_hos_xbar) --cell-models $(SIM_CELL_MODELS) --bench tests/scan/hos_scan_tb.sv \
-	  --out $(BUILD)/scan/bad-lockup > $(BUILD)/scan/bad-lockup/bench.log 2>&1
-	@cat $(BUILD)/scan/bad-lockup/bench.log
-	@grep -q 'passes from clock tree .* without a lockup latch' $(BUILD)/scan/bad-lockup/bench.log
+	  --out $(SCAN_OUT)/bad-lockup > $(SCAN_OUT)/bad-lockup/bench.log 2>&1
+	@cat $(SCAN_OUT)/bad-lockup/bench.log
+	@grep -q 'passes from clock tree .* without a lockup latch' $(SCAN_OUT)/bad-lockup/bench.log
