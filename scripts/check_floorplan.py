@@ -520,6 +520,8 @@ def main():
     parser.add_argument("--no-kit", action="store_true", help="read only the LEFs given")
     parser.add_argument("--only", action="append", default=[], choices=["utilization", "channels", "slvt"],
                         help="run only these checks on the DEFs, as on a final layout")
+    parser.add_argument("--final", action="append", default=[], metavar="LEVEL",
+                        help="the partition's DEF is its final layout, held to the utilization target itself")
     options = parser.parse_args()
 
     def pairs(values):
@@ -531,6 +533,7 @@ def main():
 
     defs = pairs(options.defs)
     chains = pairs(options.chains)
+    final = {LEVEL_ALIASES.get(level, level) for level in options.final}
     report = Report()
     inputs = list(defs.values()) + list(chains.values()) + [Path(p) for p in options.lef]
     absent = [str(path) for path in inputs if not path.exists()]
@@ -551,7 +554,8 @@ def main():
             check_top_floorplan(report, design, masters)
             check_top_pins(report, design, masters, options.pin_order)
         else:
-            check_utilization(report, level, design, masters, PLACED_GROWTH_PCT[level])
+            growth = 0.0 if level in final else PLACED_GROWTH_PCT[level]
+            check_utilization(report, level, design, masters, growth)
             check_halos(report, level, design, masters, MACRO_HALO_UM)
         if level == "hos_bank":
             check_sram_orientation(report, level, design, masters)
