@@ -18,6 +18,7 @@ include tests/latency.mk
 include tests/flat_timing.mk
 include tests/targets.mk
 include eco/eco.mk
+include tests/b0.mk
 
 .PHONY: help bench early-all place-all ci clean signoff
 
