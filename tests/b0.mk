@@ -9,7 +9,7 @@ b0_make = $(MAKE) --no-print-directory
 # Like A0's checks, these never start the flow that builds their inputs, so a missing input fails here
 b0_inputs = for file in $(1); do test -f $$file || { echo "B0: no $$file (make eco-b0 writes the B0 bank)"; exit 1; }; done
 
-.PHONY: xsim-b0 xsim-b0-bad-case
+.PHONY: xsim-b0 xsim-b0-bad-case check-floorplan-b0 check-floorplan-b0-bad-case
 
 # Four-state run
 xsim-b0: $(ECO_B0)/patched
@@ -25,3 +25,28 @@ xsim-b0-bad-case: $(ECO_B0)/patched
 	@! grep -q "2'd1 : 2'd0;" $(B0_XSIM_BAD)/rtl/bank/hos_bank_arbiter.sv
 	@! $(b0_make) xsim XSIM_RTL=$(B0_XSIM_BAD)/rtl XSIM_OUT=$(B0_XSIM_BAD)
 	@grep -q 'xsim: no gather response' $(B0_XSIM_BAD)/xsim.log
+
+# Floorplan and scan targets. B0's top is A0's placed top with B0's bank view. The ECO places its cells in
+# A0's routed bank, so the bank's final layout stands in for a placed one and is held to the final
+# utilization. The crossbar is shared with A0 and unchanged, so only its view and settings are read here.
+B0_FLOORPLAN_INPUTS = $(TOP_BUILD)/3_place.def $(TOP_BUILD)/scan_chains.txt $(XBAR_LEF) $(ECO_LAYOUT)/hos_bank.lef \
+  $(ECO_LAYOUT)/6_final.def
+b0_floorplan = $(FLOORPLAN_CHECK) --lef $(ECO_LAYOUT)/hos_bank.lef --lef $(XBAR_LEF) \
+  --def hos_top=$(TOP_BUILD)/3_place.def --def hos_bank=$(ECO_LAYOUT)/6_final.def --final hos_bank \
+  --chains hos_top=$(TOP_BUILD)/scan_chains.txt --chains hos_bank=$(1)
+
+check-floorplan-b0: check-pin-order
+	@$(call b0_inputs,$(B0_FLOORPLAN_INPUTS) $(B0_BANK_CHAINS))
+	$(call b0_floorplan,$(B0_BANK_CHAINS))
+
+# B0's chain list without the first new register, which then stands in no chain
+B0_FLOORPLAN_BAD := $(B0_CHECKS)/floorplan/bad
+check-floorplan-b0-bad-case:
+	@$(call b0_inputs,$(B0_FLOORPLAN_INPUTS) $(B0_BANK_CHAINS) $(ECO_LAYOUT)/new_registers.txt)
+	@mkdir -p $(B0_FLOORPLAN_BAD)
+	@REGISTER="$$(head -n 1 $(ECO_LAYOUT)/new_registers.txt | cut -d ' ' -f 1)" \
+	  awk '$$3 != ENVIRON["REGISTER"]' $(B0_BANK_CHAINS) > $(B0_FLOORPLAN_BAD)/scan_chains.txt
+	@test $$(wc -l < $(B0_FLOORPLAN_BAD)/scan_chains.txt) -eq $$(($$(wc -l < $(B0_BANK_CHAINS)) - 1))
+	@! $(call b0_floorplan,$(B0_FLOORPLAN_BAD)/scan_chains.txt) > $(B0_FLOORPLAN_BAD)/floorplan.log 2>&1
+	@cat $(B0_FLOORPLAN_BAD)/floorplan.log
+	@grep -q "FAIL hos_bank scan chains: 1 scan flops in no chain" $(B0_FLOORPLAN_BAD)/floorplan.log
