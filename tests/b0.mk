@@ -9,7 +9,8 @@ b0_make = $(MAKE) --no-print-directory
 # Like A0's checks, these never start the flow that builds their inputs, so a missing input fails here
 b0_inputs = for file in $(1); do test -f $$file || { echo "B0: no $$file (make eco-b0 writes the B0 bank)"; exit 1; }; done
 
-.PHONY: xsim-b0 xsim-b0-bad-case check-floorplan-b0 check-floorplan-b0-bad-case
+.PHONY: xsim-b0 xsim-b0-bad-case scan-sim-all-b0 scan-sim-b0-bad-case check-floorplan-b0 \
+  check-floorplan-b0-bad-case
 
 # Four-state run
 xsim-b0: $(ECO_B0)/patched
@@ -25,6 +26,18 @@ xsim-b0-bad-case: $(ECO_B0)/patched
 	@! grep -q "2'd1 : 2'd0;" $(B0_XSIM_BAD)/rtl/bank/hos_bank_arbiter.sv
 	@! $(b0_make) xsim XSIM_RTL=$(B0_XSIM_BAD)/rtl XSIM_OUT=$(B0_XSIM_BAD)
 	@grep -q 'xsim: no gather response' $(B0_XSIM_BAD)/xsim.log
+
+# Scan shift of the bank and of the top through it. The crossbar is shared with A0 and unchanged, so
+# scan-sim-all alone shifts its chains.
+B0_SCAN = SCAN_OUT=$(B0_CHECKS)/scan SCAN_NETLIST_hos_bank=$(B0_BANK_NETLIST) SCAN_CHAINS_hos_bank=$(B0_BANK_CHAINS)
+
+scan-sim-all-b0:
+	@$(call b0_inputs,$(B0_BANK_NETLIST) $(B0_BANK_CHAINS))
+	@$(b0_make) scan-sim-hos_bank scan-sim-hos_top $(B0_SCAN)
+
+scan-sim-b0-bad-case:
+	@$(call b0_inputs,$(B0_BANK_NETLIST) $(B0_BANK_CHAINS))
+	@$(b0_make) scan-sim-bad-case $(B0_SCAN)
 
 # Floorplan and scan targets. B0's top is A0's placed top with B0's bank view. The ECO places its cells in
 # A0's routed bank, so the bank's final layout stands in for a placed one and is held to the final
