@@ -9,8 +9,8 @@ b0_make = $(MAKE) --no-print-directory
 # Like A0's checks, these never start the flow that builds their inputs, so a missing input fails here
 b0_inputs = for file in $(1); do test -f $$file || { echo "B0: no $$file (make eco-b0 writes the B0 bank)"; exit 1; }; done
 
-.PHONY: xsim-b0 xsim-b0-bad-case scan-sim-all-b0 scan-sim-b0-bad-case check-floorplan-b0 \
-  check-floorplan-b0-bad-case
+.PHONY: xsim-b0 xsim-b0-bad-case scan-sim-all-b0 scan-sim-b0-bad-case latency-pins-b0 latency-pins-b0-bad-case \
+  check-floorplan-b0 check-floorplan-b0-bad-case
 
 # Four-state run
 xsim-b0: $(ECO_B0)/patched
@@ -38,6 +38,17 @@ scan-sim-all-b0:
 scan-sim-b0-bad-case:
 	@$(call b0_inputs,$(B0_BANK_NETLIST) $(B0_BANK_CHAINS))
 	@$(b0_make) scan-sim-bad-case $(B0_SCAN)
+
+# Gather latency at the top's pins with B0's bank netlist
+B0_LATENCY = LATENCY_OUT=$(B0_CHECKS)/latency LATENCY_NETLIST_hos_bank=$(B0_BANK_NETLIST)
+
+latency-pins-b0:
+	@$(call b0_inputs,$(B0_BANK_NETLIST))
+	@$(b0_make) latency-pins $(B0_LATENCY)
+
+latency-pins-b0-bad-case:
+	@$(call b0_inputs,$(B0_BANK_NETLIST))
+	@$(b0_make) latency-pins-bad-case $(B0_LATENCY)
 
 # Floorplan and scan targets. B0's top is A0's placed top with B0's bank view. The ECO places its cells in
 # A0's routed bank, so the bank's final layout stands in for a placed one and is held to the final
