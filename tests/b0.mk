@@ -10,7 +10,7 @@ b0_make = $(MAKE) --no-print-directory
 b0_inputs = for file in $(1); do test -f $$file || { echo "B0: no $$file (make eco-b0 writes the B0 bank)"; exit 1; }; done
 
 .PHONY: xsim-b0 xsim-b0-bad-case scan-sim-all-b0 scan-sim-b0-bad-case latency-pins-b0 latency-pins-b0-bad-case \
-  check-floorplan-b0 check-floorplan-b0-bad-case
+  flat-timing-b0 flat-timing-b0-bad-case check-floorplan-b0 check-floorplan-b0-bad-case
 
 # Four-state run
 xsim-b0: $(ECO_B0)/patched
@@ -49,6 +49,18 @@ latency-pins-b0:
 latency-pins-b0-bad-case:
 	@$(call b0_inputs,$(B0_BANK_NETLIST))
 	@$(b0_make) latency-pins-bad-case $(B0_LATENCY)
+
+# Flat timing with B0's bank netlist and extracted wires. The ECO's final summary gives the bank's slack alone.
+B0_FLAT = FLAT_OUT=$(B0_CHECKS)/flat_timing FLAT_BANK_NETLIST=$(B0_BANK_NETLIST) \
+  FLAT_BANK_SPEF=$(ECO_LAYOUT)/6_final.spef FLAT_BANK_ALONE=$(ECO_LAYOUT)/reports/6_final_summary.txt
+
+flat-timing-b0:
+	@$(call b0_inputs,$(B0_BANK_NETLIST) $(ECO_LAYOUT)/6_final.spef $(ECO_LAYOUT)/reports/6_final_summary.txt)
+	@$(b0_make) flat-timing $(B0_FLAT)
+
+flat-timing-b0-bad-case:
+	@$(call b0_inputs,$(B0_BANK_NETLIST) $(ECO_LAYOUT)/6_final.spef)
+	@$(b0_make) flat-timing-bad-case $(B0_FLAT)
 
 # Floorplan and scan targets. B0's top is A0's placed top with B0's bank view. The ECO places its cells in
 # A0's routed bank, so the bank's final layout stands in for a placed one and is held to the final
