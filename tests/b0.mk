@@ -10,7 +10,8 @@ b0_make = $(MAKE) --no-print-directory
 b0_inputs = for file in $(1); do test -f $$file || { echo "B0: no $$file (make eco-b0 writes the B0 bank)"; exit 1; }; done
 
 .PHONY: xsim-b0 xsim-b0-bad-case scan-sim-all-b0 scan-sim-b0-bad-case latency-pins-b0 latency-pins-b0-bad-case \
-  flat-timing-b0 flat-timing-b0-bad-case check-floorplan-b0 check-floorplan-b0-bad-case
+  flat-timing-b0 flat-timing-b0-bad-case check-floorplan-b0 check-floorplan-b0-bad-case check-targets-b0 \
+  check-targets-b0-bad-case b0-bad-cases
 
 # Four-state run
 xsim-b0: $(ECO_B0)/patched
@@ -86,3 +87,19 @@ check-floorplan-b0-bad-case:
 	@! $(call b0_floorplan,$(B0_FLOORPLAN_BAD)/scan_chains.txt) > $(B0_FLOORPLAN_BAD)/floorplan.log 2>&1
 	@cat $(B0_FLOORPLAN_BAD)/floorplan.log
 	@grep -q "FAIL hos_bank scan chains: 1 scan flops in no chain" $(B0_FLOORPLAN_BAD)/floorplan.log
+
+# Target checks with B0's bank layout and views, and the IR-drop split on the B0 sign-off runs
+B0_TARGETS = TARGETS_OUT=$(B0_CHECKS)/targets TARGET_FINAL_hos_bank=$(ECO_LAYOUT)/6_final \
+  TARGET_VIEWS_hos_bank=$(ECO_LAYOUT) IR_REPORT_hos_bank=$(BUILD)/signoff/hos_bank_b0/report.json \
+  IR_REPORT_hos_top=$(BUILD)/signoff/hos_top_b0/report.json
+
+check-targets-b0:
+	@$(call b0_inputs,$(ECO_LAYOUT)/6_final.def $(ECO_LAYOUT)/6_final.odb $(ECO_LAYOUT)/hos_bank.lef)
+	@$(b0_make) check-targets $(B0_TARGETS)
+
+check-targets-b0-bad-case:
+	@$(call b0_inputs,$(ECO_LAYOUT)/6_final.def $(ECO_LAYOUT)/6_final.odb)
+	@$(b0_make) check-targets-bad-case $(B0_TARGETS)
+
+b0-bad-cases: xsim-b0-bad-case scan-sim-b0-bad-case latency-pins-b0-bad-case flat-timing-b0-bad-case \
+  check-floorplan-b0-bad-case check-targets-b0-bad-case
