@@ -35,6 +35,8 @@ help:
 	@echo "make flat-timing     the top and its partitions timed as one design"
 	@echo "make check-targets   utilization, SLVT share, channels, clocks, IR-drop split and hold cells"
 	@echo "make eco-b0          revision B0: patched RTL and bench, the ECO on A0's bank, its checks"
+	@echo "make xsim-b0 scan-sim-all-b0 latency-pins-b0 flat-timing-b0 check-floorplan-b0 check-targets-b0"
+	@echo "                     the same own checks on revision B0's RTL and layouts (b0-bad-cases: their fault runs)"
 	@echo "make handoff         hand-off views of every level (REVISION=B0 for the ECO)"
 	@echo "make check-handoff   the hand-off folder is complete and its SDC stands alone"
 

@@ -1,12 +1,12 @@
 #!/bin/bash
 # Whole sign-off of every level of revisions A0 and B0, then the project's own
-# checks. A top's levels check needs its partitions' own runs to have passed
-# on the same GDS, so the partitions go first and the tops after them. Each
-# phase runs in lanes: the lanes side by side, the levels of a lane one after
-# another (lanes separated by ';'). The two tops share one lane, since one top
-# run takes up to about 21 GB. Every step runs even when one before it fails;
-# the summary lists each step with its result and log, and the exit status is
-# 1 if any failed.
+# checks on each revision. A top's levels check needs its partitions' own runs
+# to have passed on the same GDS, so the partitions go first and the tops after
+# them. Each phase runs in lanes: the lanes side by side, the levels of a lane
+# one after another (lanes separated by ';'). The two tops share one lane, since
+# one top run takes up to about 21 GB. Every step runs even when one before it
+# fails; the summary lists each step with its result and log, and the exit
+# status is 1 if any failed.
 
 set -u
 build=${BUILD:-build}
@@ -14,7 +14,8 @@ cores=${SIGNOFF_CORES:-7}
 top_cores=${SIGNOFF_TOP_CORES:-14}
 partition_lanes=${PARTITION_LANES-"hos_bank hos_bank_b0;hos_xbar"}
 top_lanes=${TOP_LANES-"hos_top hos_top_b0"}
-checks=${CHECKS-"scan-sim-all xsim latency-pins flat-timing check-floorplan check-targets"}
+checks=${CHECKS-"scan-sim-all xsim latency-pins flat-timing check-floorplan check-targets \
+  scan-sim-all-b0 xsim-b0 latency-pins-b0 flat-timing-b0 check-floorplan-b0 check-targets-b0"}
 summary=$build/signoff/summary.txt
 mkdir -p $build/signoff/logs
 
