@@ -112,3 +112,37 @@ Fault run                      Input                                           E
 =============================  ==============================================  ================================
 
 The run record *Revision B0: the arbiter ECO* gives the figures.
+
+Own checks on B0
+----------------
+
+``make signoff`` runs the project's own checks on B0 after A0's. Each B0
+target runs the A0 rule again in a second make, with B0's files in place of
+A0's: the patched RTL for the four-state run, and for the rest the ECO bank's
+netlist, extracted wires, DEF, chain list and views from
+``build/eco/b0/layout/``. B0's top is A0's top layout with that bank, so the
+top's own files are A0's. The crossbar is the same in both revisions, so its
+chains and its placement are checked by the A0 targets only. Its files are
+still read where a check takes in the whole top (flat timing, clocks, hold
+cells and the IR-drop split). Results go to ``build/eco/checks/``.
+
+========================  =========================================  ==========================================
+Target                    Runs on B0                                 Fault run (``b0-bad-cases`` runs them all)
+========================  =========================================  ==========================================
+``xsim-b0``               ``xsim`` on the patched RTL                a B0 arbiter whose loss count is neither
+                                                                     reset nor cleared: the gather is never
+                                                                     answered
+``scan-sim-all-b0``       the bank's chains and the top's chains     A0's, on the B0 bank's chain list
+                          through the ECO bank
+``latency-pins-b0``       ``latency-pins`` with the ECO netlist      A0's (a limit of 8 cycles)
+``flat-timing-b0``        ``flat-timing`` with the ECO netlist and   A0's (the core clock cut to 600 ps)
+                          wires
+``check-floorplan-b0``    A0's placed top with the ECO bank's view,  the B0 chain list without one new
+                          and the ECO bank's final DEF and chains    register
+``check-targets-b0``      ``check-targets`` with the ECO layout and  A0's, the SLVT and skew cases on the ECO
+                          views, and the B0 sign-off runs' drop      bank
+========================  =========================================  ==========================================
+
+The ECO bank has no placed stage of its own, so ``check-floorplan-b0`` holds
+its final DEF to the utilization target itself rather than to the placed
+figure less the growth to the final layout.
