@@ -1,4 +1,4 @@
-# Mending of the routed top, a scripted stage on the ECO stage's database.
+# Post-route ECO of the top, a scripted stage on the ECO stage's database.
 #
 # Slew: the repairs before routing left long nets with weak drivers: the scan
 # enables behind repair's own buffers, hold cells that drive a long wire, and
@@ -500,7 +500,7 @@ proc mend_clock {tolerance} {
   return $resized
 }
 
-# Masters and places before the mending
+# Masters and places before the post-route ECO
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -523,7 +523,7 @@ foreach inst [$block getInsts] {
   }
 }
 set_dont_use $delay_cells
-puts "hold: mending added $hold_cells cells"
+puts "hold: post-route ECO added $hold_cells cells"
 set slew_buffers [mend_slew $mend_slew_share]
 
 # Setup where the port buffers and delay cells took it, by cell sizes and
@@ -578,13 +578,13 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer \
   -droute_stop_file $results/stop_route -output_drc $results/reports/5_2_mend_drc.rpt -verbose 1
 
 set antennas [check_antennas -report_file $results/reports/5_2_mend_antennas.rpt]
-puts "antennas: $antennas nets over the ratio after the mending route"
+puts "antennas: $antennas nets over the ratio after the post-route ECO's route"
 
 check_endpoints $results/reports/5_2_mend_endpoints.txt
 check_supplies {VDD VSS}
 save_stage 5_2_mend
 
-# Timing of the mended layout, after the save because extraction drops the
+# Timing after the post-route ECO, after the save because extraction drops the
 # router's patches from the database
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/5_2_mend.spef

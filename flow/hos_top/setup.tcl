@@ -40,7 +40,7 @@ set output_slew_limit 60
 set hold_margin 5
 set hold_setup_margin 10
 
-# Mending of the routed top (mend.tcl): pins over mend_slew_share of the
+# Post-route ECO of the routed top (mend.tcl): pins over mend_slew_share of the
 # kit's 320 ps slew limit, and partition inputs over mend_block_slew, get
 # buffers, one for each group of at most mend_group loads, where the loads
 # keep mend_setup_floor ps of setup slack; small buffers that then drive the

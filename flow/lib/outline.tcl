@@ -19,16 +19,15 @@ set bank_macro_height 46.8
 set bank_macro_halo_x 2.16
 set bank_macro_halo_y 1.08
 
-# Crossbar: 3640 sites by 316 rows. The height carries the horizontal cut of
-# about 2,150 wires at 73% of the M4 and M6 tracks; at 50% the width then
-# follows from 8,364 um2 of routed cells and taps.
-set xbar_core_sites 3640
-set xbar_core_rows 316
+# Crossbar: 5000 sites by 241 rows, the tallest core that keeps the die within
+# its area goal with the banks as they are. The top spreads the channels of
+# banks 0 and 1 over the north edge, which leaves a cut of about 1,600 wires.
+# At 50% the width follows from 8,364 um2 of routed cells and taps.
+set xbar_core_sites 5000
+set xbar_core_rows 241
 
 # The bank's two output channels leave its south edge between the SRAM
-# columns, 3 um beyond the channel on either side. The crossbar takes bank 0's
-# channels under the same x on its north edge. Both are placed at the same x
-# at the top, so the ranges are in partition coordinates.
+# columns, 3 um beyond the channel on either side, in partition coordinates
 proc bank_channel_range {} {
   global margin site_width bank_core_sites bank_macro_width bank_macro_halo_x
   set core_x1 [expr {$margin + $bank_core_sites * $site_width}]
