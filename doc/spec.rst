@@ -312,14 +312,21 @@ the top wire. The crossbar's gather outputs take 55% outside (500 ps), since
 their top wire to the gather ports is a few microns long. Every partition
 input also carries its least delay outside, for hold: the driving register's
 clock-to-output at FF and its port buffer, less 20 ps of clock mismatch, which
-is 23 ps from a partition and 4 ps from a top register. The partition budget
+is 23 ps from a partition and 4 ps from a top register. The inputs of
+channels 0 to 3, which the top spreads, add the least delay of their own top
+wire: the 50% delay of a distributed RC line as long as the path between the
+two pins, on the layer with the smallest resistance-capacitance product (M7),
+at the early derate. That is 1 to 23 ps for 796 of the 1,068 inputs (the
+longest wire, 188.5 um between pins, takes 23 ps). A block of the crossbar's
+constraints holds them, written by a script from the pin places, and ``make
+check-spread-budget`` holds it to the layout. The partition budget
 file lists every crossing with its shares.
 
 Floorplan
 ---------
 
-The top outline is a rectangle of about 2.1:1. The four banks stand in a row
-along the north edge, west to east. The crossbar sits in the south-west corner
+The top outline is a rectangle of 2.26:1 (the plan asks for about 2.2:1).
+The four banks stand in a row along the north edge, west to east. The crossbar sits in the south-west corner
 under the lane-group pins, and the top's own logic and the channel corridor
 fill the south strip east of it, over the commit and sort pins. Every plain
 channel, between banks and between the bank row and the strip, is at most
@@ -330,7 +337,8 @@ bits contiguous with the least significant bit first, then the commit and
 sort buses. The north edge carries the ring, clock, reset, test and scan pins.
 The pin-order file gives the exact order. Every top port meets a buffer of
 the top's own. The gather ports' buffers stand in eight rows under the
-crossbar, which is raised 4.4 um above the core's lower edge for them.
+crossbar, which is raised 4.368 um above the core's lower edge for them
+(16 rows, on the 0.192 um grid of its pins).
 
 Each bank places its SRAMs in two columns of two that face a central channel,
 with the west column mirrored so that every pin side faces inward. The 4-to-2
@@ -343,67 +351,106 @@ Channel transport
 ~~~~~~~~~~~~~~~~~
 
 A bank's two output channels (534 wires with the credits) leave its south edge
-under its central channel, bit by bit. Each channel pair enters the crossbar
-where its wires arrive, in the bank's own pin order:
+under its central channel, bit by bit, from BUFx12f drivers. Banks 0 and 1
+lie over the crossbar, and banks 2 and 3 lie east of it over the strip, so
+the two pairs of banks reach the crossbar in different ways:
 
-- Bank 0 lies over the crossbar, so its channels enter the crossbar's north
-  edge straight under the bank's pins, each wire a single vertical segment
-  across the 12 um channel.
-- Banks 1 to 3 send their channels down into the strip and west along it to
-  the crossbar's east edge, on M4 and M6. Bank 3 takes the top third of that
-  edge, bank 2 the middle and bank 1 the lowest third, so that the longest
-  runs need the shortest drops. No channel net crosses a bank or a channel
-  between banks.
-- The corridor's repeaters (BUFx12f) are placed by script every 100 um along
+- Banks 0 and 1: the top spreads their channels. Bit b of channels 0 to 3
+  enters the crossbar's north edge at the column of the switch slice that
+  takes bit b, four pins side by side (bank 0's two channels, then bank 1's).
+  The slices run in channel-word order from west to east (valid, stale,
+  group, lane, tag, data 0 to 255), so data bits 0 to 127 lie in the west
+  half, where the west copy of the allocator selects them. The clock, reset,
+  scan enable and the four credits stand at the middle of the edge. Each
+  spread wire runs from the bank's pin in the 12 um channel over the
+  crossbar, or over the south part of its bank on M6, to its column, and
+  takes no repeater.
+- Banks 2 and 3 send their channels down into the strip and west along it to
+  the crossbar's east edge, on M4 and M6, bank 3 in the upper half of that
+  edge and bank 2 in the lower, so that the longer run needs the shorter drop.
+  The corridor's repeaters (BUFx12f) are placed by script every 100 um along
   each net's path and stay fixed, shifted by up to 6 um between neighbours so
-  that they don't pile up in one column. The first layouts of this plan
-  placed 2,631 of them on the 1,608 nets (1,602 channel wires and six
-  credits). BUFx4f every 80 um took 75 to 100 ps a stage, which is why the
-  larger buffer is used.
+  that they don't pile up in one column. BUFx4f every 80 um took 75 to 100 ps
+  a stage, which is why the larger buffer is used.
 
-At its densest, just east of the crossbar, the corridor carries 1,608 wires
-over 1,913 M4 and about 1,200 free M6 tracks (52%). The commit and request
-buses of banks 0 and 1 leave the strip's west end and run in the channel over
-the crossbar and on M6 over the two banks.
+No channel net crosses a bank or a channel between banks, except that the
+spread wires of banks 0 and 1 may use M6 over the south part of their own two
+banks, where the banks have no wiring.
 
-The top wire of a channel is longest for bank 3, about 360 um. On a global
-route of this plan with routed partition views (SS, estimated wires, ideal
-clocks), bank 3's slowest channel bit left the bank 140 ps after its clock and
-reached the crossbar pin 347 ps later, within the 419 ps of its share. With
-BUFx4f repeaters every 80 um it had taken about 480 ps. In the first pass,
-with every channel spread over the crossbar's width and carried over the
-banks, bank 3's bits arrived 968 ps after the clock and missed by 267 ps.
+The top's horizontal tracks for the spread and for the commit, request and
+offer buses of banks 0 and 1, which leave the strip's west end and run west
+in the same places, are counted at vertical lines x from the die's west edge.
+The 11.83 um channel over the crossbar has 246 M4 tracks and 155 M6 tracks
+after the top's M6 straps (pairs at 5.4 um, 13.5 tracks each), and M6 over a
+bank gives 13.1 free tracks a micron. The bank rows take M6 from their south
+edge up as far as the rest needs:
+
+=======  ============  ===========  =======  ===========================
+x (um)   Spread wires  Bus wires    Total    M6 over the banks (height)
+=======  ============  ===========  =======  ===========================
+60       195           286          481      6 um
+100      523           286          809      31 um
+140      534           420          954      42 um
+180      532           702          1,234    64 um
+220      214           706          920      40 um
+260      0             760          760      27 um
+=======  ============  ===========  =======  ===========================
+
+The densest line, x = 180 um, is bank 1's west channel pins, where bank 1's
+westward spread meets bank 0's eastward spread and both banks' buses. It
+needs the lowest 64 um of the banks' 165.78 um on M6, beside the commit
+buses. The longest spread wire runs 176 um across, from bank 1's first
+channel bits to the crossbar's west columns, and 188 um between pins.
 
 Crossbar
 ~~~~~~~~
 
-Every lane group needs every channel, so each of the 2,104 switched bits
-(eight channels of 263) crosses every vertical line through the crossbar,
-whichever edge it enters by, together with about 50 request, grant and pop
-wires. That horizontal cut is carried by M4 and M6. The crossbar's own M6
-straps (pairs at 10.8 um) take 13.5 tracks each.
+Every lane group needs every channel, so each switched bit (eight channels of
+263) must meet the switch slice of its bit for every group. With the channels
+of banks 0 and 1 spread by the top, the switch for bit b of all eight groups
+stands at bit b's column, next to the four north pins that feed it and their
+input buffers. What crosses a vertical line inside the crossbar is then the
+east channels' bits on their way to the slices west of it, the switched
+outputs on their way from their slice to their lane group's register, and
+about 50 request, grant and pop wires. That horizontal cut is carried by M4
+and M6. The crossbar's own M6 straps (pairs at 10.8 um) take 13.5 tracks each.
 
-=================  ==========  ==========  ==========  ========  ===========
-Crossbar core      M4 tracks   M6 tracks   M6 straps   Free      Cut 2,154
-=================  ==========  ==========  ==========  ========  ===========
-67.50 um (first)   1,406       1,054       81          2,379     90%
-85.32 um (now)     1,777       1,333       108         3,002     72%
-=================  ==========  ==========  ==========  ========  ===========
+=================  ==========  ==========  ==========  ========  ==========  ==========
+Crossbar core      M4 tracks   M6 tracks   M6 straps   Free      Cut         Share
+=================  ==========  ==========  ==========  ========  ==========  ==========
+67.50 um (first)   1,406       1,054       81          2,379     2,154       90%
+85.32 um (1.0)     1,777       1,333       108         3,002     2,154       72%
+65.07 um (now)     1,355       1,016       81          2,290     1,694       74%
+=================  ==========  ==========  ==========  ========  ==========  ==========
 
-The cut is the same at the middle and at the east quarter: bank 0's channels
-enter at x = 33 to 100 um and cross the east quarter line eastward, while
-banks 1 to 3 enter on the east edge and cross it westward. The core is
-therefore 85.32 um high, and at 50% its width follows from the area budget
-(196.56 um). On its first global route the crossbar used 52.7% of M4 and
-55.3% of M6 with no overflow.
+The cut of the present crossbar is counted from its pin places, with each
+switch at its slice's column and each output register under its pin:
+
+==================  ======================  ================  =========  =======
+Line (from west)    East channels' bits     Switched outputs  Control    Cut
+==================  ======================  ================  =========  =======
+middle (1/2)        526                     1,052             about 50   1,628
+groups 4 and 5      658                     986               about 50   1,694
+(5/8)
+east quarter (3/4)  789                     789               about 50   1,628
+==================  ======================  ================  =========  =======
+
+At a line a fraction f of the width from the west edge, the four east
+channels' bits for the slices west of it cross it (1,052 f), and so do the
+switched outputs of the slices on one side bound for the lane groups on the
+other (4,208 f (1 - f)). At the middle and the east quarter that is 71% of the
+free tracks; the worst line is the boundary of groups 4 and 5, at 74%, under
+the plan's 75%. The control count is an estimate: the allocators' requests,
+grants and pops and the payload pointers may come to 150 to 190 wires, which
+would put the worst line at 78 to 80%. The crossbar's global route, not this
+count, decides whether the core carries its cut.
 
 Each lane group's output registers stand in a band 10.8 um high along the
 south edge under that group's pins, set as a placement region from the pins'
 own places. The input buffers, the allocators and the switch are placed by
 timing. The crossbar's pins lie on the top's tracks: its lower edge at the
 top sits on a multiple of 0.192 um (the least common multiple of the M4 and
-M6 pitches), its east-edge M6 pins avoid the top's M6 straps, and bank 0's
-channel pins share the bank's x.
+M6 pitches), and its east-edge M6 pins avoid the top's M6 straps.
 
 Supplies
 ~~~~~~~~
@@ -421,20 +468,35 @@ ECO stage*).
 Die outline
 ~~~~~~~~~~~
 
+The banks are those of release 1.0 (133.11 x 165.78 um), and so is the die's
+width: four banks at a step of 144.72 um (11.61 um channels), the core
+rounded up to the partitions' 0.432 um grid (567.648 um) and a 2.16 um margin
+on each side, 571.968 um. The area goal of 145,116 um2 then leaves 253.715 um
+of height. From the south edge up, the height is the margin (2.16 um), the
+rows of the gather ports' buffers under the crossbar (4.368 um), the
+crossbar, the channel over it (at most 12 um, on the 0.27 um rows), a bank and
+the margin again. That leaves the crossbar's die at most 67.247 um, so its
+core (1.08 um inside) can have 241 rows, 65.07 um, and its die is 67.23 um.
+The plan's figure of about 69.6 um left out the buffer rows.
+
 ============  ====================  ==================  ===================
 Part          Core (um)             Die (um)            Basis
 ============  ====================  ==================  ===================
 bank          130.95 x 163.62       133.11 x 165.78     52% of 7,905 um2 plus 6,224 um2 of SRAMs
-crossbar      196.56 x 85.32        198.72 x 87.48      50% of 8,364 um2, cut at 72%
-top           567.648 x 269.46      571.968 x 273.78    four banks, 11.6 um channels, strip 11.8 um below
+crossbar      270.000 x 65.07       272.160 x 67.23     50% of about 8,930 um2, 241 rows, cut at 71%
+top           567.648 x 249.21      571.968 x 253.53    four banks, 11.61 um channels, strip 11.83 um below
 ============  ====================  ==================  ===================
 
-The die is 156,593 um2 (2.09:1). The outline at RTL freeze (566.352 x
-256.230 um, 145,116 um2) kept the 67.5 um crossbar, whose cut does not fit;
-the taller crossbar, the rows under it for the gather ports' buffers and the
-resized banks make the difference. The areas are the first pass's routed
-areas less the hold cells that the new hold budget saves, and are corrected
-from the final runs.
+The die is 145,011 um2 (2.26:1, against the plan's about 2.2:1), inside the
+goal by 105 um2. The crossbar's width follows from its cell area: a first
+layout at 4,761 sites (257.09 um) came to 8,929 um2 of cells, 53.4%, over the
+50% +/- 2 target, so the core has 5,000 sites (270.0 um), about 50.8% at
+that area. Its east edge then lies 274.3 um from the die's west edge, under
+bank 1, whose channel pins lie at 180 to 246 um, so both banks
+over it spread their channels down onto its north edge, while banks 2 and 3
+keep the corridor through the strip. Release 1.0 built 571.968 x 273.78 um
+(156,593 um2) with an 85.32 um crossbar that carried every channel's spread
+inside.
 
 Area budget
 -----------
@@ -448,7 +510,10 @@ top        1,600 um2              not set      the rest of the die
 =========  =====================  ===========  =========================================
 
 Areas are placed areas: the synthesized area plus about 15% for scan, the
-clock tree and repair. Utilization is the standard-cell area (taps included,
+clock tree and repair. These are the first plan's figures. The routed layouts
+came out larger (bank 7,905 um2, crossbar 8,364 um2 in release 1.0, and 8,929
+um2 in the first layout of the present crossbar), with the hold cells and the
+repair of routed wires, and the die outline is sized from the routed areas. Utilization is the standard-cell area (taps included,
 fill and decap not) over the core area less the macros. The SRAMs need 50 ps
 of hold on 264 inputs each at every corner, so their clock pins are to be
 clocked ahead of the bank's registers by a planned skew, with delay cells for
