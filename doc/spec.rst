@@ -498,6 +498,45 @@ keep the corridor through the strip. Release 1.0 built 571.968 x 273.78 um
 (156,593 um2) with an 85.32 um crossbar that carried every channel's spread
 inside.
 
+Attempts at the area goal
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=======  ==========================================  ====================  ==========================================
+Attempt  Crossbar and channels                       Die                   Result
+=======  ==========================================  ====================  ==========================================
+1        85.32 um core, every channel spread inside  571.968 x 273.78 um,  release 1.0: every check passes but the
+         (release 1.0)                               156,593 um2           die area
+2        65.07 x 270.0 um core; the top spreads      571.968 x 253.53 um,  crossbar routed clean at 50.3%; top global
+         banks 0 and 1, banks 2 and 3 by corridor    145,011 um2           route one overflowed edge, setup -42.8 ps;
+                                                                           its detailed route stops at 5,483
+                                                                           violations over bank 1's west pins
+3        as 2, but bank 1's channels enter under     as 2                  see record *Release 1.1: three attempts
+         its pins and the crossbar spreads them                            at the die area*
+=======  ==========================================  ====================  ==========================================
+
+The second attempt's detailed route left its violations in the 12 um gap and
+the lowest 20 um of bank 1 between x = 150 and 225 um: M4 and M6 shorts and
+end-of-line spacing, where the global route had asked up to 150% of the
+tracks. That is the densest line of the spread table, x = 180 um, with 1,234
+wires against the gap's 401 tracks. 412 of them are bank 1's own channel
+bits (350 running west to the crossbar's west slices, 62 east), which also
+climb over bank 1 on M7 to reach its M6.
+
+The third attempt takes bank 1's channels off the top. Their 534 pins enter
+the crossbar's north edge in the bank's own pin order right under the bank's
+channel pins (x = 180.4 to 246.5 um at the top, 144.72 um east of the same
+pins of bank 0 in partition coordinates), so each drops straight across the
+gap on M5, and the crossbar carries them to their slices inside. Bank 0's
+channels stay bit-interleaved over the rest of the north edge. At the top the
+densest line then holds 884 wires (182 of bank 0's spread and the 702 bus
+wires), 401 in the gap and the rest on the lowest 37 um of M6 over the banks;
+x = 140 um holds 680 and x = 100 um 620. Inside the crossbar, bank 1's bits
+for the slices west of a line cross it: 262 at the middle, 330 at x = 5/8 and
+190 at x = 3/4, so the cut becomes 1,890, 2,024 and 1,818 wires, 83%, 88% and
+79% of the 2,290 free tracks. That is over the plan's 75%, and the
+crossbar's global route decides: the first full pass's crossbar, 67.5 um
+tall with every channel spread inside (2,154 wires, 90%), routed clean.
+
 Area budget
 -----------
 
