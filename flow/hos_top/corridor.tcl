@@ -87,9 +87,10 @@ proc add_corridor_repeaters {buffer_master spacing stagger} {
   return $repeaters
 }
 
-# The channels of banks 0 and 1, spread by the top from the banks' pins to
-# the switch slices' columns on the crossbar's north edge. They take no
-# repeater, so repair leaves them alone. Returns the nets.
+# The channels of banks 0 and 1 into the crossbar's north edge: bank 0's
+# spread by the top from the bank's pins to the switch slices' columns, bank
+# 1's straight down from its pins. They take no repeater, so repair leaves
+# them alone. Returns the nets.
 proc keep_spread_nets {} {
   set block [ord::get_db_block]
   set xbar [lindex [instances_of hos_xbar] 0]

@@ -21,7 +21,7 @@ set bank_macro_halo_y 1.08
 
 # Crossbar: 5000 sites by 241 rows, the tallest core that keeps the die within
 # its area goal with the banks as they are. The top spreads the channels of
-# banks 0 and 1 over the north edge, which leaves a cut of about 1,600 wires.
+# bank 0 over the north edge, and the crossbar those of the other banks.
 # At 50% the width follows from 8,364 um2 of routed cells and taps.
 set xbar_core_sites 5000
 set xbar_core_rows 241
@@ -35,6 +35,14 @@ proc bank_channel_range {} {
   set channel_x0 [expr {$margin + $bank_macro_width + $bank_macro_halo_x}]
   set channel_x1 [expr {$east_x - $bank_macro_halo_x}]
   return [list [expr {$channel_x0 - 3}] [expr {$channel_x1 + 3}]]
+}
+
+# Step from one bank to the next at the top: the bank's width and a channel of
+# at most 12 um, on the 0.432 um grid of the partitions' places
+proc bank_step {} {
+  global margin site_width bank_core_sites
+  set width [expr {$bank_core_sites * $site_width + 2 * $margin}]
+  return [expr {floor(($width + 12.0) / 0.432 + 1e-6) * 0.432}]
 }
 
 # Channel pins of a bank channel pair, bit by bit. prefix is channel_ at the
