@@ -350,7 +350,7 @@ under the channel, toward the crossbar.
 Channel transport
 ~~~~~~~~~~~~~~~~~
 
-A bank's two output channels (534 wires with the credits) leave its south edge
+A bank's two output channels (534 wires, and two credits back) leave its south edge
 under its central channel, bit by bit, from BUFx12f drivers. Banks 0 and 1
 lie over the crossbar, and banks 2 and 3 lie east of it over the strip, so
 the two pairs of banks reach the crossbar in different ways:
@@ -559,7 +559,9 @@ clocked ahead of the bank's registers by a planned skew, with delay cells for
 the remainder. This specification budgets about 1,500 hold cells per bank
 and 2,500 in the crossbar, counted in the routed layout (``make
 check-hold-cells``). These budgets are its own, since the statement of work
-sets no count of hold cells. The tree stage connects each SRAM's clock pin,
+sets no count of hold cells. A port buffer that hold repair grew into a
+delay cell is not counted, since every port has its buffer anyway; the count
+prints those apart. The tree stage connects each SRAM's clock pin,
 behind a buffer, to a tap on the tree net that brings it 40 ps ahead of the
 registers' mean at SS. It then measures the delay of the buffer and its
 wires and moves the tap to a net that is earlier by that delay (record
