@@ -121,8 +121,7 @@ doc/layout_top.png: $(TOP_BUILD)/3_place.def $(TOP_FLOW)/picture.tcl
 FLOORPLAN_CHECK := python3 scripts/check_floorplan.py --pin-order $(PIN_ORDER) \
   --settings hos_top --settings hos_bank --settings hos_xbar
 
-check-floorplan: check-pin-order check-spread-budget check-spread-budget-bad-case \
-    $(TOP_BUILD)/3_place.def build/hos_bank/3_place.def build/hos_xbar/3_place.def
+check-floorplan: check-pin-order $(TOP_BUILD)/3_place.def build/hos_bank/3_place.def build/hos_xbar/3_place.def
 	$(FLOORPLAN_CHECK) --lef $(BANK_LEF) --lef $(XBAR_LEF) \
 	  --def hos_top=$(TOP_BUILD)/3_place.def --def hos_bank=build/hos_bank/3_place.def \
 	  --def hos_xbar=build/hos_xbar/3_place.def \
@@ -140,23 +139,3 @@ check-floorplan-bad-case:
 	  --def hos_top=tests/cases/floorplan_channel_16um.def > $(TOP_BUILD)/floorplan_bad_case.log 2>&1
 	cat $(TOP_BUILD)/floorplan_bad_case.log
 	grep -q "FAIL hos_top channels: over 12.0 um: strip to bank 0 16.000 um" $(TOP_BUILD)/floorplan_bad_case.log
-
-# The crossbar's least input delays of the spread channels, against the pin places of the layouts
-SPREAD_BUDGET := python3 scripts/spread_hold_budget.py --bank-lef $(BANK_LEF) --xbar-lef $(XBAR_LEF) \
-  --top-def $(TOP_BUILD)/3_place.def
-
-.PHONY: check-spread-budget check-spread-budget-bad-case spread-budget
-check-spread-budget: $(TOP_BUILD)/3_place.def
-	$(SPREAD_BUDGET) --sdc constraints/hos_xbar.func.sdc
-
-# Writes the block again, after a change of pin places
-spread-budget: $(TOP_BUILD)/3_place.def
-	$(SPREAD_BUDGET) --sdc constraints/hos_xbar.func.sdc --write
-
-# The check must fail on constraints whose block gives one input a delay of 2 ps less
-check-spread-budget-bad-case: $(TOP_BUILD)/3_place.def
-	mkdir -p $(TOP_BUILD)/bad
-	sed '0,/-min 30 \[get_ports/s//-min 28 [get_ports/' constraints/hos_xbar.func.sdc > $(TOP_BUILD)/bad/hos_xbar.func.sdc
-	! $(SPREAD_BUDGET) --sdc $(TOP_BUILD)/bad/hos_xbar.func.sdc > $(TOP_BUILD)/bad/spread_budget.log 2>&1
-	cat $(TOP_BUILD)/bad/spread_budget.log
-	grep -q "FAIL spread budget" $(TOP_BUILD)/bad/spread_budget.log

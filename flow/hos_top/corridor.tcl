@@ -10,7 +10,7 @@ proc iterm_centre {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Nets between a bank pin and a pin on the crossbar's east edge (banks 2 and 3). Each runs
+# Nets between a bank pin and a pin on the crossbar's east edge. Each runs
 # down from the bank to the height of its crossbar pin and then west, and
 # gets a repeater every spacing (dbu) along that path. Neighbouring nets
 # shift their repeaters by up to stagger (dbu) along the path, so that one
@@ -48,6 +48,7 @@ proc add_corridor_repeaters {buffer_master spacing stagger} {
   foreach item [lsort -integer -index 0 $nets] {
     lassign $item y bank_pin xbar_pin
     lassign [iterm_centre $bank_pin] bank_x bank_y
+    # Bank 1's westmost pins lie over the crossbar; their wires come down just east of it
     set bank_x [expr {max($bank_x, $east_edge + [dbu 1.0])}]
     set drop [expr {$bank_y - $y}]
     set run [expr {$bank_x - $east_edge}]
@@ -85,42 +86,6 @@ proc add_corridor_repeaters {buffer_master spacing stagger} {
   }
   puts "place: [llength $repeaters] corridor repeaters on [llength $nets] channel nets, one every [microns $spacing] um"
   return $repeaters
-}
-
-# The channels of banks 0 and 1 into the crossbar's north edge: bank 0's
-# spread by the top from the bank's pins to the switch slices' columns, bank
-# 1's straight down from its pins. They take no repeater, so repair leaves
-# them alone. Returns the nets.
-proc keep_spread_nets {} {
-  set block [ord::get_db_block]
-  set xbar [lindex [instances_of hos_xbar] 0]
-  set north_edge [[$xbar getBBox] yMax]
-  set nets {}
-  set longest 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0 || [llength [$net getITerms]] != 2} {
-      continue
-    }
-    set bank_pin ""
-    set xbar_pin ""
-    foreach iterm [$net getITerms] {
-      if {[[[$iterm getInst] getMaster] getName] eq "hos_bank"} {
-        set bank_pin $iterm
-      } elseif {[$iterm getInst] eq $xbar && [lindex [iterm_centre $iterm] 1] >= $north_edge - [dbu 0.5]} {
-        set xbar_pin $iterm
-      }
-    }
-    if {$bank_pin eq "" || $xbar_pin eq ""} {
-      continue
-    }
-    lassign [iterm_centre $bank_pin] bank_x bank_y
-    lassign [iterm_centre $xbar_pin] xbar_x xbar_y
-    set longest [expr {max($longest, abs($bank_x - $xbar_x) + abs($bank_y - $xbar_y))}]
-    $net setDoNotTouch 1
-    lappend nets $net
-  }
-  puts [format "place: %d spread nets of banks 0 and 1, longest %.1f um between pins" [llength $nets] [microns $longest]]
-  return $nets
 }
 
 # 1 to count

@@ -29,7 +29,7 @@ stitch_scan_chains $scan_chains north $results/scan_chains.txt $scan_first_chain
   $results/scan_lockups.txt
 build_enable_tree scan_en BUFx4_ASAP7_75t_R 32
 
-# Channel nets of banks 2 and 3 run down into the strip and west to the
+# Channel nets of banks 1 to 3 run down into the strip and west to the
 # crossbar's east edge. Their repeaters are placed along that path and stay
 # fixed, so that placement and repair can't gather them elsewhere. They join
 # the strip's group, whose fence keeps every other cell out.
@@ -44,9 +44,6 @@ if {$timing} {
 }
 foreach repeater $repeaters {
   $repeater setPlacementStatus FIRM
-}
-if {$timing} {
-  keep_spread_nets
 }
 
 # A buffer on every port. The gather ports' buffers stand in the rows under

@@ -20,13 +20,8 @@ clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew
 read_clocked_constraints
 report_clocked_stage 4_cts_tree
 
-# Setup first, then hold at both corners. Design repair buffers thousands of
-# nets that meet their limits only narrowly, and setup repair then has to take
-# those buffers out again on the long wires across the core, which it does not
-# always do. So setup repair goes first, design repair then buffers only what
-# still breaks a limit, and setup repair mends what that cost.
+# Setup first, then hold at both corners
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 set hold_cells [repair_hold $hold_margin $hold_setup_margin]

@@ -16,30 +16,19 @@ set core_y0 $margin
 set core_y1 [expr {$margin + $core_height}]
 set m5_spans [strap_spans $strap_m5 $core_x0 $core_x1]
 
-# Banks 0 and 1 lie over the crossbar. Bank 1's channels enter right under
-# its channel pins, in its own pin order, so that each wire drops straight
-# across the channel between them, and the slices take them inside. The top
-# spreads bank 0's channels: bit b of channels 0 and 1 enters at the column of
-# the switch slice that takes bit b, the slices in channel-word order from
-# west to east, over the rest of the edge. The control pins stand in the
-# middle, where the clock reaches both halves alike. Banks 2 and 3 come west
-# along the strip into the east edge, bank 3 in the upper half. A bank's pins
-# from west to east run from north to south there.
+# Each bank's channel pair enters where its wires arrive, in the bank's own
+# pin order. Bank 0 lies over the crossbar and its channels come in on the
+# north edge under its pins. Banks 1 to 3 send theirs down into the strip east
+# of the crossbar and west along it, so they enter the east edge, bank 3 at
+# the top. A bank's pins from west to east run from north to south here.
 lassign [bank_channel_range] channels_x0 channels_x1
-set bank1_x0 [expr {$channels_x0 + [bank_step]}]
-set bank1_x1 [expr {$channels_x1 + [bank_step]}]
-place_edge_pins [channel_pins in_ {2 3}] north $pin_layer $bank1_x0 $bank1_x1 $m5_spans
-
-set middle [expr {($core_x0 + $core_x1) / 2}]
-set control [list {in_credit[0]} {in_credit[1]} {in_credit[2]} {in_credit[3]} clk rst scan_en]
-set control_reach 2.0
-place_edge_pins $control north $pin_layer [expr {$middle - $control_reach}] [expr {$middle + $control_reach}] $m5_spans
-set spread_spans [concat $m5_spans [list [list [expr {$middle - $control_reach - 0.5}] [expr {$middle + $control_reach + 0.5}]] \
-  [list [expr {$bank1_x0 - 0.5}] [expr {$bank1_x1 + 0.5}]]]]
-place_edge_pins [channel_pins in_ {0 1}] north $pin_layer [expr {$core_x0 + 0.5}] [expr {$core_x1 - 0.5}] $spread_spans
+set north [channel_pins in_ {0 1}]
+place_edge_pins $north north $pin_layer $channels_x0 $channels_x1 $m5_spans
+set control [list {in_credit[0]} {in_credit[1]} clk rst scan_en]
+place_edge_pins $control north $pin_layer $channels_x1 [expr {$channels_x1 + 8}] $m5_spans
 
 set east {}
-foreach bank {3 2} {
+foreach bank {3 2 1} {
   set first [expr {2 * $bank}]
   lappend east {*}[channel_pins in_ [list $first [expr {$first + 1}]]]
   lappend east "in_credit\[$first\]" "in_credit\[[expr {$first + 1}]\]"

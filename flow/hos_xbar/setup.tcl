@@ -45,4 +45,3 @@ set hold_margin 5
 set hold_setup_margin 20
 set design_repair 1
 set global_route_hold 1
-set delay_inputs_again 1

@@ -19,15 +19,16 @@ set bank_macro_height 46.8
 set bank_macro_halo_x 2.16
 set bank_macro_halo_y 1.08
 
-# Crossbar: 5000 sites by 241 rows, the tallest core that keeps the die within
-# its area goal with the banks as they are. The top spreads the channels of
-# bank 0 over the north edge, and the crossbar those of the other banks.
-# At 50% the width follows from 8,364 um2 of routed cells and taps.
-set xbar_core_sites 5000
-set xbar_core_rows 241
+# Crossbar: 3640 sites by 316 rows. The height carries the horizontal cut of
+# about 2,150 wires at 73% of the M4 and M6 tracks; at 50% the width then
+# follows from 8,364 um2 of routed cells and taps.
+set xbar_core_sites 3640
+set xbar_core_rows 316
 
 # The bank's two output channels leave its south edge between the SRAM
-# columns, 3 um beyond the channel on either side, in partition coordinates
+# columns, 3 um beyond the channel on either side. The crossbar takes bank 0's
+# channels under the same x on its north edge. Both are placed at the same x
+# at the top, so the ranges are in partition coordinates.
 proc bank_channel_range {} {
   global margin site_width bank_core_sites bank_macro_width bank_macro_halo_x
   set core_x1 [expr {$margin + $bank_core_sites * $site_width}]
@@ -35,14 +36,6 @@ proc bank_channel_range {} {
   set channel_x0 [expr {$margin + $bank_macro_width + $bank_macro_halo_x}]
   set channel_x1 [expr {$east_x - $bank_macro_halo_x}]
   return [list [expr {$channel_x0 - 3}] [expr {$channel_x1 + 3}]]
-}
-
-# Step from one bank to the next at the top: the bank's width and a channel of
-# at most 12 um, on the 0.432 um grid of the partitions' places
-proc bank_step {} {
-  global margin site_width bank_core_sites
-  set width [expr {$bank_core_sites * $site_width + 2 * $margin}]
-  return [expr {floor(($width + 12.0) / 0.432 + 1e-6) * 0.432}]
 }
 
 # Channel pins of a bank channel pair, bit by bit. prefix is channel_ at the

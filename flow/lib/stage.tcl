@@ -83,11 +83,6 @@ proc delay_inputs {margin setup_margin} {
     }
   }
   set most_cells 3
-
-  # With delay_inputs_again, a port buffer that an earlier stage grew into a
-  # delay cell takes more delay cells behind it on the routed wires, instead
-  # of repair padding every flop behind the input
-  set restage [expr {[info exists ::delay_inputs_again] && $::delay_inputs_again}]
   set ports 0
   set cells 0
   foreach bterm [$block getBTerms] {
@@ -97,8 +92,7 @@ proc delay_inputs {margin setup_margin} {
       continue
     }
     set buffer [[lindex [$net getITerms] 0] getInst]
-    set master [[$buffer getMaster] getName]
-    if {![string match BUF* $master] && !([string match HB* $master] && $restage)} {
+    if {![string match BUF* [[$buffer getMaster] getName]]} {
       continue
     }
     set name [get_full_name [get_cells [$buffer getName]]]
@@ -107,35 +101,16 @@ proc delay_inputs {margin setup_margin} {
     }
     incr ports
 
-    # About the first delay cell's 30 ps at SS must be left for setup. On
-    # routed wires the inputs have less setup slack in hand, and a small
-    # buffer gives the few ps that they still miss.
-    set step_cell HB1xp67_ASAP7_75t_R
-    set step_delay 30
-    if {$restage && [string match HB* [[$buffer getMaster] getName]]} {
-      set step_cell BUFx2_ASAP7_75t_R
-      set step_delay 25
-    }
+    # About the first delay cell's 30 ps at SS must be left for setup
     set chain 0
     lassign [$buffer getLocation] x y
     set unit [$block getDbUnitsPerMicron]
     set location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]]
-    while 1 {
-      set short [grow_delay_cell $name $margin $setup_margin]
-      if {$restage} {
-        set short [expr {[get_property [get_pins $name/Y] slack_min] < $margin}]
-      }
-      if {!$short || $chain >= $most_cells
-          || [get_property [get_pins $name/Y] slack_max] < $setup_margin + $step_delay} {
-        break
-      }
-      set cell [insert_buffer -buffer_cell $step_cell -net [get_full_name [get_nets -of_objects [get_pins $name/Y]]] \
+    while {[grow_delay_cell $name $margin $setup_margin] && $chain < $most_cells
+           && [get_property [get_pins $name/Y] slack_max] >= $setup_margin + 30} {
+      set cell [insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -net [get_full_name [get_nets -of_objects [get_pins $name/Y]]] \
         -location $location -buffer_name input_delay -net_name input_delay]
       set name [get_full_name $cell]
-      if {$restage && [get_property [get_pins $name/Y] slack_max] < $setup_margin} {
-        remove_buffers $name
-        break
-      }
       incr chain
     }
     incr cells $chain
