@@ -312,33 +312,27 @@ the top wire. The crossbar's gather outputs take 55% outside (500 ps), since
 their top wire to the gather ports is a few microns long. Every partition
 input also carries its least delay outside, for hold: the driving register's
 clock-to-output at FF and its port buffer, less 20 ps of clock mismatch, which
-is 23 ps from a partition and 4 ps from a top register. The inputs of
-channels 0 to 3, which the top spreads, add the least delay of their own top
-wire: the 50% delay of a distributed RC line as long as the path between the
-two pins, on the layer with the smallest resistance-capacitance product (M7),
-at the early derate. That is 1 to 23 ps for 796 of the 1,068 inputs (the
-longest wire, 188.5 um between pins, takes 23 ps). A block of the crossbar's
-constraints holds them, written by a script from the pin places, and ``make
-check-spread-budget`` holds it to the layout. The partition budget
+is 23 ps from a partition and 4 ps from a top register. The partition budget
 file lists every crossing with its shares.
 
 Floorplan
 ---------
 
-The top outline is a rectangle of 2.26:1 (the plan asks for about 2.2:1).
-The four banks stand in a row along the north edge, west to east. The crossbar sits in the south-west corner
-under the lane-group pins, and the top's own logic and the channel corridor
-fill the south strip east of it, over the commit and sort pins. Every plain
-channel, between banks and between the bank row and the strip, is at most
-12 um wide.
+The top outline is a rectangle of 2.09:1 (the plan asks for about 2.2:1). The
+four banks stand in a row along the north edge, west to east. The crossbar
+sits in the south-west corner under the lane-group pins, and the top's own
+logic and the channel corridor fill the south strip east of it, over the
+commit and sort pins. Every plain channel, between banks and between the bank
+row and the strip, is at most 12 um wide.
 
 The south edge carries lane groups 0 to 7 from the west corner, each group's
 bits contiguous with the least significant bit first, then the commit and
 sort buses. The north edge carries the ring, clock, reset, test and scan pins.
 The pin-order file gives the exact order. Every top port meets a buffer of
 the top's own. The gather ports' buffers stand in eight rows under the
-crossbar, which is raised 4.368 um above the core's lower edge for them
-(16 rows, on the 0.192 um grid of its pins).
+crossbar, which is raised 4.368 um above the core's lower edge for them (the
+eight rows take 2.16 um of it, and the rest puts the crossbar on the 0.192 um
+grid of its pins).
 
 Each bank places its SRAMs in two columns of two that face a central channel,
 with the west column mirrored so that every pin side faces inward. The 4-to-2
@@ -349,6 +343,146 @@ under the channel, toward the crossbar.
 
 Channel transport
 ~~~~~~~~~~~~~~~~~
+
+A bank's two output channels (534 wires, and two credits back) leave its south edge
+under its central channel, bit by bit. Each channel pair enters the crossbar
+where its wires arrive, in the bank's own pin order:
+
+- Bank 0 lies over the crossbar, so its channels enter the crossbar's north
+  edge straight under the bank's pins, each wire a single vertical segment
+  across the 12 um channel.
+- Banks 1 to 3 send their channels down into the strip and west along it to
+  the crossbar's east edge, on M4 and M6. Bank 3 takes the top third of that
+  edge, bank 2 the middle and bank 1 the lowest third, so that the longest
+  runs need the shortest drops. No channel net crosses a bank or a channel
+  between banks.
+- The corridor's repeaters (BUFx12f) are placed by script every 100 um along
+  each net's path and stay fixed, shifted by up to 6 um between neighbours so
+  that they don't pile up in one column. The first layouts of this plan
+  placed 2,631 of them on the 1,608 nets (1,602 channel wires and six
+  credits). BUFx4f every 80 um took 75 to 100 ps a stage, which is why the
+  larger buffer is used.
+
+At its densest, just east of the crossbar, the corridor carries 1,608 wires
+over 1,913 M4 and about 1,200 free M6 tracks (52%). The commit and request
+buses of banks 0 and 1 leave the strip's west end and run in the channel over
+the crossbar and on M6 over the two banks.
+
+The top wire of a channel is longest for bank 3, about 360 um. On a global
+route of this plan with routed partition views (SS, estimated wires, ideal
+clocks), bank 3's slowest channel bit left the bank 140 ps after its clock and
+reached the crossbar pin 347 ps later, within the 419 ps of its share. With
+BUFx4f repeaters every 80 um it had taken about 480 ps. In the first pass,
+with every channel spread over the crossbar's width and carried over the
+banks, bank 3's bits arrived 968 ps after the clock and missed by 267 ps.
+
+Crossbar
+~~~~~~~~
+
+Every lane group needs every channel, so each of the 2,104 switched bits
+(eight channels of 263) crosses every vertical line through the crossbar,
+whichever edge it enters by, together with about 50 request, grant and pop
+wires. That horizontal cut is carried by M4 and M6. The crossbar's own M6
+straps (pairs at 10.8 um) take 13.5 tracks each.
+
+=================  ==========  ==========  ==========  ========  ===========
+Crossbar core      M4 tracks   M6 tracks   M6 straps   Free      Cut 2,154
+=================  ==========  ==========  ==========  ========  ===========
+67.50 um (first)   1,406       1,054       81          2,379     90%
+85.32 um (now)     1,777       1,333       108         3,002     72%
+=================  ==========  ==========  ==========  ========  ===========
+
+The cut is the same at the middle and at the east quarter: bank 0's channels
+enter at x = 33 to 100 um and cross the east quarter line eastward, while
+banks 1 to 3 enter on the east edge and cross it westward. The core is
+therefore 85.32 um high, and at 50% its width follows from the area budget
+(196.56 um). On its first global route the crossbar used 52.7% of M4 and
+55.3% of M6 with no overflow.
+
+Each lane group's output registers stand in a band 10.8 um high along the
+south edge under that group's pins, set as a placement region from the pins'
+own places. The input buffers, the allocators and the switch are placed by
+timing. The crossbar's pins lie on the top's tracks: its lower edge at the
+top sits on a multiple of 0.192 um (the least common multiple of the M4 and
+M6 pitches), its east-edge M6 pins avoid the top's M6 straps, and bank 0's
+channel pins share the bank's x.
+
+Supplies
+~~~~~~~~
+
+Signals and supplies stop at M5 in the banks, M6 in the crossbar and M7 at the
+top. The top crosses the crossbar on M7 only. The 3% static IR-drop limit per
+rail is split as 1.5% at the top and 1.5% inside each partition, with 4 mW
+taken for each SRAM. The top's supply pins are its M7 straps over their whole
+length, as chip integration feeds them from above. The top's M6 straps cross
+the banks' M5 supply pins every 5.4 um, and two more VDD/VSS pairs, 0.768 um
+apart, cross the middle of those pins, where the drop analysis takes each
+bank's current in (record *Top: the banks' feed points, and a post-route
+ECO stage*).
+
+Die outline
+~~~~~~~~~~~
+
+============  ====================  ==================  ===================
+Part          Core (um)             Die (um)            Basis
+============  ====================  ==================  ===================
+bank          130.95 x 163.62       133.11 x 165.78     52% of 7,905 um2 plus 6,224 um2 of SRAMs
+crossbar      196.56 x 85.32        198.72 x 87.48      50% of 8,364 um2, cut at 72%
+top           567.648 x 269.46      571.968 x 273.78    four banks, 11.6 um channels, strip 11.8 um below
+============  ====================  ==================  ===================
+
+The die's width is four banks at a step of 144.72 um (11.61 um channels), the
+core rounded up to the partitions' 0.432 um grid (567.648 um) and a 2.16 um
+margin on each side. The die is 156,593 um2 (2.09:1), over the goal of
+145,116 um2; section Attempts at the area goal gives the two later attempts
+at the goal and why neither is the released layout. The outline at RTL freeze (566.352 x
+256.230 um, 145,116 um2) kept the 67.5 um crossbar, whose cut does not fit;
+the taller crossbar, the rows under it for the gather ports' buffers and the
+resized banks make the difference. The areas are the first pass's routed
+areas less the hold cells that the new hold budget saves, and are corrected
+from the final runs.
+
+Attempts at the area goal
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The die-area goal is 145,116 um2, and three layouts have tried it. Each is
+built by the commit named here and has its run record (*Release 1.1: three
+attempts at the die area*). The released layout is the first, the only one
+that passes every check but the die area; the goal stays open in sign-off's
+pending list.
+
+=======  =======  =========================================  ====================  =============================================
+Attempt  Commit   Crossbar and channels                      Die                   Result
+=======  =======  =========================================  ====================  =============================================
+1        28f2f9d  196.56 x 85.32 um core; bank 0 enters the  571.968 x 273.78 um,  release 1.0 and 1.1: every check passes but
+                  north edge under its pins, banks 1 to 3    156,593 um2           the die area
+                  the east edge; every spread inside
+2        f4782fe  270.0 x 65.07 um core; the top spreads     571.968 x 253.53 um,  crossbar closed (50.3%, 2,395 hold cells,
+                  banks 0 and 1 onto the north edge, banks   145,011 um2           +7.7 ps); top global route one overflowed
+                  2 and 3 by the corridor                                          edge, -42.8 ps; its detailed route stops
+                                                                                   at 5,483 violations
+3        5c029fc  as 2, but bank 1 enters under its pins     as 2                  top routed clean; crossbar routed clean
+                  and the crossbar spreads it                                      but -30.9 ps at SS, 53.2%, 5,113 hold
+                                                                                   cells
+=======  =======  =========================================  ====================  =============================================
+
+The height that the goal leaves
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The banks are those of release 1.0 (133.11 x 165.78 um), and so is the die's
+width, 571.968 um. The goal then leaves 253.715 um of height. From the south
+edge up, the height is the margin (2.16 um), the rows of the gather ports'
+buffers under the crossbar (4.368 um), the crossbar, the channel over it (at
+most 12 um, on the 0.27 um rows), a bank and the margin again. That leaves
+the crossbar's die at most 67.247 um, so its core (1.08 um inside) can have
+241 rows, 65.07 um, and its die is 67.23 um. The plan's figure of about 69.6
+um left out the buffer rows. A first layout at 4,761 sites (257.09 um) came
+to 8,929 um2 of cells, 53.4%, over the 50% +/- 2 target, so the core has
+5,000 sites (270.0 um). The die is 571.968 x 253.53 um, 145,011 um2 (2.26:1),
+inside the goal by 105 um2.
+
+Second attempt: the top spreads banks 0 and 1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A bank's two output channels (534 wires, and two credits back) leave its south edge
 under its central channel, bit by bit, from BUFx12f drivers. Banks 0 and 1
@@ -402,9 +536,6 @@ needs the lowest 64 um of the banks' 165.78 um on M6, beside the commit
 buses. The longest spread wire runs 176 um across, from bank 1's first
 channel bits to the crossbar's west columns, and 188 um between pins.
 
-Crossbar
-~~~~~~~~
-
 Every lane group needs every channel, so each switched bit (eight channels of
 263) must meet the switch slice of its bit for every group. With the channels
 of banks 0 and 1 spread by the top, the switch for bit b of all eight groups
@@ -420,11 +551,11 @@ Crossbar core      M4 tracks   M6 tracks   M6 straps   Free      Cut         Sha
 =================  ==========  ==========  ==========  ========  ==========  ==========
 67.50 um (first)   1,406       1,054       81          2,379     2,154       90%
 85.32 um (1.0)     1,777       1,333       108         3,002     2,154       72%
-65.07 um (now)     1,355       1,016       81          2,290     1,694       74%
+65.07 um (2nd)     1,355       1,016       81          2,290     1,694       74%
 =================  ==========  ==========  ==========  ========  ==========  ==========
 
-The cut of the present crossbar is counted from its pin places, with each
-switch at its slice's column and each output register under its pin:
+The cut of the second attempt's crossbar is counted from its pin places, with
+each switch at its slice's column and each output register under its pin:
 
 ==================  ======================  ================  =========  =======
 Line (from west)    East channels' bits     Switched outputs  Control    Cut
@@ -452,67 +583,17 @@ timing. The crossbar's pins lie on the top's tracks: its lower edge at the
 top sits on a multiple of 0.192 um (the least common multiple of the M4 and
 M6 pitches), and its east-edge M6 pins avoid the top's M6 straps.
 
-Supplies
-~~~~~~~~
+The inputs of channels 0 to 3, which the top spreads, add the least delay of
+their own top wire to the 23 ps of the port budgets: the 50% delay of a
+distributed RC line as long as the path between the two pins, on the layer
+with the smallest resistance-capacitance product (M7), at the early derate.
+That is 1 to 23 ps for 780 of the 1,068 inputs (the longest wire, 188.4 um
+between pins, takes 23 ps). A block of the crossbar's constraints holds them,
+written by a script from the pin places, and ``make check-spread-budget``
+holds it to the layout (both in the second and third attempts' commits).
 
-Signals and supplies stop at M5 in the banks, M6 in the crossbar and M7 at the
-top. The top crosses the crossbar on M7 only. The 3% static IR-drop limit per
-rail is split as 1.5% at the top and 1.5% inside each partition, with 4 mW
-taken for each SRAM. The top's supply pins are its M7 straps over their whole
-length, as chip integration feeds them from above. The top's M6 straps cross
-the banks' M5 supply pins every 5.4 um, and two more VDD/VSS pairs, 0.768 um
-apart, cross the middle of those pins, where the drop analysis takes each
-bank's current in (record *Top: the banks' feed points, and a post-route
-ECO stage*).
-
-Die outline
-~~~~~~~~~~~
-
-The banks are those of release 1.0 (133.11 x 165.78 um), and so is the die's
-width: four banks at a step of 144.72 um (11.61 um channels), the core
-rounded up to the partitions' 0.432 um grid (567.648 um) and a 2.16 um margin
-on each side, 571.968 um. The area goal of 145,116 um2 then leaves 253.715 um
-of height. From the south edge up, the height is the margin (2.16 um), the
-rows of the gather ports' buffers under the crossbar (4.368 um), the
-crossbar, the channel over it (at most 12 um, on the 0.27 um rows), a bank and
-the margin again. That leaves the crossbar's die at most 67.247 um, so its
-core (1.08 um inside) can have 241 rows, 65.07 um, and its die is 67.23 um.
-The plan's figure of about 69.6 um left out the buffer rows.
-
-============  ====================  ==================  ===================
-Part          Core (um)             Die (um)            Basis
-============  ====================  ==================  ===================
-bank          130.95 x 163.62       133.11 x 165.78     52% of 7,905 um2 plus 6,224 um2 of SRAMs
-crossbar      270.000 x 65.07       272.160 x 67.23     50% of about 8,930 um2, 241 rows, cut at 71%
-top           567.648 x 249.21      571.968 x 253.53    four banks, 11.61 um channels, strip 11.83 um below
-============  ====================  ==================  ===================
-
-The die is 145,011 um2 (2.26:1, against the plan's about 2.2:1), inside the
-goal by 105 um2. The crossbar's width follows from its cell area: a first
-layout at 4,761 sites (257.09 um) came to 8,929 um2 of cells, 53.4%, over the
-50% +/- 2 target, so the core has 5,000 sites (270.0 um), about 50.8% at
-that area. Its east edge then lies 274.3 um from the die's west edge, under
-bank 1, whose channel pins lie at 180 to 246 um, so both banks
-over it spread their channels down onto its north edge, while banks 2 and 3
-keep the corridor through the strip. Release 1.0 built 571.968 x 273.78 um
-(156,593 um2) with an 85.32 um crossbar that carried every channel's spread
-inside.
-
-Attempts at the area goal
-~~~~~~~~~~~~~~~~~~~~~~~~~
-
-=======  ==========================================  ====================  ==========================================
-Attempt  Crossbar and channels                       Die                   Result
-=======  ==========================================  ====================  ==========================================
-1        85.32 um core, every channel spread inside  571.968 x 273.78 um,  release 1.0: every check passes but the
-         (release 1.0)                               156,593 um2           die area
-2        65.07 x 270.0 um core; the top spreads      571.968 x 253.53 um,  crossbar routed clean at 50.3%; top global
-         banks 0 and 1, banks 2 and 3 by corridor    145,011 um2           route one overflowed edge, setup -42.8 ps;
-                                                                           its detailed route stops at 5,483
-                                                                           violations over bank 1's west pins
-3        as 2, but bank 1's channels enter under     as 2                  see record *Release 1.1: three attempts
-         its pins and the crossbar spreads them                            at the die area*
-=======  ==========================================  ====================  ==========================================
+Why the second attempt failed, and the third
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The second attempt's detailed route left its violations in the 12 um gap and
 the lowest 20 um of bank 1 between x = 150 and 225 um: M4 and M6 shorts and
@@ -537,6 +618,18 @@ for the slices west of a line cross it: 262 at the middle, 330 at x = 5/8 and
 crossbar's global route decides: the first full pass's crossbar, 67.5 um
 tall with every channel spread inside (2,154 wires, 90%), routed clean.
 
+The third attempt's top routed clean, and its global route had left setup
+at -24.2 ps. Its crossbar routed clean too, but its global route had 29.4%
+of the die over 100% of the tracks (11.3% in the second attempt), its
+repair took it to 53.2%, its channel inputs missed setup by up to 30.9 ps at
+SS, and bank 1's inputs, whose top wires are now short, took most of its
+5,113 hold cells. At this height the wires under bank 1's west pins fit
+neither on the top nor in the crossbar within their budgets. Two changes
+that stay on the crossbar's side were found and not tried, since they would
+be a fourth attempt: bank 1's channels now cross the gap as single drops of
+about 12 um, so most of their top-wire share of 419 ps could move into the
+crossbar, and a wider core would take its utilization back to 50%.
+
 Area budget
 -----------
 
@@ -551,21 +644,22 @@ top        1,600 um2              not set      the rest of the die
 Areas are placed areas: the synthesized area plus about 15% for scan, the
 clock tree and repair. These are the first plan's figures. The routed layouts
 came out larger (bank 7,905 um2, crossbar 8,364 um2 in release 1.0, and 8,929
-um2 in the first layout of the present crossbar), with the hold cells and the
-repair of routed wires, and the die outline is sized from the routed areas. Utilization is the standard-cell area (taps included,
-fill and decap not) over the core area less the macros. The SRAMs need 50 ps
-of hold on 264 inputs each at every corner, so their clock pins are to be
-clocked ahead of the bank's registers by a planned skew, with delay cells for
-the remainder. This specification budgets about 1,500 hold cells per bank
-and 2,500 in the crossbar, counted in the routed layout (``make
-check-hold-cells``). These budgets are its own, since the statement of work
-sets no count of hold cells. A port buffer that hold repair grew into a
-delay cell is not counted, since every port has its buffer anyway; the count
-prints those apart. The tree stage connects each SRAM's clock pin,
-behind a buffer, to a tap on the tree net that brings it 40 ps ahead of the
-registers' mean at SS. It then measures the delay of the buffer and its
-wires and moves the tap to a net that is earlier by that delay (record
-"Bank hold cells: the SRAM clock pins tapped at their measured lead").
+um2 in the first layout of the second attempt's crossbar), with the hold cells
+and the repair of routed wires, and the die outline is sized from the routed
+areas. Utilization is the standard-cell area (taps included, fill and decap
+not) over the core area less the macros. The SRAMs need 50 ps of hold on 264
+inputs each at every corner, so their clock pins are to be clocked ahead of
+the bank's registers by a planned skew, with delay cells for the remainder.
+This specification budgets about 1,500 hold cells per bank and 2,500 in the
+crossbar, counted in the routed layout (``make check-hold-cells``). These
+budgets are its own, since the statement of work sets no count of hold cells.
+A port buffer that hold repair grew into a delay cell is not counted, since
+every port has its buffer anyway; the count prints those apart. The tree stage
+connects each SRAM's clock pin, behind a buffer, to a tap on the tree net that
+brings it 40 ps ahead of the registers' mean at SS. It then measures the delay
+of the buffer and its wires and moves the tap to a net that is earlier by that
+delay (record "Bank hold cells: the SRAM clock pins tapped at their measured
+lead").
 
 The SRAM's timing view is typical only. Every figure that depends on it is an
 estimate.
