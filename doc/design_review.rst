@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before any design work by reviews that saw only the
 requirements and the plan, each hunting one kind of fault: ordinary operation,
 limits and mode changes, and budgets. A second reading of the plan later added
-cases 9 to 13, and the changes after the first full pass were reviewed again (cases 14 to 27). Each row gives the failing case, its severity, the fix or the
+cases 9 to 13, the changes after the first full pass were reviewed again
+(cases 14 to 27), and the die outline of release 1.1 once more (cases 28 to
+38). Each row gives the failing case, its severity, the fix or the
 reason for none, and the bench run or layout run that covers it. Bench runs
 are named by their plusargs (``test=NAME``); run records are in ``runs/``.
 
@@ -291,3 +293,154 @@ come from the first step, 19 to 27 from the second.
      - None needed: both copies stand in every netlist (64 eligibility
        flops each).
      - The synthesized netlist of the crossbar.
+
+Release 1.1: the die outline
+----------------------------
+
+Release 1.0 missed the die-area goal with an 85.32 um crossbar that carried
+every channel's spread inside. The plan for release 1.1 keeps the banks and
+moves the spread of banks 0 and 1 to the top, so that the crossbar fits in the
+height that the goal leaves. Finding 14 of the plan's third round is row 28.
+The revised specification (sections Channel transport, Crossbar and Die
+outline, with the port budgets) was then reviewed by a review that saw only
+the requirements and that specification, and worked ten cases through it:
+rows 29 to 38. Where a row's fix changed the specification, the
+specification carries it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 28
+     - The first draft of the plan after release 1.0 moved the die-area goal
+       to the released outline (about 156,600 um2). Both tops would then
+       pass because the goal had moved, while the plan's own answer to the
+       crossbar's cut (the top spreads the channels of banks 0 and 1, and
+       the crossbar stays near 67.5 um) had never been laid out.
+     - high
+     - The goal stays 145,116 um2. Release 1.1 lays out that answer with the
+       banks unchanged and a crossbar core of 241 rows, and a third attempt
+       follows from the second's measured cause (specification, Attempts at
+       the area goal).
+     - The crossbar's cut table (specification, Crossbar); the crossbar's
+       global route and the top's global route, with setup at SS on the
+       channels of banks 0 and 1 (record *Release 1.1: three attempts at
+       the die area*); the goals check of both tops at sign-off (record
+       *Release 1.1 run*).
+   * - 29
+     - The outline's parts did not add up: four banks and three 11.61 um
+       channels in 2.16 um margins make 571.59 um, not 571.968 um; the
+       crossbar's die may be 67.247 um tall, not 67.33 um; the raise under
+       it was given as 4.4 um against 4.368 um; 2.26:1 was called about
+       2.3:1.
+     - low
+     - The Die outline section rounds the core up to the partitions' 0.432
+       um grid (567.648 um); section Attempts at the area goal gives 67.247
+       um, and the Floorplan section the 4.368 um raise (eight rows of
+       buffers, then the 0.192 um grid) and each outline's ratio against
+       the plan's about 2.2:1.
+     - The top's floorplan stage, which prints the die and channels it
+       builds (571.968 x 253.53 um, channels 11.61 and 11.832 um); ``make
+       check-floorplan``.
+   * - 30
+     - The area table (6,000 and 6,800 um2 at 52% and 50%) and the outline
+       (7,905 and 8,364 um2) differ by a quarter to a third, so one of them
+       cannot size the cores.
+     - medium
+     - The area table keeps the first plan's figures and says so; the
+       outline is sized from routed areas, and the crossbar's width from
+       its own first layout at 241 rows (8,929 um2).
+     - ``make check-utilization`` on the routed partitions (crossbar 50.3%
+       in the second attempt).
+   * - 31
+     - The cut table counted 520 and 780 east-channel bits where the
+       formula gives 526 and 789, and only the middle and the east quarter,
+       while the cut peaks at the boundary of groups 4 and 5 (1,694 wires,
+       74%). The about 50 control wires may be 150 to 190 (78 to 80%).
+     - medium
+     - The table is corrected and gives the 5/8 line. The control count is
+       marked as an estimate, and the crossbar's global route decides.
+     - The crossbar's global route at 241 rows: no overflow, M4 58% and M6
+       61% used, tightest tile 117%; its detailed route with no violation
+       (second attempt).
+   * - 32
+     - The spread's track table plans every line at about 100% of the
+       tracks (809 wires on 807 at x = 100 um, 1,234 at x = 180 um), and
+       leaves out the clock trunk, the registers in the gap and the M7
+       verticals that a wire needs to reach M6 over a bank and come back.
+     - high
+     - None for the second attempt, which ran as planned and failed there:
+       its detailed route stopped at 5,483 violations in the gap and over
+       bank 1's south edge between x = 150 and 225 um. The third attempt
+       took bank 1's 412 wires off that line; its top then routed clean, and
+       its crossbar missed setup, utilization and its hold cells. The
+       release keeps the first attempt's outline.
+     - The top's global route usage map and detailed route (record
+       *Release 1.1: three attempts at the die area*).
+   * - 33
+     - The longest spread wire, routed with its climb to M6, is nearer 300
+       um than 188 um, about 100 to 120 ps at SS against its share of 419
+       ps, and the bank's timing view was closed at a lighter load than the
+       pin then sees.
+     - note
+     - None needed for setup; the top's timing uses the real load.
+     - Top setup at SS on the channels of banks 0 and 1 at global route;
+       ``make flat-timing``.
+   * - 34
+     - The least delay outside of the crossbar's channel inputs (23 ps)
+       takes a BUFx4 output buffer while the channels leave the bank from
+       BUFx12f drivers, and does not take off the early derate of the
+       launching bank's own tree, so at FF the real least delay may be
+       about 10 ps lower.
+     - medium
+     - Not changed in this release: the budget file's base stays, and the
+       check that it holds is the flat timing of the whole top on extracted
+       wires, which release 1.0 passed with +5.4 ps of hold at FF. Listed
+       among the open items until a derivation with the real driver and
+       derate replaces the figure.
+     - ``make flat-timing`` and ``make flat-timing-b0`` (hold at FF and SS,
+       both modes).
+   * - 35
+     - The hold-cell budgets are not derived per kind of input, and it is
+       not said whether a port buffer grown into a delay cell counts.
+     - low
+     - The count excludes port buffers turned into delay cells and prints
+       them apart (898 in the crossbar's second attempt); the budgets stay
+       the specification's own round figures.
+     - ``make check-hold-cells`` (and its fault run).
+   * - 36
+     - The east edge holds 1,072 pins on about 1,141 slots at one pin every
+       second track (94%); data bits 0 to 127 do not all lie in the west
+       half; the crossbar's x origin on the top's grid is not stated.
+     - low
+     - The floorplan places each edge's pins on free tracks and fails when
+       there are fewer tracks than pins; the crossbar stands at x = 2.16 um
+       (45 M5 pitches), on the partitions' 0.432 um grid.
+     - The crossbar's floorplan stage; its detailed route with no violation
+       at the pins.
+   * - 37
+     - Bank 3's corridor takes about 350 ps against a share of 419 ps, and
+       the derate table charges that crossing 66 ps, which may leave only a
+       few ps.
+     - medium
+     - None: the corridor is release 1.0's, which signed off. In the second
+       attempt's global route the ten worst setup paths at SS (worst -42.8
+       ps) run from commit inputs to the top's own registers; the paths
+       from bank 3 were not listed apart.
+     - Top setup at SS on the paths from bank 3 at global route and at
+       sign-off.
+   * - 38
+     - Smaller figures disagree: "534 wires with the credits" against 534
+       outputs and two credit inputs; the crossbar's 28,000 planned cells;
+       the top wire shares take the clock uncertainty off twice.
+     - low
+     - The channel text counts 534 outputs and two credits. The cell counts
+       in the level table are the first plan's; synthesis gives 30,381
+       cells for the crossbar. The double count of uncertainty is
+       pessimistic and stays.
+     - This specification; the synthesis log.
