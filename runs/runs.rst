@@ -420,3 +420,39 @@ typical timing view only, so every figure is an estimate.
      - 0
      - 0 router, DRC and LVS pass
      - 5,038.0
+   * - *Release 1.1: three attempts at the die area*
+     - crossbar (attempt 2, 5,000 x 241)
+     - final database, flow reports after fill
+     - +7.7
+     - 0
+     - +14.2 SS, +10.5 FF
+     - 0
+     - 0 router
+     - 8,829.9 (50.3%)
+   * - *Release 1.1: three attempts at the die area*
+     - top (attempt 2)
+     - global route; detailed route stopped after 7 iterations
+     - -42.8 at global route
+     - -467.6
+     - +4.1 SS, -1.6 FF at global route
+     - 1
+     - 5,483 router (stopped)
+     - not measured
+   * - *Release 1.1: three attempts at the die area*
+     - crossbar (attempt 3)
+     - final database, flow reports after fill
+     - -30.9
+     - -834.8
+     - +19.9 SS, +5.4 FF
+     - 0
+     - 0 router
+     - 9,350 (53.2%)
+   * - *Release 1.1: three attempts at the die area*
+     - top (attempt 3)
+     - detailed route
+     - -24.2 at global route
+     - -91.9
+     - +1.0 SS, -3.2 FF at global route
+     - 0
+     - 0 router
+     - not measured
