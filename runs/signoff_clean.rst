@@ -15,7 +15,7 @@ minutes. The layouts are the same as the ones the records before it
 measured: the partitions' DEF, SPEF and views are the same files as those of
 a clone of commit ``22ecb66`` (the third pass's scripts) built the same way,
 and that clone's top gave the third pass's clock figures to the 0.1 ps. The
-top differs from the third pass's by the clock and mending changes of the
+top differs from the third pass's by the clock and post-route ECO changes of the
 record *Top clocks at both corners: low-threshold root delay and a second
 trim pass*; its DEF is the same file as the one built with three threads
 for that record. ``make handoff`` and ``make handoff REVISION=B0``, then
