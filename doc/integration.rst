@@ -18,8 +18,8 @@ bank pass, and both revisions' tops pass every check but their die-area
 goal: the die is larger than the outline at RTL freeze. `Open items`_ lists
 each open item with its figure.
 The figures below come from the layouts that one ``make signoff`` built
-from an empty build folder with the scripts of commit ``28f2f9d`` (record
-*Release run*), and the SRAM has a typical timing view only, so every timing
+from an empty build folder with the scripts of commit ``d201ca2`` (record
+*Release 1.1 run*), and the SRAM has a typical timing view only, so every timing
 figure that passes through it is an estimate.
 
 Views
@@ -67,7 +67,7 @@ paths time tighter by the reconvergence credit that the reference register
 shared with the launching register, which an outside register does not share.
 At the top the worst output slack at SS is 38.7 ps less for setup and
 24.1 ps less for hold under the hand-off SDC than under the project's
-(``make check-handoff-timing`` on the layouts of the record *Release run*;
+(``make check-handoff-timing`` on the layouts of the record *Release 1.1 run*;
 see `Port budgets`_).
 
 For example, the bank's ``stale_update`` output has 636 ps outside for setup
@@ -83,8 +83,8 @@ Outline and pins
 Item                Value
 ==================  ============================================================
 Outline             571.968 x 273.78 um, 2.09:1, 156,593 um2
-Die-area goal       145,116 um2, the outline at RTL freeze (missed, see `Open
-                    items`_)
+Die-area goal       145,116 um2, the outline at RTL freeze (missed after three
+                    attempts, see `Open items`_)
 Pin layers          M5 on the south edge, M7 on the north edge
 Blockage            M1 to M7 over the whole outline, so the chip routes over the
                     macro on M8 and M9 only
@@ -237,7 +237,7 @@ resets have no budget outside. Each must reach its synchronizer within
 
 The hand-off SDC is written from the project's constraints at each corner
 (``make handoff``), and ``make check-handoff-timing`` compares the port
-slacks under both. On the layouts of the record *Release run* it passes
+slacks under both. On the layouts of the record *Release 1.1 run* it passes
 for A0 and B0: no port has more slack under the hand-off SDC than under the project's. The
 top's own port paths pass setup and hold in sign-off.
 
@@ -302,7 +302,7 @@ hos_top    ``hos_top/``          ``b0/hos_top/``           GDS and Liberty hold 
 
 Folders are under ``build/handoff/``. ``make handoff REVISION=B0`` writes
 the B0 views from the ECO's final bank in ``build/eco/b0/layout`` (``make
-eco-b0``), after the A0 views. On the layouts of the record *Release run*
+eco-b0``), after the A0 views. On the layouts of the record *Release 1.1 run*
 both revisions' views were written, and ``make check-handoff`` and
 ``make check-handoff-timing`` passed for each.
 
@@ -310,7 +310,7 @@ Open items
 ----------
 
 Each item stands in ``signoff/pending`` or in the README with its figure,
-from the whole sign-off runs of the record *Release run* and the project's
+from the whole sign-off runs of the record *Release 1.1 run* and the project's
 own target checks.
 
 .. list-table::
@@ -322,7 +322,10 @@ own target checks.
      - Source
    * - Outline
      - 571.968 x 273.78 um, 156,593 um2, against the goal of 145,116 um2 from
-       the outline at RTL freeze; the crossbar's cut needs an 85 um core
+       the outline at RTL freeze, after three attempts; the two outlines of
+       145,011 um2 fail at the top's detailed route or in the crossbar's
+       timing, area and hold cells (design specification, section Attempts
+       at the area goal). Release 1.1 keeps release 1.0's outline and pins.
      - sign-off goals check
    * - Top setup at SS
      - +1.3 ps at sign-off, on a commit input's path that took a small

@@ -456,3 +456,12 @@ typical timing view only, so every figure is an estimate.
      - 0
      - 0 router
      - not measured
+   * - *Release 1.1 run*
+     - top
+     - whole sign-off runs of both revisions, one make signoff at d201ca2
+     - +1.3 (flat +7.0)
+     - 0
+     - +7.1 FF (flat +5.4 FF, +2.6 FF in the shift mode)
+     - 0
+     - 0 router, DRC and LVS pass
+     - 5,038.0
