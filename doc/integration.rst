@@ -185,15 +185,17 @@ Resets
 ------
 
 ``rst_n`` (core) and ``ring_rst_n`` (ring) are asynchronous and active low.
-Each is synchronized at the top into its own domain, because ASAP7's scan
-flops have no asynchronous reset, so both clocks must run while a reset is
-low.
+The top synchronizes ``rst_n`` into both clock domains and ``ring_rst_n``
+into the ring domain, because ASAP7's scan flops have no asynchronous reset,
+so both clocks must run while a reset is low.
 
 ====================  ===================================================================
 Rule                  Value
 ====================  ===================================================================
 rst_n low             at least 16 clk cycles and 4 ring_clk cycles
 ring_rst_n low        at least 4 ring_clk cycles
+rst_n falling         commit_alloc_ready, commit_update_ready, sort_ready, gather_valid and
+                      commit_resp_valid are 0 from the sixth clk edge after the fall
 Readies after rst_n   commit_alloc_ready, commit_update_ready and sort_ready rise within
                       12 clk cycles of rst_n rising, and stay 0 until then
 Order                 free, and either reset may be used alone at any time

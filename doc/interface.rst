@@ -114,8 +114,16 @@ leaves its buffer. A commit leaves its buffer when:
   for the offer's sub-bank, which the allocate spends. Banks are tried
   round-robin.
 
+An update wins its bank over an allocate of the other lane, so while one bank
+is enabled, a steady stream of updates to it holds the other lane's allocates
+back.
+
 When a lane has both an allocate and an update that could leave, the lane
-alternates between the two kinds.
+alternates between the two kinds over such cycles, not over the commits that
+leave. The turn passes in every cycle in which the lane's update has a
+write-queue credit for its sub-bank with at most one older update waiting and
+its allocate finds an offer in an enabled bank with a write-queue credit for
+the offer's sub-bank, whichever kind, if either, then leaves.
 
 Gather requests, from the sort unit (eight lanes)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -136,9 +144,10 @@ A request is transferred on lane i in a cycle with ``sort_valid[i]`` and
 two-entry buffer, and requests of one lane leave it in order. Sort lane i
 always feeds register-file lane group i. The front end sends each bank at
 most two requests per cycle, lower lanes first, each with a read-queue credit
-for its sub-bank. A lane whose head request cannot leave keeps it and lowers
-``sort_ready`` once its buffer is full. Lower lanes win every conflict, so a
-lane can wait while lower lanes keep hitting the same bank.
+for its sub-bank. A lane without a credit takes neither place. A lane whose
+head request cannot leave keeps it and lowers ``sort_ready`` once its buffer
+is full. Lower lanes win every conflict, so a lane can wait while lower lanes
+keep hitting the same bank.
 
 Gather responses, to the register file (eight lane groups)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -160,8 +169,10 @@ A stale request returns ``gather_stale`` = 1 and zero data, and does not
 release anything. While ``gather_valid[g]`` is 0, the group's other outputs
 keep the values of its last record (all zero after reset).
 
-Without contention, a request transferred in cycle 0 gives ``gather_valid`` in
-cycle 9. The bound is 10 cycles.
+Without contention (at most two requests a bank in a cycle, each for a
+sub-bank and lane group of its own, and no write taking its sub-bank), a
+request transferred in cycle 0 gives ``gather_valid`` in cycle 9. The bound
+is 10 cycles.
 
 Ring, to the register ring (``ring_clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -227,11 +238,11 @@ Address  Name            Access  Meaning
 =======  ==============  ======  ==================================================
 
 The counters are 32 bits, wrap, count only while CONTROL bit 0 is 1 in the
-core domain, and are cleared by the core reset. A read returns a snapshot that
-the core refreshes continuously; once the counters stop changing, reads return
-their final values within 16 ``ring_clk`` cycles. A write to CONTROL is
-seen in the core within 8 ``ring_clk`` cycles. While no bank is enabled,
-allocates wait in their buffers.
+core domain, and are cleared by the core reset. The core refreshes a snapshot
+of them continuously, and a read returns the counts as they stood at most
+16 ``ring_clk`` cycles before it. A write to CONTROL is seen in the core
+within 8 ``ring_clk`` cycles. While no bank is enabled, allocates wait in
+their buffers.
 
 Ordering
 --------
@@ -306,17 +317,22 @@ Resets
 
 ``rst_n`` must be held low for at least 16 ``clk`` cycles and 4 ``ring_clk``
 cycles. ``ring_rst_n`` must be held low for at least 4 ``ring_clk`` cycles.
+Both resets reach the ring domain through two-stage synchronizers, so each
+takes effect there, and ends there, two or three ``ring_clk`` edges after its
+pin changes.
 
 Core reset alone (``rst_n``)
   Every slot becomes free with generation 0, requests and commits in flight
-  are dropped without a response, and the counters are cleared. While the
-  reset lasts and until it has reached every partition, ``commit_alloc_ready``,
-  ``commit_update_ready`` and ``sort_ready`` are 0, and ``gather_valid`` and
-  ``commit_resp_valid`` are 0. The readies rise within 12 ``clk`` cycles of
-  ``rst_n`` rising, and a commit or request transferred in the first cycle
-  of ready is handled normally. The ring keeps running: CONTROL returns to its
-  reset value, writes to CONTROL are refused while the core reset is active in
-  the ring domain, and the status registers read 0 from then until a fresh
+  are dropped without a response, and the counters are cleared. From the
+  sixth ``clk`` edge after ``rst_n`` falls, while the reset lasts and until it
+  has reached every partition, ``commit_alloc_ready``, ``commit_update_ready``
+  and ``sort_ready`` are 0, and ``gather_valid`` and ``commit_resp_valid`` are
+  0. A commit or request transferred before then is handled or dropped
+  without a response. The readies rise within 12 ``clk`` cycles of ``rst_n``
+  rising, and a commit or request transferred in the first cycle of ready is
+  handled normally. The ring keeps running: CONTROL returns to its reset
+  value, writes to CONTROL are refused while the core reset is active in the
+  ring domain, and the status registers read 0 from then until a fresh
   snapshot is taken once the reset ends.
 
 Ring reset alone (``ring_rst_n``)

@@ -16,7 +16,7 @@
  
  Ports of hos_top
  ----------------
-@@ -288,17 +289,57 @@
+@@ -299,17 +300,57 @@
                                                      and updates go on
  Allocates on a full store                           wait; commit_alloc_ready falls when the
                                                      lane's allocate buffer is full
