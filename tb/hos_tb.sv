@@ -979,10 +979,8 @@ module hos_tb;
   // Tests
 
   // Sustained workload: two allocates and eight conflict-free gathers per cycle, two of them releases
-  task automatic test_workload();
+  task automatic balanced_workload(output real gather_rate, output real commit_rate);
     int window = 2048;
-    real gather_rate;
-    real commit_rate;
     fill(640);
     for (int step = 0; step < window + 200; step++) begin
       @(tick);
@@ -999,17 +997,97 @@ module hos_tb;
     drain("workload");
     gather_rate = real'(measured_gathers) / window;
     commit_rate = real'(measured_commits) / window;
+    result("balanced_workload", $sformatf("%0.3f gathers and %0.3f commits per cycle over %0d cycles", gather_rate,
+                                          commit_rate, window));
+    check_counters("after the workload");
+  endtask
+
+  // Two allocates per cycle while every freed slot lies in two sub-banks of each bank. In step s, lanes 2p and
+  // 2p+1 gather from bank (p + s) mod 4, in sub-banks 0 and 1 on even steps and 2 and 3 on odd ones, and lanes
+  // 6 and 7 release, so banks 1 and 3 free slots only in sub-banks 0 and 1, and banks 0 and 2 only in 2 and 3.
+  // A step waits until every lane has taken the one before.
+  task automatic release_pairs(output real gather_rate, output real commit_rate);
+    int first = 200;
+    int window = 600;
+    int age = 16;
+    int step = 0;
+    int stalled = 0;
+    int missing = 0;
+    fill(900);
+    if (SLOTS - pool_total() != 124)
+      fail($sformatf("release pairs: %0d free slots after the fill, 124 expected", SLOTS - pool_total()));
+    print_pools();
+
+    for (int at = 0; at < first + window + 20; at++) begin
+      @(tick);
+      if (at == first)
+        measure = 1;
+      if (at == first + window)
+        measure = 0;
+      for (int lane = 0; lane < COMMIT_LANES; lane++)
+        if (allocate_queue[lane].size() == 0)
+          void'(allocate(lane));
+      if (sort_backlog() != 0) begin
+        stalled++;
+        continue;
+      end
+
+      for (int lane = 0; lane < SORT_LANES; lane++) begin
+        handle_t handle;
+        int index = ((lane / 2 + step) % BANKS) * SUB_BANKS + 2 * (step % 2) + lane % 2;
+        bit release_slot = lane >= SORT_LANES - 2;
+        bit found = release_slot ? pool_take(index, age, handle) : pool_pick(index, age, handle);
+        if (found)
+          void'(gather(lane, handle, release_slot));
+        else begin
+          missing++;
+          if (measure)
+            fail($sformatf("cycle %0d: release pairs: bank %0d sub-bank %0d has no live record for lane %0d", cycle,
+                           index / SUB_BANKS, index % SUB_BANKS, lane));
+        end
+      end
+      step++;
+    end
+    drain("release pairs");
+    print_pools();
+
+    gather_rate = real'(measured_gathers) / window;
+    commit_rate = real'(measured_commits) / window;
+    result("release_pairs", $sformatf("%0.3f gathers and %0.3f commits per cycle over %0d cycles; %0d steps in %0d cycles, %0d cycles waiting on sort_ready, %0d lanes without a record, %0d free slots at the end",
+                                      gather_rate, commit_rate, window, step, first + window + 20, stalled, missing,
+                                      SLOTS - pool_total()));
+    check_counters("after the release pairs");
+  endtask
+
+  // The balanced workload, then a core reset and the release pairs. The figures are the lower rates and the
+  // larger latency of the two.
+  task automatic test_workload();
+    real balanced_gathers, balanced_commits;
+    real paired_gathers, paired_commits;
+    real gather_rate, commit_rate;
+    longint released;
+    balanced_workload(balanced_gathers, balanced_commits);
+
+    core_reset_assert();
+    cycles(10);
+    core_reset_release(released);
+    wait_ready(released);
+    measured_gathers = 0;
+    measured_commits = 0;
+    release_pairs(paired_gathers, paired_commits);
+
+    gather_rate = balanced_gathers < paired_gathers ? balanced_gathers : paired_gathers;
+    commit_rate = balanced_commits < paired_commits ? balanced_commits : paired_commits;
     $display("FIGURE gather_records_per_cycle %0.3f", gather_rate);
     $display("FIGURE commit_records_per_cycle %0.3f", commit_rate);
     $display("FIGURE gather_latency_cycles %0d", measured_latency);
-    $display("FIGURE cycles %0d", window);
+    $display("FIGURE cycles %0d", 2048 + 600);
     if (gather_rate < 7.9)
       fail($sformatf("gather rate %0.3f records per cycle, at least 7.9 required", gather_rate));
     if (commit_rate < 1.9)
       fail($sformatf("commit rate %0.3f records per cycle, at least 1.9 required", commit_rate));
     if (measured_latency > 10)
       fail($sformatf("gather latency %0d cycles, at most 10 allowed", measured_latency));
-    check_counters("after the workload");
   endtask
 
   // Conflict-free warps: eight records in every steady cycle
