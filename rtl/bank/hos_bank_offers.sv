@@ -1,19 +1,19 @@
 // Offers of free slots to the commit front end
 //
-// The bank keeps three offers, each a free slot in its own sub-bank with that
-// slot's generation. An allocate that names an offer clears its valid bit, and
-// in the following cycles the lowest invalid offer is refilled, one per cycle,
-// from a sub-bank that no valid offer holds. Candidates are the lowest free row
-// of each sub-bank that no offer holds, searched in two cycles ahead of the
-// refill, first within each block of eight rows and then across the blocks.
+// The bank keeps three offers of free slots, each with that slot's generation.
+// An allocate that names an offer clears its valid bit, and in the following
+// cycles the lowest invalid offer is refilled, one per cycle. A refill prefers
+// a sub-bank that no valid offer holds, but takes a held one when no other has
+// a free row, so that the offers stay full while the free slots lie in one or
+// two sub-banks. Candidates are the lowest free row of each sub-bank that no
+// offer holds, searched in two cycles ahead of the refill, first within each
+// block of eight rows and then across the blocks.
 //
-// An allocated slot is never offered again before it is freed. Its offer
-// masks it from the search until the edge at which the allocate clears the
-// offer, and its allocated bit, set at that same edge, masks it from then on.
-// A candidate from a search that ran before the slot was offered is used at
-// most one cycle after the offer is made, while the offer (valid for at least
-// three cycles, because the commit comes back through registers on both sides
-// of the port) still holds its sub-bank, so it is never chosen.
+// The search runs two cycles behind the offers, so a sub-bank is closed to
+// refills for the two cycles after one: its candidate may still name the slot
+// just offered. From the third cycle the new offer masks the slot from the
+// search, and once the offer is allocated, its allocated bit (set at the edge
+// that clears the offer) masks it from then on.
 
 module hos_bank_offers
   import hos_pkg::*;
@@ -52,7 +52,12 @@ module hos_bank_offers
   logic [OFFERS-1:0]                      consumed;
   logic [OFFERS-1:0][SUB_BANK_BITS-1:0]   offer_subbank;
   logic [SUB_BANKS-1:0]                   held;
+  logic [SUB_BANKS-1:0]                   unclosed;
+  logic [SUB_BANKS-1:0]                   spread;
   logic [SUB_BANKS-1:0]                   open;
+  logic [SUB_BANKS-1:0]                   refilled;
+  logic [SUB_BANKS-1:0]                   closed_first;
+  logic [SUB_BANKS-1:0]                   closed_second;
   logic [OFFERS-1:0][SUB_BANK_BITS-1:0]   choice;
   logic [OFFERS-1:0]                      refill;
   logic [OFFERS-1:0]                      next_valid;
@@ -145,7 +150,9 @@ module hos_bank_offers
     end
   end
 
-  assign open = candidate_valid & ~held;
+  assign unclosed = candidate_valid & ~closed_first & ~closed_second;
+  assign spread = unclosed & ~held;
+  assign open = |spread ? spread : unclosed;
 
   // Refill of the lowest invalid offer
   // Each offer tries the sub-banks after its last one first, which spreads
@@ -162,6 +169,26 @@ module hos_bank_offers
       end
       refill[k] = !offer_valid[k] && !found && (|open);
       found = found || !offer_valid[k];
+    end
+  end
+
+  always_comb begin
+    refilled = '0;
+    for (int k = 0; k < OFFERS; k++) begin
+      if (refill[k]) begin
+        refilled[choice[k]] = 1'b1;
+      end
+    end
+  end
+
+  // Sub-banks refilled at the last two edges
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      closed_first <= '0;
+      closed_second <= '0;
+    end else begin
+      closed_first <= refilled;
+      closed_second <= closed_first;
     end
   end
 
