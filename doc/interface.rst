@@ -376,7 +376,7 @@ commit_slot           in     8     sub-bank and row
 commit_generation     in     12    the handle's generation (checked for updates)
 commit_mask           in     8     word mask (all ones for an allocate)
 commit_data           in     256
-offer_valid           out    3     free slots offered, each in a different sub-bank
+offer_valid           out    3     three different free slots, possibly in one sub-bank
 offer_slot            out    24    8 per offer
 offer_generation      out    36    12 per offer
 write_credit          out    4     one pulse per write-queue entry that leaves, per sub-bank
@@ -400,14 +400,16 @@ stale_update          out    1     one pulse per update dropped as stale
 
 A stale update takes a write-queue entry with a drop mark and leaves it
 without an SRAM write, so every spent write credit comes back. Request channel
-0 always carries the lower sort lane of the two. The front end
-sends an allocate only into a slot that the bank offered. An offer named by
-an allocate in the bank's port register in cycle t is invalid in the offer
-register from cycle t+1, and the bank refills one invalid offer per cycle. The
-front end blocks an offer that it has used for three cycles, after which its
-copy shows the offer invalid or refilled. The bank accepts a commit and two requests every cycle; the
-front end's credits keep the queues from overflowing. The crossbar's credits
-(five per channel) keep its buffers from overflowing.
+0 always carries the lower sort lane of the two. The front end sends an
+allocate only into a slot that the bank offered. An offer named by an allocate
+in the bank's port register in cycle t is invalid in the offer register from
+cycle t+1, and the bank refills one invalid offer per cycle. No two valid
+offers name the same slot, but two or three may lie in one sub-bank when the
+other sub-banks have no free row. The front end blocks an offer that it has
+used for three cycles, after which its copy shows the offer invalid or
+refilled. The bank accepts a commit and two requests every cycle; the front
+end's credits keep the queues from overflowing. The crossbar's credits (five
+per channel) keep its buffers from overflowing.
 
 hos_xbar
 ~~~~~~~~

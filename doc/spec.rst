@@ -80,11 +80,10 @@ counters) and spends one on every commit that leaves a buffer. The bank
 returns one credit for every entry that leaves its write queue, whether the
 write was issued to the SRAM or dropped as stale.
 
-Each bank offers three free slots in different sub-banks, each with its
-current generation. An allocate takes an offer from the next enabled bank in
-round-robin order whose offer has a write credit, and the handle is formed
-from the bank number, the offered slot and its generation. The refill loop is
-five cycles:
+Each bank offers three free slots, each with its current generation. An
+allocate takes an offer from the next enabled bank in round-robin order whose
+offer has a write credit, and the handle is formed from the bank number, the
+offered slot and its generation. The refill loop is five cycles:
 
 ====  ==================================================================
 Edge  Event (allocate leaves its buffer in cycle L)
@@ -100,12 +99,20 @@ L+5   refilled offer in the front end's copy, usable again
 The front end blocks a used offer in cycles L+1 to L+3. From L+4 it reads the
 offer from its copy again, and an invalid offer is not used. The bank refills
 at most one offer per cycle, the lowest-numbered invalid one, and starts the
-refill from registers only: the offer registers and the candidates. It takes
-a sub-bank that no valid offer holds, trying the sub-banks after the offer's
-last one first. One bank therefore takes at most three allocates in five
-cycles, and twelve offers give 2.4 allocates per cycle against the two
-required. After a reset the three offers of a bank appear one per cycle, on
-the fourth, fifth and sixth cycle after the bank's reset input falls.
+refill from registers only: the offer registers, the candidates and the
+sub-banks refilled at the last two edges. It prefers a sub-bank that no valid
+offer holds, trying the sub-banks after the offer's last one first, and takes
+a sub-bank that already holds an offer when no other has a free row. A
+sub-bank is closed to refills for the two cycles after one (see Bank below),
+so a sub-bank can refill an offer every third cycle. One bank therefore takes
+up to three allocates in five cycles while its free slots lie in two sub-banks
+or more, and twelve offers give 2.4 allocates per cycle against the two
+required. For example, when the sort unit frees slots only in sub-banks 0 and
+1 of a bank, the bank fills its three offers from those two sub-banks and
+still takes its share of two allocates per cycle. With every free slot of a
+bank in one sub-bank, the bank takes at most one allocate in three cycles.
+After a reset the three offers of a bank appear one per cycle, on the fourth,
+fifth and sixth cycle after the bank's reset input falls.
 
 The refill is kept out of the cycle in which the used offer is matched,
 because the two together missed the clock by 96 ps after placement.
@@ -175,8 +182,9 @@ allocated bit is set at the same edge at which the used offer turns invalid,
 and the candidate search never sees the slot free. Each sub-bank's candidate
 is searched in two cycles ahead of the refill, first within each block of
 eight rows and then across the blocks. A candidate can therefore equal an
-offer made in the two cycles before. It is never used, because that offer is
-still valid and holds its sub-bank.
+offer made in the two cycles before. It is never used, because the sub-bank of
+a refill is closed to refills for the next two cycles, and from the third
+cycle on the search sees the new offer and skips its row.
 
 Each sub-bank has one arbiter, because the SRAM has one port. In revision A0 a
 read wins over a write, except that a read waits for the writes to its slot

@@ -31,9 +31,11 @@ on any miss.
 =========================  ================================================================  ==================================
 Run                        What it checks                                                    Results
 =========================  ================================================================  ==================================
-``test=workload``          two allocates and eight conflict-free gathers per cycle for       ``gather_records_per_cycle``,
-                           2,048 cycles: at least 7.9 records and 1.9 commits per cycle,     ``commit_records_per_cycle``,
-                           at most 10 cycles of latency, and the activity for power          ``gather_latency_cycles`` (figures)
+``test=workload``          two allocates and eight conflict-free gathers per cycle for       ``balanced_workload``,
+                           2,048 cycles, then after a core reset 600 cycles of the same      ``release_pairs``,
+                           rates with every freed slot in two sub-banks of each bank: at     ``gather_records_per_cycle``,
+                           least 7.9 records and 1.9 commits per cycle in each, at most 10   ``commit_records_per_cycle``,
+                           cycles of latency, and the activity for power                     ``gather_latency_cycles`` (figures)
 ``test=warps``             eight records in every steady cycle of a warp stream, two         ``warps_fixed_sub_banks``,
                            allocates per cycle with releases at the same rate, and 1,500     ``warps_rotating_sub_banks``,
                            cycles of gathers from random sub-banks at full rate              ``allocate_stream``,
@@ -69,6 +71,16 @@ Run                        What it checks                                       
 ``test=random +seed=N``    four rounds of mixed traffic with stale handles, each with its    (model checks only)
                            own mix and number of live records, with seeds 1 and 2
 =========================  ================================================================  ==================================
+
+The release pairs of ``test=workload`` start from 900 allocates after the core
+reset, which leave 124 slots free. In cycle c, lanes 2p and 2p+1 gather from
+bank (p + c) mod 4, from sub-banks 0 and 1 when c is even and from 2 and 3
+when c is odd, and lanes 6 and 7 release. Banks 1 and 3 then free slots only
+in sub-banks 0 and 1, and banks 0 and 2 only in sub-banks 2 and 3. The
+releases take the oldest record of their sub-bank rather than one from the
+largest pool, as the balanced phase does, so the free slots stay where they
+were freed. A bank that offered at most one slot per sub-bank reads 1.600
+commits per cycle here, and the run fails.
 
 The runs take about 16 s together in Verilator on this machine, 9 s of it in
 ``test=wrap``.

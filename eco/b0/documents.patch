@@ -82,9 +82,9 @@
  Resets
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
-@@ -178,8 +178,8 @@
- offer made in the two cycles before. It is never used, because that offer is
- still valid and holds its sub-bank.
+@@ -186,8 +186,8 @@
+ a refill is closed to refills for the next two cycles, and from the third
+ cycle on the search sees the new offer and skips its row.
  
 -Each sub-bank has one arbiter, because the SRAM has one port. In revision A0 a
 -read wins over a write, except that a read waits for the writes to its slot
@@ -93,7 +93,7 @@
  that were queued before it was checked. Each read-queue entry records those
  writes as a bit per write-queue entry when it is written, and the bits clear
  as the writes issue, so later writes never hold it. A partial update takes two SRAM cycles (read,
-@@ -187,6 +187,13 @@
+@@ -195,6 +195,13 @@
  per bank in a cycle, because the output stage has two channels, and each read
  takes a channel with a crossbar credit when it issues.
  
@@ -121,7 +121,7 @@
  on any miss.
  
  =========================  ================================================================  ==================================
-@@ -68,6 +69,11 @@
+@@ -70,6 +71,11 @@
                             and unused addresses, packets for other nodes
  ``test=random +seed=N``    four rounds of mixed traffic with stale handles, each with its    (model checks only)
                             own mix and number of live records, with seeds 1 and 2
@@ -132,8 +132,8 @@
 +                           point of a write's wait
  =========================  ================================================================  ==================================
  
- The runs take about 16 s together in Verilator on this machine, 9 s of it in
-@@ -320,9 +326,15 @@
+ The release pairs of ``test=workload`` start from 900 allocates after the core
+@@ -332,9 +338,15 @@
    free it accepts every allowed outcome and cannot show that a particular
    one occurs. Latency is bounded only without contention
    (``lone_gather_latency``, the workload figure).
