@@ -685,9 +685,13 @@ class Patch:
         return result
 
     def same_support(self, new_net, old_net):
-        """Equal values from different sources are a match by chance; the new registers stand for themselves."""
-        registers = {"QN:" + register_key(instance) for instance in self.new_registers}
-        new_support = self.new.support(new_net) - registers
+        """Equal values from different sources are a match by chance. A net behind a new register never matches
+        an old net, because the values can agree on every pattern while a rare state of the new registers, such
+        as another sub-bank's read withdrawn at the end of its wait count, still sets them apart."""
+        registers = {pin + ":" + register_key(instance) for instance in self.new_registers for pin in ("Q", "QN")}
+        new_support = self.new.support(new_net)
+        if new_support & registers:
+            return False
         old_support = self.old.support(self.sources.get(old_net, old_net))
         return new_support == old_support
 
