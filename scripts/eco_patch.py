@@ -12,6 +12,7 @@ from collections import defaultdict
 
 PATTERNS = 16384
 MASK = (1 << PATTERNS) - 1
+TAP_BUFFER = "BUFx2_ASAP7_75t_R"
 
 
 # Liberty functions
@@ -471,6 +472,7 @@ class Patch:
         for instance in self.new_registers:
             self.new_register_inputs[instance] = self.resolve(self.new.netlist.instances[instance][1]["D"],
                                                               self.patched)
+        self.tap()
 
     def products(self, registers):
         """(literals, value) for every product of the registers' states and their complements."""
@@ -686,8 +688,8 @@ class Patch:
 
     def same_support(self, new_net, old_net):
         """Equal values from different sources are a match by chance. A net behind a new register never matches
-        an old net, because the values can agree on every pattern while a rare state of the new registers, such
-        as another sub-bank's read withdrawn at the end of its wait count, still sets them apart."""
+        an old net: where the old netlist has no net for the new function, a near one can agree on every pattern
+        and still differ in a rare state, such as one crossbar credit left while two sub-banks read."""
         registers = {pin + ":" + register_key(instance) for instance in self.new_registers for pin in ("Q", "QN")}
         new_support = self.new.support(new_net)
         if new_support & registers:
@@ -712,6 +714,29 @@ class Patch:
                     self.nets.append(connections[output_pin])
         self.added.append((self.fresh("g"), master, connections))
         return result
+
+    def tap(self):
+        """An old net that several copied gates read gets one buffer for them, so that the old net, which may
+        lie on a path with little slack, takes one load more rather than one for each copied gate."""
+        copies = [entry for entry in self.added if entry[1] != TAP_BUFFER]
+        readers = defaultdict(list)
+        for name, master, connections in copies:
+            for pin, net in connections.items():
+                if pin in self.cells[master]["inputs"] and net not in self.nets and not net.startswith("1'b"):
+                    readers[net].append((name, pin))
+        # The buffers go first, so that the layout places them by the old nets before the copies that read them
+        taps = []
+        for net, loads in sorted(readers.items()):
+            if len(loads) < 2:
+                continue
+            tapped = self.fresh("n")
+            self.nets.append(tapped)
+            taps.append((self.fresh("g"), TAP_BUFFER, {"A": net, "Y": tapped}))
+            for name, pin in loads:
+                for entry in copies:
+                    if entry[0] == name:
+                        entry[2][pin] = tapped
+        self.added[:0] = taps
 
     def patched_netlist(self):
         """The old netlist with the patch applied, for a check with other random values."""
@@ -861,6 +886,7 @@ class Patch:
 
 
 def main():
+    global PATTERNS, MASK
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--old", required=True, help="routed netlist of the old revision")
     parser.add_argument("--new", required=True, help="synthesized netlist of the new revision")
@@ -873,7 +899,11 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--checks", type=int, default=4, help="rounds of other random values for the final check")
+    parser.add_argument("--patterns", type=int, default=PATTERNS, help="random values per net in each round")
     arguments = parser.parse_args()
+
+    PATTERNS = arguments.patterns
+    MASK = (1 << PATTERNS) - 1
 
     cells = liberty_cells(arguments.liberty)
     generator = random.Random(arguments.seed)
