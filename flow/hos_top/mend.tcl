@@ -250,9 +250,11 @@ proc mend_slew {share} {
         lappend groups [concat [group_centre $members] [list $members]]
       }
     }
-    # A small buffer left by repair drives the groups' buffers from the old place
+    # A small buffer left by repair drives the groups' buffers from the old
+    # place. It grows for a single group too: a BUFx2 on scan_en drove one
+    # group's buffer 1.2 ps over the slew limit.
     set driver_inst [$driver getInst]
-    if {[llength $groups] > 1 && [lsearch -exact $mend_small_drivers [[$driver_inst getMaster] getName]] >= 0} {
+    if {[lsearch -exact $mend_small_drivers [[$driver_inst getMaster] getName]] >= 0} {
       replace_cell [get_cells [string map {[ \\[ ] \\]} [$driver_inst getName]]] $mend_driver
     }
     set new_nets [list $net]
@@ -522,9 +524,21 @@ foreach inst [$block getInsts] {
     join_fence $inst
   }
 }
-set_dont_use $delay_cells
 puts "hold: post-route ECO added $hold_cells cells"
 set slew_buffers [mend_slew $mend_slew_share]
+
+# A slew buffer speeds up the net behind a delay cell that an input port's
+# hold asked for, so the ends that it leaves short of the margin get their
+# own delay cells in a second pass
+set cells_before [llength [$block getInsts]]
+mend_hold $mend_hold_margin $hold_setup_margin
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]] && [fence_of $inst] eq ""} {
+    join_fence $inst
+  }
+}
+set_dont_use $delay_cells
+puts "hold: second pass added [expr {[llength [$block getInsts]] - $cells_before}] cells"
 
 # Setup where the port buffers and delay cells took it, by cell sizes and
 # thresholds only, so that no buffer goes again

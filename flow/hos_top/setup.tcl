@@ -50,7 +50,7 @@ set hold_setup_margin 10
 set kit_slew_limit 320
 set mend_slew_share 0.85
 set mend_group 8
-set mend_setup_floor 40
+set mend_setup_floor 15
 set mend_buffer BUFx4_ASAP7_75t_R
 set mend_driver BUFx6f_ASAP7_75t_R
 set mend_small_drivers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L}
@@ -60,8 +60,10 @@ set mend_pin_step 3.5
 # An input port's buffer, where setup repair took it out
 set mend_port_buffer BUFx6f_ASAP7_75t_L
 set mend_setup_margin 6
-# A partition's input above this slew (ps) gets a buffer beside it
-set mend_block_slew 180
+# A partition's input above this slew (ps) gets a buffer beside it. The
+# crossbar's inputs have limits down to 197 ps in its view, and at 180 ps
+# one channel input that the ECO left alone read 202 ps at sign-off.
+set mend_block_slew 170
 set routed_stage 5_2_mend
 
 # No design repair on routed wires. On the global routes it found 6,100 long
