@@ -48,9 +48,14 @@ every endpoint agree, and of the sites that do equally well it takes the one
 with the fewest gates behind a register, where the gate costs the least time.
 It takes the cone of each new register's input from the B0 netlist,
 reusing A0 nets wherever they carry the same values and depend on the same
-registers and ports. On the present A0 layout that is one gate per arbiter on
-its read request and 61 gates for the counters' next values. An endpoint that
-still differs would get its whole B0 cone. Before it writes the patch, the
+registers and ports. A B0 net that depends on a new register is always
+copied, because an A0 net can agree with it on every random value and still
+differ in a rare state. An A0 net that two or more copied gates read gets one
+buffer for them, so that a path of A0 with little slack takes one load more
+rather than one for each copied gate. On the present A0 layout that is one
+to four gates per arbiter on its read request (ten in all), 8 registers, and
+190 gates for the counters' next values, which copy the read grants and hold
+35 such buffers. An endpoint that still differs would get its whole B0 cone. Before it writes the patch, the
 script checks every endpoint of the patched netlist against the B0 netlist
 with four further sets of random values.
 
