@@ -155,9 +155,9 @@ so no line needed an exclusion and none is listed.
 =========  =====================  =====================  =================================
 Level      Lines                  Branches               Run
 =========  =====================  =====================  =================================
-hos_top    740 of 740 (100%)      217 of 217 (100%)      ``build/signoff/verif.coverage``
-hos_bank   299 of 299 (100%)      91 of 91 (100%)        ``build/signoff/verif.coverage.hos_bank``
-hos_xbar   69 of 69 (100%)        27 of 27 (100%)        ``build/signoff/verif.coverage.hos_xbar``
+hos_top    753 of 753 (100%)      223 of 223 (100%)      ``make ci`` (``build/signoff/hos_top.ci``)
+hos_bank   312 of 312 (100%)      97 of 97 (100%)        ``make ci`` (``build/signoff/hos_bank.ci``)
+hos_xbar   69 of 69 (100%)        27 of 27 (100%)        ``make ci`` (``build/signoff/hos_xbar.ci``)
 =========  =====================  =====================  =================================
 
 Full line coverage says little here, because most lines of the bank and the
@@ -169,8 +169,9 @@ Mutants
 
 The mutant check passed at every level before and after these changes. The
 table lists every survivor of the runs before, by the numbers of those runs,
-and what answers it now. The draw was renumbered once in between by an RTL
-change, so the final runs give some of them other numbers.
+and what answers it now. The draw was renumbered twice since by RTL changes,
+the last time by the bank's offers, so the final runs give some of them other
+numbers.
 
 =====  ======  =================================================================  ==========================================
 Level  Mutant  Change                                                             Answer
@@ -203,14 +204,15 @@ one read-queue entry only, so the rounds now step through every entry.
 =========  ===================  ================================================
 Level      Survivors before     Survivors after
 =========  ===================  ================================================
-hos_top    14, 25, 28, 99, 101  14, 28, 99 (99 is the lost ``head_valid`` reset,
+hos_top    14, 25, 28, 99, 101  14, 29, 99 (29 is the ``!credit_pending`` mutant,
+                                28 before; 99 is the lost ``head_valid`` reset,
                                 101 before)
 hos_bank   10, 13, 27, 104      10
 hos_xbar   12, 91, 99           12
 =========  ===================  ================================================
 
 The after column comes from ``signoff run signoff/LEVEL.toml --only
-bench,mutants --out build/signoff/verif.LEVEL.mutants`` with the final bench.
+lock,design,bench,coverage,mutants`` on the present RTL and bench.
 Each caught mutant was also run alone against the new bench before that.
 
 The remaining survivors change nothing that the specification fixes:
@@ -222,7 +224,7 @@ Top 14
   tell the two apart. Only timing can, as a half-cycle path, so we set it
   aside for the timing checks.
 
-Top 28
+Top 28 (29 in the final run)
   The mutant differs only when a credit returns while a spend waits in the
   dispatch register and the counter is 0. A spend needs a
   credit, so the counter one cycle later holds at least that credit:
@@ -348,7 +350,7 @@ Known weaknesses
 * Partition ports are driven only as the top drives them. Behaviour the top
   never produces, such as a record on ``in_valid`` during the crossbar's reset
   or a credit returned that was never spent, is not tested.
-* Top mutant 28 rests on a written argument, not on a proof.
+* Top mutant 28 (29 in the final run) rests on a written argument, not on a proof.
 * The four-state run is one short sequence and checks the control outputs
   only. Data outputs may stay unknown until first written. It uses the RTL,
   not a netlist.
