@@ -18,8 +18,8 @@ bank pass, and both revisions' tops pass every check but their die-area
 goal: the die is larger than the outline at RTL freeze. `Open items`_ lists
 each open item with its figure.
 The figures below come from the layouts that one ``make signoff`` built
-from an empty build folder with the scripts of commit ``d201ca2`` (record
-*Release 1.1 run*), and the SRAM has a typical timing view only, so every timing
+from an empty build folder with the scripts of commit ``add64b3`` (record
+*Release 1.2 run*), and the SRAM has a typical timing view only, so every timing
 figure that passes through it is an estimate.
 
 Views
@@ -65,15 +65,15 @@ take the early one off the setup budget and the late one off the hold budget.
 Input paths then time as they do under the project's constraints. Output
 paths time tighter by the reconvergence credit that the reference register
 shared with the launching register, which an outside register does not share.
-At the top the worst output slack at SS is 38.7 ps less for setup and
-24.1 ps less for hold under the hand-off SDC than under the project's
-(``make check-handoff-timing`` on the layouts of the record *Release 1.1 run*;
+At the top the worst output slack at SS is 18.6 ps less for setup and
+47.2 ps less for hold under the hand-off SDC than under the project's
+(``make check-handoff-timing`` on the layouts of the record *Release 1.2 run*;
 see `Port budgets`_).
 
 For example, the bank's ``stale_update`` output has 636 ps outside for setup
-and 0 ps for hold. At SS the reference register's clock arrives at 293.391 ps
-early and 342.971 ps late, so ``hos_bank.func.ss.sdc`` gives the port
-``-max 342.609`` (636 - 293.391) and ``-min -342.971``. Each file's header
+and 0 ps for hold. At SS the reference register's clock arrives at 272.518 ps
+early and 315.184 ps late, so ``hos_bank.func.ss.sdc`` gives the port
+``-max 363.482`` (636 - 272.518) and ``-min -315.184``. Each file's header
 lists the arrivals that it used and the insertion delay of every clock.
 
 Outline and pins
@@ -135,9 +135,9 @@ the M7 straps is not part of that budget and comes on top.
 ==========  ===============  =================================  ===============================
 Level       Drop (VDD)       Where                              Run
 ==========  ===============  =================================  ===============================
-hos_bank    0.354%, 2.5 mV   fed at its M5 pins, 4 mW a SRAM    whole sign-off run of the bank
-hos_xbar    1.043%, 7.3 mV   fed at its M6 pins                 whole sign-off run of the crossbar
-hos_top     1.115%, 7.8 mV   fed at its M7 straps               whole sign-off run of the top
+hos_bank    0.330%, 2.3 mV   fed at its M5 pins, 4 mW a SRAM    whole sign-off run of the bank
+hos_xbar    0.941%, 6.6 mV   fed at its M6 pins                 whole sign-off run of the crossbar
+hos_top     1.025%, 7.2 mV   fed at its M7 straps               whole sign-off run of the top
 ==========  ===============  =================================  ===============================
 
 Clocks
@@ -164,8 +164,8 @@ together, and the ring node's tree is delayed to the same mean.
 ==========  ======  ======================  ======================
 Clock       Corner  Mean insertion (ps)     Skew (ps)
 ==========  ======  ======================  ======================
-clk         SS      821.7                   29.5
-clk         FF      460.0                   21.9
+clk         SS      811.4                   22.4
+clk         FF      454.1                   14.6
 ==========  ======  ======================  ======================
 
 An integrator uses these to place the clock edge at the pin. The port
@@ -173,12 +173,12 @@ budgets below count from the mean arrival at the top's registers, not from
 the pin, so a neighbour's register that is clocked at the same time as the
 top's registers sees the budget as written. For example, at SS a gather
 output leaves the top at most 909 - 320 = 589 ps after the mean arrival of
-clk at the top's registers, which is 821.7 + 589 = 1,411 ps after the edge
+clk at the top's registers, which is 811.4 + 589 = 1,400 ps after the edge
 at the ``clk`` pin. The clk figures cover the 5,188 registers of the front
 ends; the ring node's 227 registers are delayed to the same mean.
 
-Inside the partitions the insertion delay at SS is 318.2 ps in the bank
-(skew 30.3 ps) and 339.9 ps in the crossbar (skew 45.2 ps), from the same
+Inside the partitions the insertion delay at SS is 293.9 ps in the bank
+(skew 26.0 ps) and 339.9 ps in the crossbar (skew 45.2 ps), from the same
 check. These are part of the top's tree and are not seen at the top's pins.
 
 Resets
@@ -239,7 +239,7 @@ resets have no budget outside. Each must reach its synchronizer within
 
 The hand-off SDC is written from the project's constraints at each corner
 (``make handoff``), and ``make check-handoff-timing`` compares the port
-slacks under both. On the layouts of the record *Release 1.1 run* it passes
+slacks under both. On the layouts of the record *Release 1.2 run* it passes
 for A0 and B0: no port has more slack under the hand-off SDC than under the project's. The
 top's own port paths pass setup and hold in sign-off.
 
@@ -304,7 +304,7 @@ hos_top    ``hos_top/``          ``b0/hos_top/``           GDS and Liberty hold 
 
 Folders are under ``build/handoff/``. ``make handoff REVISION=B0`` writes
 the B0 views from the ECO's final bank in ``build/eco/b0/layout`` (``make
-eco-b0``), after the A0 views. On the layouts of the record *Release 1.1 run*
+eco-b0``), after the A0 views. On the layouts of the record *Release 1.2 run*
 both revisions' views were written, and ``make check-handoff`` and
 ``make check-handoff-timing`` passed for each.
 
@@ -312,7 +312,7 @@ Open items
 ----------
 
 Each item stands in ``signoff/pending`` or in the README with its figure,
-from the whole sign-off runs of the record *Release 1.1 run* and the project's
+from the whole sign-off runs of the record *Release 1.2 run* and the project's
 own target checks.
 
 .. list-table::
@@ -327,15 +327,17 @@ own target checks.
        the outline at RTL freeze, after three attempts; the two outlines of
        145,011 um2 fail at the top's detailed route or in the crossbar's
        timing, area and hold cells (design specification, section Attempts
-       at the area goal). Release 1.1 keeps release 1.0's outline and pins.
+       at the area goal). Releases 1.1 and 1.2 keep release 1.0's outline and
+       pins.
      - sign-off goals check
-   * - Top setup at SS
-     - +1.3 ps at sign-off, on a commit input's path that took a small
-       buffer for hold
+   * - Top setup at SS and hold at FF
+     - +8.1 ps and +6.5 ps at sign-off, both on ``commit_data`` inputs into
+       the commit buffers
      - whole sign-off run of the top
    * - Flat timing hold at FF
-     - +5.4 ps in the functional mode and +2.6 ps in the shift mode
+     - +5.4 ps in the functional mode and +3.6 ps in the shift mode (B0:
+       +1.9 ps)
      - ``make flat-timing``
    * - Crossbar hold cells
-     - 2,475 against at most 2,500 (the bank's 627 against 1,500)
+     - 2,475 against at most 2,500 (the bank's 784 against 1,500)
      - ``make check-hold-cells``

@@ -462,7 +462,7 @@ pending list.
 =======  =======  =========================================  ====================  =============================================
 Attempt  Commit   Crossbar and channels                      Die                   Result
 =======  =======  =========================================  ====================  =============================================
-1        28f2f9d  196.56 x 85.32 um core; bank 0 enters the  571.968 x 273.78 um,  release 1.0 and 1.1: every check passes but
+1        28f2f9d  196.56 x 85.32 um core; bank 0 enters the  571.968 x 273.78 um,  releases 1.0 to 1.2: every check passes but
                   north edge under its pins, banks 1 to 3    156,593 um2           the die area
                   the east edge; every spread inside
 2        f4782fe  270.0 x 65.07 um core; the top spreads     571.968 x 253.53 um,  crossbar closed (50.3%, 2,395 hold cells,

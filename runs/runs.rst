@@ -465,3 +465,57 @@ typical timing view only, so every figure is an estimate.
      - 0
      - 0 router, DRC and LVS pass
      - 5,038.0
+   * - *Commit rate with the freed slots in two sub-banks*
+     - top (RTL)
+     - simulator, test=workload with the release pairs: 1.600 commits per cycle before, 2.000 after
+     -
+     -
+     - not run
+     - not run
+     - not run
+     -
+   * - *Release 1.2 run*
+     - bank B0
+     - ECO try 2, every B0 net behind a new register copied, no shared buffers (flow's extraction)
+     - -33.3
+     - -367.5
+     - +10.0 FF
+     - not checked
+     - not checked
+     - not measured
+   * - *Release 1.2 run*
+     - top
+     - release 1.1's post-route ECO on the new bank's views, sign-off slack and electrical checks
+     - +7.8
+     - 0
+     - -6.3 FF
+     - not checked
+     - not checked
+     - not measured
+   * - *Release 1.2 run*
+     - bank
+     - whole sign-off runs of both revisions, one make signoff at add64b3
+     - +18.8 (B0 +16.5)
+     - 0
+     - +10.0 FF (B0 +10.0)
+     - 0
+     - 0 router, DRC and LVS pass
+     - 7,858.7 (B0 7,880.6)
+   * - *Release 1.2 run*
+     - crossbar
+     - whole sign-off run, one make signoff at add64b3
+     - +13.1
+     - 0
+     - +5.3 FF
+     - 0
+     - 0 router, DRC and LVS pass
+     - 8,666.8
+   * - *Release 1.2 run*
+     - top
+     - whole sign-off runs of both revisions, one make signoff at add64b3
+     - +8.1 (flat +19.5)
+     - 0
+     - +6.5 FF (flat +5.4 FF, +3.6 FF in the shift mode)
+     - 0
+     - 0 router, DRC and LVS pass
+     - 4,919.0
