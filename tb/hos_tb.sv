@@ -1059,11 +1059,113 @@ module hos_tb;
     check_counters("after the release pairs");
   endtask
 
-  // The balanced workload, then a core reset and the release pairs. The figures are the lower rates and the
-  // larger latency of the two.
+  // Two allocates per cycle while every free slot of a bank lies in one sub-bank. On the full store, lane 0 first
+  // updates sub-bank 0 of banks 0 and 2 by turns and lane 1 that of banks 1 and 3, so the two lanes never meet
+  // on a bank. Every record of sub-bank 0 is then released, and after 40 idle cycles both lanes present an
+  // allocate in every cycle. The rate counts the handles returned in cycles 11 to 110 of that stream.
+  task automatic release_one_sub_bank(output real commit_rate);
+    int first = 20;
+    int window = 100;
+    int sent[COMMIT_LANES] = '{default: 0};
+    int completed = 0;
+    real update_rate;
+    hos_update updates[$];
+    handle_t releases[$];
+    hos_allocation placed[$];
+    int returned = 0;
+    int by_pool[POOLS] = '{default: 0};
+    int ready_low = 0;
+    longint started;
+    string spread = "";
+    fill(SLOTS);
+    if (pool_total() != SLOTS)
+      fail($sformatf("one sub-bank: store holds %0d handles after %0d allocates", pool_total(), SLOTS));
+
+    // Whole-record updates to sub-bank 0, the lanes on alternate banks
+    for (int at = 0; at < first + window + 10; at++) begin
+      @(tick);
+      if (at == 0)
+        started = cycle;
+      for (int lane = 0; lane < COMMIT_LANES; lane++)
+        if (update_queue[lane].size() == 0) begin
+          handle_t handle;
+          int index = ((2 * sent[lane] + lane) % BANKS) * SUB_BANKS;
+          void'(pool_pick(index, 0, handle));
+          updates.push_back(update(lane, handle, '1));
+          sent[lane]++;
+        end
+    end
+    drain("updates to sub-bank 0");
+    foreach (updates[i])
+      if (updates[i].done >= started + first && updates[i].done < started + first + window)
+        completed++;
+    update_rate = real'(completed) / window;
+    result("one_sub_bank_updates", $sformatf("%0.3f updates completed per cycle over %0d cycles, %0d sent on lane 0 and %0d on lane 1",
+                                             update_rate, window, sent[0], sent[1]));
+    if (update_rate < 1.9)
+      fail($sformatf("one sub-bank: %0.3f updates per cycle into sub-bank 0 of the four banks, at least 1.9 required",
+                     update_rate));
+
+    // Release sub-bank 0 of every bank
+    for (int row = 0; row < ROWS; row++)
+      for (int bank = 0; bank < BANKS; bank++) begin
+        handle_t handle;
+        if (pool_take(bank * SUB_BANKS, 0, handle))
+          releases.push_back(handle);
+      end
+    if (releases.size() != BANKS * ROWS)
+      fail($sformatf("one sub-bank: %0d live records in sub-bank 0 of the four banks, %0d expected", releases.size(),
+                     BANKS * ROWS));
+    while (releases.size() != 0) begin
+      @(tick);
+      for (int lane = 0; lane < SORT_LANES; lane++)
+        if (releases.size() != 0 && sort_queue[lane].size() < 2)
+          void'(gather(lane, releases.pop_front(), 1'b1, 0));
+    end
+    drain("releases of sub-bank 0");
+    cycles(40);
+    if (SLOTS - pool_total() != BANKS * ROWS)
+      fail($sformatf("one sub-bank: %0d free slots after the releases, %0d expected", SLOTS - pool_total(),
+                     BANKS * ROWS));
+    print_pools();
+
+    // Allocates on both lanes from cycle 0
+    for (int at = 0; at < 11 + window; at++) begin
+      @(tick);
+      if (at == 0)
+        started = cycle;
+      if (at >= 11)
+        for (int lane = 0; lane < COMMIT_LANES; lane++)
+          if (!commit_alloc_ready[lane])
+            ready_low++;
+      for (int lane = 0; lane < COMMIT_LANES; lane++)
+        if (allocate_queue[lane].size() == 0)
+          placed.push_back(allocate(lane));
+    end
+    drain("allocates into one sub-bank");
+    print_pools();
+
+    foreach (placed[i])
+      if (placed[i].response >= started + 11 && placed[i].response < started + 11 + window) begin
+        returned++;
+        by_pool[handle_slot(placed[i].handle) / ROWS]++;
+      end
+    foreach (by_pool[index])
+      if (by_pool[index] != 0)
+        spread = {spread, $sformatf(" %0d.%0d:%0d", index / SUB_BANKS, index % SUB_BANKS, by_pool[index])};
+    commit_rate = real'(returned) / window;
+    result("release_one_sub_bank", $sformatf("%0.3f allocates per cycle over cycles 11 to %0d, handles by bank.sub-bank%s; %0d lane-cycles with commit_alloc_ready low, %0d free slots at the end",
+                                             commit_rate, 10 + window, spread, ready_low, SLOTS - pool_total()));
+    check_counters("after the allocates into one sub-bank");
+  endtask
+
+  // The balanced workload, then the release pairs and the release of one sub-bank, each after a core reset.
+  // The commit figure is the lowest rate of the three. The last phase has no gathers, so the gather figures
+  // come from the first two.
   task automatic test_workload();
     real balanced_gathers, balanced_commits;
     real paired_gathers, paired_commits;
+    real one_sub_bank_commits;
     real gather_rate, commit_rate;
     longint released;
     balanced_workload(balanced_gathers, balanced_commits);
@@ -1076,12 +1178,22 @@ module hos_tb;
     measured_commits = 0;
     release_pairs(paired_gathers, paired_commits);
 
+    core_reset_assert();
+    cycles(10);
+    core_reset_release(released);
+    wait_ready(released);
+    measured_gathers = 0;
+    measured_commits = 0;
+    release_one_sub_bank(one_sub_bank_commits);
+
     gather_rate = balanced_gathers < paired_gathers ? balanced_gathers : paired_gathers;
     commit_rate = balanced_commits < paired_commits ? balanced_commits : paired_commits;
+    if (one_sub_bank_commits < commit_rate)
+      commit_rate = one_sub_bank_commits;
     $display("FIGURE gather_records_per_cycle %0.3f", gather_rate);
     $display("FIGURE commit_records_per_cycle %0.3f", commit_rate);
     $display("FIGURE gather_latency_cycles %0d", measured_latency);
-    $display("FIGURE cycles %0d", 2048 + 600);
+    $display("FIGURE cycles %0d", 2048 + 600 + 100);
     if (gather_rate < 7.9)
       fail($sformatf("gather rate %0.3f records per cycle, at least 7.9 required", gather_rate));
     if (commit_rate < 1.9)
