@@ -5,15 +5,18 @@
 // cycles the lowest invalid offer is refilled, one per cycle. A refill prefers
 // a sub-bank that no valid offer holds, but takes a held one when no other has
 // a free row, so that the offers stay full while the free slots lie in one or
-// two sub-banks. Candidates are the lowest free row of each sub-bank that no
-// offer holds, searched in two cycles ahead of the refill, first within each
-// block of eight rows and then across the blocks.
+// two sub-banks. Candidates are the lowest free row of each sub-bank, searched
+// in two cycles ahead of the refill, first within each block of eight rows and
+// then across the blocks.
 //
-// The search runs two cycles behind the offers, so a sub-bank is closed to
-// refills for the two cycles after one: its candidate may still name the slot
-// just offered. From the third cycle the new offer masks the slot from the
-// search, and once the offer is allocated, its allocated bit (set at the edge
-// that clears the offer) masks it from then on.
+// The search leaves out every row that a valid offer holds and the two
+// candidates of each sub-bank already on their way to a refill: the one that
+// the refill can take in this cycle and the one that the second cycle of the
+// search is forming. A candidate therefore never names a slot that an offer
+// holds or that a refill took in the two cycles before, and a sub-bank can be
+// refilled in every cycle. A candidate that no refill takes is left out of one
+// search only and found again by the next. Once an offer is allocated, its
+// allocated bit (set at the edge that clears the offer) masks the slot.
 
 module hos_bank_offers
   import hos_pkg::*;
@@ -52,12 +55,8 @@ module hos_bank_offers
   logic [OFFERS-1:0]                      consumed;
   logic [OFFERS-1:0][SUB_BANK_BITS-1:0]   offer_subbank;
   logic [SUB_BANKS-1:0]                   held;
-  logic [SUB_BANKS-1:0]                   unclosed;
   logic [SUB_BANKS-1:0]                   spread;
   logic [SUB_BANKS-1:0]                   open;
-  logic [SUB_BANKS-1:0]                   refilled;
-  logic [SUB_BANKS-1:0]                   closed_first;
-  logic [SUB_BANKS-1:0]                   closed_second;
   logic [OFFERS-1:0][SUB_BANK_BITS-1:0]   choice;
   logic [OFFERS-1:0]                      refill;
   logic [OFFERS-1:0]                      next_valid;
@@ -76,6 +75,22 @@ module hos_bank_offers
       for (int k = 0; k < OFFERS; k++) begin
         if (offer_valid[k] && offer_slot[k][ROW_BITS +: SUB_BANK_BITS] == SUB_BANK_BITS'(s)) begin
           free[offer_slot[k][ROW_BITS-1:0]] = 1'b0;
+        end
+      end
+      // The candidate that a refill can take in this cycle
+      if (candidate_valid[s]) begin
+        free[candidate_row[s]] = 1'b0;
+      end
+      // The candidate that the second cycle of the search is forming: the
+      // registered row of the lowest block with a free row
+      for (int b = 0; b < BLOCKS; b++) begin
+        logic lower;
+        lower = 1'b0;
+        for (int l = 0; l < b; l++) begin
+          lower = lower | block_valid[s][l];
+        end
+        if (block_valid[s][b] && !lower) begin
+          free[b*BLOCK_ROWS + int'(block_row_q[s][b])] = 1'b0;
         end
       end
       for (int b = 0; b < BLOCKS; b++) begin
@@ -150,9 +165,8 @@ module hos_bank_offers
     end
   end
 
-  assign unclosed = candidate_valid & ~closed_first & ~closed_second;
-  assign spread = unclosed & ~held;
-  assign open = |spread ? spread : unclosed;
+  assign spread = candidate_valid & ~held;
+  assign open = |spread ? spread : candidate_valid;
 
   // Refill of the lowest invalid offer
   // Each offer tries the sub-banks after its last one first, which spreads
@@ -169,26 +183,6 @@ module hos_bank_offers
       end
       refill[k] = !offer_valid[k] && !found && (|open);
       found = found || !offer_valid[k];
-    end
-  end
-
-  always_comb begin
-    refilled = '0;
-    for (int k = 0; k < OFFERS; k++) begin
-      if (refill[k]) begin
-        refilled[choice[k]] = 1'b1;
-      end
-    end
-  end
-
-  // Sub-banks refilled at the last two edges
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      closed_first <= '0;
-      closed_second <= '0;
-    end else begin
-      closed_first <= refilled;
-      closed_second <= closed_first;
     end
   end
 
