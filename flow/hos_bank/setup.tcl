@@ -60,5 +60,9 @@ set setup_margin 10
 set output_slew_limit 60
 set hold_margin 5
 set hold_setup_margin 0
+# The routed ECO takes hold cells off paths within 10 ps of setup and repairs
+# hold again 10 ps clear of setup, since the final wires read the commit
+# inputs a few ps slower than the ECO does.
+set eco_hold_setup_margin 10
 set design_repair 1
 set global_route_hold 1

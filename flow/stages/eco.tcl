@@ -26,19 +26,28 @@ read_clocked_constraints
 read_spef $results/5_2_route.spef
 report_clocked_stage 5_2_eco_before none
 
-# Hold cells on paths that now miss setup. They were sized on estimated clock
-# arrivals, and on the routed tree some of the registers behind them are
-# clocked early, so they cost setup where hold no longer needs them. Hold
-# repair below puts back what the extracted wires ask for.
+# Hold cells on paths that now miss setup, or come closer to it than a level's
+# eco_hold_setup_margin. They were sized on estimated clock arrivals, and on
+# the routed tree some of the registers behind them are clocked early, so they
+# cost setup where hold no longer needs them. Hold repair below puts back what
+# the extracted wires ask for.
+if {[info exists eco_hold_setup_margin]} {
+  set hold_setup_margin $eco_hold_setup_margin
+  set padding_floor $eco_hold_setup_margin
+  set padding_cells {hold* input_delay*}
+} else {
+  set padding_floor 0
+  set padding_cells {hold*}
+}
 global_route -start_incremental
 set padding {}
-foreach cell [get_cells -quiet hold*] {
+foreach cell [get_cells -quiet $padding_cells] {
   set output [get_pins -of_objects $cell -filter "direction == output"]
-  if {[get_property $output slack_max] < 0} {
+  if {[get_property $output slack_max] < $padding_floor} {
     lappend padding [get_full_name $cell]
   }
 }
-puts "eco: [llength $padding] hold cells on paths that miss setup"
+puts "eco: [llength $padding] hold cells on paths with less than $padding_floor ps of setup slack"
 if {[llength $padding] > 0} {
   remove_buffers {*}$padding
 }
