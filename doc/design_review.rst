@@ -59,12 +59,16 @@ are named by their plusargs (``test=NAME``); run records are in ``runs/``.
      - Three offers per bank. The refill was later moved one cycle back for
        timing, which makes the loop five cycles and the capacity 2.4
        allocates per cycle. A refill prefers a sub-bank that no valid offer
-       holds and otherwise takes a held one, so the three offers stay full
-       while a bank's free slots lie in two sub-banks.
-     - ``test=workload`` prints ``commit_records_per_cycle``, the lower
-       rate of its balanced phase and of its release pairs, in which every
-       freed slot lies in two sub-banks of each bank (2.000 for both),
-       held to at least 1.9 by the bench and the top's goal; ``test=warps``
+       holds and otherwise takes a held one, and the candidate search leaves
+       out the two candidates on their way to a refill, so one sub-bank can
+       be refilled in every cycle. The three offers stay full wherever a
+       bank's free slots lie, one sub-bank included.
+     - ``test=workload`` prints ``commit_records_per_cycle``, the lowest
+       rate of its balanced phase, its release pairs, in which every freed
+       slot lies in two sub-banks of each bank, and its release of one
+       sub-bank, in which every free slot lies in one sub-bank of each bank
+       (2.000 for all three), held to at least 1.9 by the bench and the
+       top's goal; ``test=warps``
        (``allocate_stream``) takes two allocates in 1,024 of 1,024 cycles.
    * - 5
      - The ring crossing does not survive a reset of one domain: a ring

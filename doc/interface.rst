@@ -404,8 +404,11 @@ without an SRAM write, so every spent write credit comes back. Request channel
 allocate only into a slot that the bank offered. An offer named by an allocate
 in the bank's port register in cycle t is invalid in the offer register from
 cycle t+1, and the bank refills one invalid offer per cycle. No two valid
-offers name the same slot, but two or three may lie in one sub-bank when the
-other sub-banks have no free row. The front end blocks an offer that it has
+offers name the same slot, but any two or all three may lie in one sub-bank.
+A refill takes a sub-bank that holds no valid offer if one has a free row
+ready, and otherwise one that holds an offer. With free rows in only two
+sub-banks, the refills therefore put two offers into one of them, and with
+free rows in one sub-bank, all three. The front end blocks an offer that it has
 used for three cycles, after which its copy shows the offer invalid or
 refilled. The bank accepts a commit and two requests every cycle; the front
 end's credits keep the queues from overflowing. The crossbar's credits (five

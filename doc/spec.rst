@@ -99,18 +99,17 @@ L+5   refilled offer in the front end's copy, usable again
 The front end blocks a used offer in cycles L+1 to L+3. From L+4 it reads the
 offer from its copy again, and an invalid offer is not used. The bank refills
 at most one offer per cycle, the lowest-numbered invalid one, and starts the
-refill from registers only: the offer registers, the candidates and the
-sub-banks refilled at the last two edges. It prefers a sub-bank that no valid
-offer holds, trying the sub-banks after the offer's last one first, and takes
-a sub-bank that already holds an offer when no other has a free row. A
-sub-bank is closed to refills for the two cycles after one (see Bank below),
-so a sub-bank can refill an offer every third cycle. One bank therefore takes
-up to three allocates in five cycles while its free slots lie in two sub-banks
-or more, and twelve offers give 2.4 allocates per cycle against the two
-required. For example, when the sort unit frees slots only in sub-banks 0 and
-1 of a bank, the bank fills its three offers from those two sub-banks and
-still takes its share of two allocates per cycle. With every free slot of a
-bank in one sub-bank, the bank takes at most one allocate in three cycles.
+refill from registers only: the offer registers and the candidates. It
+prefers a sub-bank that no valid offer holds, trying the sub-banks after the
+offer's last one first, and takes a sub-bank that already holds an offer when
+no other has a candidate. One sub-bank can refill an offer in every cycle (see
+Bank below), so one bank takes up to three allocates in five cycles wherever
+its free slots lie, and twelve offers give 2.4 allocates per cycle against the
+two required. For example, when the sort unit frees slots only in sub-bank 0
+of every bank, each bank fills its three offers from that sub-bank and still
+takes its share of two allocates per cycle. A sub-bank has a candidate in
+every cycle while at least three of its free rows are held by no offer, so a
+bank falls below this rate only when it is nearly full.
 After a reset the three offers of a bank appear one per cycle, on the fourth,
 fifth and sixth cycle after the bank's reset input falls.
 
@@ -181,10 +180,15 @@ Allocates still set the slot's state in the port-register cycle, so the
 allocated bit is set at the same edge at which the used offer turns invalid,
 and the candidate search never sees the slot free. Each sub-bank's candidate
 is searched in two cycles ahead of the refill, first within each block of
-eight rows and then across the blocks. A candidate can therefore equal an
-offer made in the two cycles before. It is never used, because the sub-bank of
-a refill is closed to refills for the next two cycles, and from the third
-cycle on the search sees the new offer and skips its row.
+eight rows and then across the blocks. Besides the rows of valid offers, the
+search therefore leaves out the sub-bank's two candidates that are already on
+their way: the registered one, which a refill can take in the same cycle, and
+the one that the second search cycle is forming. A candidate never names an
+offer made in the two cycles before, and a sub-bank can be refilled in every
+cycle. A candidate that no refill takes is left out of one search only. For
+example, with rows 5, 6 and 7 free in a sub-bank that no offer holds, the
+candidates of three cycles in a row are 5, 6 and 7, and one refill in each
+cycle takes all three.
 
 Each sub-bank has one arbiter, because the SRAM has one port. In revision A0 a
 read wins over a write, except that a read waits for the writes to its slot

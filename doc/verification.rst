@@ -33,9 +33,11 @@ Run                        What it checks                                       
 =========================  ================================================================  ==================================
 ``test=workload``          two allocates and eight conflict-free gathers per cycle for       ``balanced_workload``,
                            2,048 cycles, then after a core reset 600 cycles of the same      ``release_pairs``,
-                           rates with every freed slot in two sub-banks of each bank: at     ``gather_records_per_cycle``,
-                           least 7.9 records and 1.9 commits per cycle in each, at most 10   ``commit_records_per_cycle``,
-                           cycles of latency, and the activity for power                     ``gather_latency_cycles`` (figures)
+                           rates with every freed slot in two sub-banks of each bank, then   ``one_sub_bank_updates``,
+                           after another core reset 100 cycles of allocates with every free  ``release_one_sub_bank``,
+                           slot in one sub-bank of each bank: at least 7.9 records and 1.9   ``gather_records_per_cycle``,
+                           commits per cycle in each, at most 10 cycles of latency, and the  ``commit_records_per_cycle``,
+                           activity for power                                                ``gather_latency_cycles`` (figures)
 ``test=warps``             eight records in every steady cycle of a warp stream, two         ``warps_fixed_sub_banks``,
                            allocates per cycle with releases at the same rate, and 1,500     ``warps_rotating_sub_banks``,
                            cycles of gathers from random sub-banks at full rate              ``allocate_stream``,
@@ -81,6 +83,21 @@ releases take the oldest record of their sub-bank rather than one from the
 largest pool, as the balanced phase does, so the free slots stay where they
 were freed. A bank that offered at most one slot per sub-bank reads 1.600
 commits per cycle here, and the run fails.
+
+The release of one sub-bank fills the store with 1,024 allocates after the
+second core reset. Lane 0 then sends whole-record updates to sub-bank 0 of
+banks 0 and 2 by turns and lane 1 to that of banks 1 and 3, so the lanes never
+meet on a bank, and their completions over 100 cycles must reach 1.9 per cycle
+(``one_sub_bank_updates``, 2.000). This shows that the write queues and credits
+of those four sub-banks take two writes a cycle. Every record of sub-bank 0 of
+each bank is then released (256 gathers over the eight lanes), and after 40
+idle cycles both lanes present an allocate in every cycle. The handles
+returned in cycles 11 to 110 give the phase's commit rate, and
+``commit_records_per_cycle`` is the lowest of the three phases. A bank that
+closes a sub-bank to refills for two cycles after each refill reads 1.340 here,
+and the run fails. The 256 releases into four sub-banks wait on each other,
+so the largest latency on the run's last line reads far above 9. The latency
+figure counts only the measured windows of the first two phases.
 
 The runs take about 16 s together in Verilator on this machine, 9 s of it in
 ``test=wrap``.

@@ -9,7 +9,7 @@
  
    // Last delivered values of the held outputs
    logic [GROUPS-1:0] held_stale = '0;
-@@ -1683,6 +1683,9 @@
+@@ -1873,6 +1873,9 @@
        if (model.allocate_responses != responses)
          fail($sformatf("cycle %0d: busy sub-bank: an allocate was answered with no write credit left", cycle));
      end
@@ -19,7 +19,7 @@
      drain("busy sub-bank");
      result("busy_sub_bank_allocate", $sformatf("revision %s, update ready fell in cycle %0d, allocate ready in cycle %0d, %0d allocates and %0d updates answered after the reads",
                                                 revision, ready_fell, allocate_fell, model.allocate_responses - responses,
-@@ -2024,6 +2027,254 @@
+@@ -2214,6 +2217,254 @@
      check_counters("after the random test");
    endtask
  
@@ -274,7 +274,7 @@
    // Run one test per run
    initial begin : main
      automatic int seed = 1;
-@@ -2055,6 +2306,7 @@
+@@ -2245,6 +2496,7 @@
        "ring_reset": test_ring_reset();
        "registers": test_registers();
        "random": test_random();

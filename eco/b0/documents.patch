@@ -82,9 +82,9 @@
  Resets
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
-@@ -186,8 +186,8 @@
- a refill is closed to refills for the next two cycles, and from the third
- cycle on the search sees the new offer and skips its row.
+@@ -190,8 +190,8 @@
+ candidates of three cycles in a row are 5, 6 and 7, and one refill in each
+ cycle takes all three.
  
 -Each sub-bank has one arbiter, because the SRAM has one port. In revision A0 a
 -read wins over a write, except that a read waits for the writes to its slot
@@ -93,7 +93,7 @@
  that were queued before it was checked. Each read-queue entry records those
  writes as a bit per write-queue entry when it is written, and the bits clear
  as the writes issue, so later writes never hold it. A partial update takes two SRAM cycles (read,
-@@ -195,6 +195,13 @@
+@@ -199,6 +199,13 @@
  per bank in a cycle, because the output stage has two channels, and each read
  takes a channel with a crossbar credit when it issues.
  
@@ -121,7 +121,7 @@
  on any miss.
  
  =========================  ================================================================  ==================================
-@@ -70,6 +71,11 @@
+@@ -72,6 +73,11 @@
                             and unused addresses, packets for other nodes
  ``test=random +seed=N``    four rounds of mixed traffic with stale handles, each with its    (model checks only)
                             own mix and number of live records, with seeds 1 and 2
@@ -133,7 +133,7 @@
  =========================  ================================================================  ==================================
  
  The release pairs of ``test=workload`` start from 900 allocates after the core
-@@ -334,9 +340,15 @@
+@@ -351,9 +357,15 @@
    free it accepts every allowed outcome and cannot show that a particular
    one occurs. Latency is bounded only without contention
    (``lone_gather_latency``, the workload figure).
