@@ -519,3 +519,30 @@ typical timing view only, so every figure is an estimate.
      - 0
      - 0 router, DRC and LVS pass
      - 4,919.0
+   * - *Commit rate with the free slots in one sub-bank*
+     - top (RTL)
+     - simulator, test=workload with the release of one sub-bank: 1.340 allocates per cycle before, 2.000 after
+     -
+     -
+     - not run
+     - not run
+     - not run
+     -
+   * - *Commit rate with the free slots in one sub-bank*
+     - bank
+     - new offers, ECO stage as before, sign-off slack and electrical checks
+     - -1.8
+     - -6.9
+     - +7.3 FF
+     - 0
+     - not checked
+     - not measured
+   * - *Commit rate with the free slots in one sub-bank*
+     - bank
+     - ECO stage takes padding off paths within 10 ps of setup, sign-off slack and electrical checks
+     - +12.4
+     - 0
+     - +9.9 FF
+     - 0
+     - not checked
+     - not measured
