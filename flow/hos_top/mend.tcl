@@ -10,7 +10,13 @@
 #
 # Hold: sign-off's extraction read the hold of the input ports about 5 ps
 # below this flow's, so the input delays run again with mend_hold_margin, and
-# each register input that still misses it gets a delay cell of its own.
+# each register input that still misses its margin gets a delay cell of its
+# own. A register input whose worst hold path starts at an input port is
+# held to mend_port_hold_margin, where it has the setup for a whole delay
+# cell. Flat timing counts the ports from the mean of every register, the
+# partitions' included, and the partitions' registers lie a few ps before the
+# top's at FF, so it read those paths up to 11 ps below the top alone (median
+# 10 ps in the shift mode).
 #
 # Ports: every input port meets a buffer again where setup repair took it out.
 #
@@ -319,10 +325,10 @@ proc mend_port_buffers {} {
   return $buffers
 }
 
-# A delay cell before each register input that misses hold by margin ps, at
+# A delay cell before each register input that misses hold by its margin, at
 # either corner, grown until hold is met; none where it would leave under
 # setup_margin ps of setup slack. Only the ends that miss get a cell.
-proc mend_hold {margin setup_margin} {
+proc mend_hold {register_margin port_margin setup_margin} {
   set block [ord::get_db_block]
   set cells 0
   set short 0
@@ -330,17 +336,20 @@ proc mend_hold {margin setup_margin} {
   set small 0
   foreach corner {ff ss} {
     set ends [find_timing_paths -scenes $corner -path_delay min -group_path_count 1000000 \
-      -endpoint_path_count 1 -slack_max $margin]
+      -endpoint_path_count 1 -slack_max [expr {max($register_margin, $port_margin)}]]
     foreach end $ends {
       set pin [get_property $end endpoint]
+      set margin [expr {[get_property [get_property $end startpoint] is_port] ? $port_margin : $register_margin}]
       if {[get_property $pin slack_min] >= $margin} {
         continue
       }
       set name [get_full_name $pin]
       # An end without setup for a delay cell (about 30 ps at SS) takes a
       # small buffer (about 15 ps at SS, 8 at FF) where that fits
+      # Past the register margin, a port's end takes a full delay cell or none
       set setup [get_property $pin slack_max]
-      if {[get_property $pin is_port] || $setup < $setup_margin + 15} {
+      set least [expr {[get_property $pin slack_min] < $register_margin ? 15 : 30}]
+      if {[get_property $pin is_port] || $setup < $setup_margin + $least} {
         incr skipped
         continue
       }
@@ -516,8 +525,9 @@ set port_buffers [mend_port_buffers]
 set delay_cells [get_lib_cells -quiet {*/HB?xp67_ASAP7_75t_R}]
 unset_dont_use $delay_cells
 set cells_before [llength [$block getInsts]]
+set mend_port_hold_margin 17
 delay_inputs $mend_hold_margin $hold_setup_margin
-mend_hold $mend_hold_margin $hold_setup_margin
+mend_hold $mend_hold_margin $mend_port_hold_margin $hold_setup_margin
 set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
 foreach inst [$block getInsts] {
   if {![dict exists $before [$inst getName]] && [fence_of $inst] eq ""} {
@@ -531,7 +541,7 @@ set slew_buffers [mend_slew $mend_slew_share]
 # hold asked for, so the ends that it leaves short of the margin get their
 # own delay cells in a second pass
 set cells_before [llength [$block getInsts]]
-mend_hold $mend_hold_margin $hold_setup_margin
+mend_hold $mend_hold_margin $mend_port_hold_margin $hold_setup_margin
 foreach inst [$block getInsts] {
   if {![dict exists $before [$inst getName]] && [fence_of $inst] eq ""} {
     join_fence $inst
