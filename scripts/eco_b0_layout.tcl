@@ -195,7 +195,72 @@ proc eco_remove {inst_name} {
 remove_fillers
 global_route -start_incremental
 set before [llength [$block getInsts]]
+
+# Setup slack in A0 at the driver of each A0 net that the patch names
+proc driver_slack {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slack_max]
+    }
+  }
+  return ""
+}
+set file [open $patch]
+set patch_text [read $file]
+close $file
+set a0_slack [dict create]
+foreach word [regexp -all -inline {[^\s{}]+} $patch_text] {
+  set net [$block findNet $word]
+  if {$net ne "NULL" && ![dict exists $a0_slack $word]} {
+    dict set a0_slack $word [driver_slack $net]
+  }
+}
+
 source $patch
+
+# An A0 net on a path with under 12 ps of setup slack, read directly by new
+# cells, feeds them through one buffer beside its driver. Each direct reader
+# cost such a path its own input and wire: on the bank of release 1.3 two of
+# them took 13.7 ps from a read pointer's path to an SRAM address.
+set taps 0
+foreach net [$block getNets] {
+  if {[string match eco_b0_* [$net getName]] || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver ""
+  set readers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[lsearch -exact $added_cells [$iterm getInst]] >= 0} {
+      lappend readers $iterm
+    }
+  }
+  if {$driver eq "" || [llength $readers] == 0} {
+    continue
+  }
+  set first_master [[[[lindex $readers 0] getInst] getMaster] getName]
+  if {[llength $readers] == 1 && [string match BUF* $first_master]} {
+    continue
+  }
+  set slack [expr {[dict exists $a0_slack [$net getName]] ? [dict get $a0_slack [$net getName]] : ""}]
+  if {$slack eq "" || $slack >= 12} {
+    continue
+  }
+  incr taps
+  puts "eco: tap on [$net getName], [llength $readers] new readers, [format %.1f $slack] ps of setup slack in A0"
+  set tap_net "eco_b0_tap$taps"
+  eco_net $tap_net
+  foreach iterm $readers {
+    $iterm disconnect
+    $iterm connect [find_net $tap_net]
+  }
+  set tap [new_cell "eco_b0_tap_buffer$taps" BUFx2_ASAP7_75t_R]
+  connect $tap A $net
+  connect $tap Y [find_net $tap_net]
+  place_near $tap [$driver getInst]
+}
+puts "eco: $taps A0 nets short of setup feed their new readers through a buffer"
 foreach inst $added_cells {
   if {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED}} {
     place_near $inst
