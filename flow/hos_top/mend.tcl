@@ -9,14 +9,15 @@
 # net with one load.
 #
 # Hold: sign-off's extraction read the hold of the input ports about 5 ps
-# below this flow's, so the input delays run again with mend_hold_margin, and
-# each register input that still misses its margin gets a delay cell of its
-# own. A register input whose worst hold path starts at an input port is
-# held to mend_port_hold_margin, where it has the setup for a whole delay
-# cell. Flat timing counts the ports from the mean of every register, the
-# partitions' included, and the partitions' registers lie a few ps before the
-# top's at FF, so it read those paths up to 11 ps below the top alone (median
-# 10 ps in the shift mode).
+# below this flow's, so the input delays run again, and each register input
+# that still misses its margin gets a delay cell of its own. A register input
+# whose worst hold path starts at an input port is held to
+# mend_port_hold_margin rather than mend_hold_margin where its setup allows a
+# whole delay cell, and a port's buffer grows for it only where the port keeps
+# 10 ps more setup than the other repairs leave. Flat timing counts the ports
+# from the mean of every register, the partitions' included, and the
+# partitions' registers lie a few ps before the top's at FF, so it read those
+# paths up to 11 ps below the top alone (median 10 ps in the shift mode).
 #
 # Ports: every input port meets a buffer again where setup repair took it out.
 #
@@ -334,6 +335,7 @@ proc mend_hold {register_margin port_margin setup_margin} {
   set short 0
   set skipped 0
   set small 0
+  set earlier 0
   foreach corner {ff ss} {
     set ends [find_timing_paths -scenes $corner -path_delay min -group_path_count 1000000 \
       -endpoint_path_count 1 -slack_max [expr {max($register_margin, $port_margin)}]]
@@ -343,15 +345,27 @@ proc mend_hold {register_margin port_margin setup_margin} {
       if {[get_property $pin slack_min] >= $margin} {
         continue
       }
-      set name [get_full_name $pin]
-      # An end without setup for a delay cell (about 30 ps at SS) takes a
-      # small buffer (about 15 ps at SS, 8 at FF) where that fits
-      # Past the register margin, a port's end takes a full delay cell or none
-      set setup [get_property $pin slack_max]
-      set least [expr {[get_property $pin slack_min] < $register_margin ? 15 : 30}]
-      if {[get_property $pin is_port] || $setup < $setup_margin + $least} {
+      if {[get_property $pin is_port]} {
         incr skipped
         continue
+      }
+
+      # An end without setup for a delay cell (about 30 ps at SS) takes a
+      # small buffer (about 15 ps at SS, 8 at FF) where that fits. Past the
+      # register margin, a port's end takes a whole delay cell or none. An end
+      # without setup even for that takes its delay cell before the last input
+      # along the hold path that has the setup for one, so that a setup path
+      # that joins the hold path later keeps its time.
+      set setup [get_property $pin slack_max]
+      set least [expr {[get_property $pin slack_min] < $register_margin ? 15 : 30}]
+      if {$setup < $setup_margin + $least} {
+        set pin [hold_path_input $end [expr {$setup_margin + 30}]]
+        if {$pin eq ""} {
+          incr skipped
+          continue
+        }
+        set setup [get_property $pin slack_max]
+        incr earlier
       }
       set master [expr {$setup < $setup_margin + 30 ? "BUFx2_ASAP7_75t_R" : "HB1xp67_ASAP7_75t_R"}]
       set iterm [sta::sta_to_db_pin $pin]
@@ -382,8 +396,27 @@ proc mend_hold {register_margin port_margin setup_margin} {
       }
     }
   }
-  puts "hold: $cells delay cells before register inputs ($small of them small buffers); $short still short of the margin, $skipped ends left alone"
+  puts "hold: $cells delay cells before register inputs ($small of them small buffers, $earlier earlier on the path); $short still short of the margin, $skipped ends left alone"
   return $cells
+}
+
+# The last cell input on a hold path, before its end, with setup slack of
+# at least setup ps, or "" for none
+proc hold_path_input {end setup} {
+  set points [lrange [get_property $end points] 1 end-1]
+  foreach point [lreverse $points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "input" || [get_property $pin is_port]} {
+      continue
+    }
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      continue
+    }
+    if {[get_property $pin slack_max] >= $setup} {
+      return $pin
+    }
+  }
+  return ""
 }
 
 # Clock match on the extracted wires. The clock tree stage trims each
@@ -526,7 +559,7 @@ set delay_cells [get_lib_cells -quiet {*/HB?xp67_ASAP7_75t_R}]
 unset_dont_use $delay_cells
 set cells_before [llength [$block getInsts]]
 set mend_port_hold_margin 17
-delay_inputs $mend_hold_margin $hold_setup_margin
+delay_inputs $mend_port_hold_margin [expr {$hold_setup_margin + 10}]
 mend_hold $mend_hold_margin $mend_port_hold_margin $hold_setup_margin
 set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
 foreach inst [$block getInsts] {
