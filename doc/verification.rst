@@ -172,8 +172,8 @@ so no line needed an exclusion and none is listed.
 =========  =====================  =====================  =================================
 Level      Lines                  Branches               Run
 =========  =====================  =====================  =================================
-hos_top    753 of 753 (100%)      223 of 223 (100%)      ``make ci`` (``build/signoff/hos_top.ci``)
-hos_bank   312 of 312 (100%)      97 of 97 (100%)        ``make ci`` (``build/signoff/hos_bank.ci``)
+hos_top    750 of 750 (100%)      223 of 223 (100%)      ``make ci`` (``build/signoff/hos_top.ci``)
+hos_bank   309 of 309 (100%)      97 of 97 (100%)        ``make ci`` (``build/signoff/hos_bank.ci``)
 hos_xbar   69 of 69 (100%)        27 of 27 (100%)        ``make ci`` (``build/signoff/hos_xbar.ci``)
 =========  =====================  =====================  =================================
 
@@ -186,9 +186,8 @@ Mutants
 
 The mutant check passed at every level before and after these changes. The
 table lists every survivor of the runs before, by the numbers of those runs,
-and what answers it now. The draw was renumbered twice since by RTL changes,
-the last time by the bank's offers, so the final runs give some of them other
-numbers.
+and what answers it now. Each RTL change renumbers the draw, so the final
+runs give some of them other numbers.
 
 =====  ======  =================================================================  ==========================================
 Level  Mutant  Change                                                             Answer
@@ -221,8 +220,7 @@ one read-queue entry only, so the rounds now step through every entry.
 =========  ===================  ================================================
 Level      Survivors before     Survivors after
 =========  ===================  ================================================
-hos_top    14, 25, 28, 99, 101  14, 29, 99 (29 is the ``!credit_pending`` mutant,
-                                28 before; 99 is the lost ``head_valid`` reset,
+hos_top    14, 25, 28, 99, 101  14, 28, 99 (99 is the lost ``head_valid`` reset,
                                 101 before)
 hos_bank   10, 13, 27, 104      10
 hos_xbar   12, 91, 99           12
@@ -241,7 +239,7 @@ Top 14
   tell the two apart. Only timing can, as a half-cycle path, so we set it
   aside for the timing checks.
 
-Top 28 (29 in the final run)
+Top 28
   The mutant differs only when a credit returns while a spend waits in the
   dispatch register and the counter is 0. A spend needs a
   credit, so the counter one cycle later holds at least that credit:

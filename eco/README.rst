@@ -52,18 +52,20 @@ registers and ports. A B0 net that depends on a new register is always
 copied, because an A0 net can agree with it on every random value and still
 differ in a rare state. An A0 net that two or more copied gates read gets one
 buffer for them, so that a path of A0 with little slack takes one load more
-rather than one for each copied gate. On the present A0 layout that is one
-to four gates per arbiter on its read request (ten in all), 8 registers, and
-190 gates for the counters' next values, which copy the read grants and hold
-35 such buffers. An endpoint that still differs would get its whole B0 cone. Before it writes the patch, the
+rather than one for each copied gate. On the present A0 layout the patch
+holds 8 registers and 253 gates, 47 of them such buffers. An endpoint that
+still differs would get its whole B0 cone. Before it writes the patch, the
 script checks every endpoint of the patched netlist against the B0 netlist
 with four further sets of random values.
 
 ``scripts/eco_b0_layout.tcl`` applies the patch with OpenROAD's database
 commands. Each new register sits beside its arbiter's ``merge_pending``
 register, takes that register's clock leaf and scan enable, and goes into its
-scan chain just ahead of it. Setup repair may then buffer the nets that the
-new cells load and size the new cells, while every A0 cell is held. The new
+scan chain just ahead of it. An A0 net that new cells read directly, and
+whose driver has less than 12 ps of setup slack in A0, feeds them through one
+BUFx2 beside its driver (one net on the present layout, so the ECO adds 262
+cells in all). Setup repair may then buffer the nets that the new cells load
+and size the new cells, while every A0 cell is held. The new
 cells are legalized with every A0 cell locked, those still short of setup on
 the global routes take the SLVT flavour, the touched nets are routed again
 incrementally, and the rows are filled again.
