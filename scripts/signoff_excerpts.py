@@ -3,7 +3,12 @@
 (slack) and static IR-drop (ir) items, and its figures for those, from the
 report.json that a whole sign-off run writes under its --out folder.
 
-  python3 scripts/signoff_excerpts.py --build build --commit COMMIT --out runs/excerpts LEVEL...
+  python3 scripts/signoff_excerpts.py --build build --commit COMMIT --out runs/excerpts \
+      [--csv runs/signoff.csv] LEVEL...
+
+With --csv it also writes the figures that each run printed with its verdict
+(the names on the "figures:" line of build/signoff/logs/LEVEL.log), one per
+row, with their values from the report.
 """
 import argparse
 import json
@@ -40,11 +45,29 @@ def excerpt(level, report, commit):
     return "\n".join(lines) + "\n"
 
 
+def logged_figures(build, level):
+    path = os.path.join(build, "signoff", "logs", f"{level}.log")
+    if not os.path.exists(path):
+        raise SystemExit(f"signoff_excerpts: no log {path}")
+    with open(path) as file:
+        lines = [line for line in file if line.startswith("figures:")]
+    if not lines:
+        raise SystemExit(f"signoff_excerpts: {path} has no figures line")
+    figures = {}
+    for pair in lines[-1].split()[1:]:
+        name, sep, value = pair.partition("=")
+        if not sep or not name or not value:
+            raise SystemExit(f"signoff_excerpts: {path}: figure '{pair}' is not name=value")
+        figures[name] = value
+    return figures
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", required=True)
     parser.add_argument("--commit", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--csv")
     parser.add_argument("levels", nargs="+")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
@@ -56,6 +79,17 @@ def main():
             report = json.load(file)
         with open(os.path.join(args.out, f"{level}.txt"), "w") as file:
             file.write(excerpt(level, report, args.commit))
+    if args.csv:
+        with open(args.csv, "w") as file:
+            file.write("name,figure,value\n")
+            for level in sorted(args.levels):
+                with open(os.path.join(args.build, "signoff", level, "report.json")) as report_file:
+                    values = json.load(report_file).get("figures", {})
+                for name in sorted(logged_figures(args.build, level)):
+                    if name not in values:
+                        raise SystemExit(f"signoff_excerpts: {level} logged {name}, which its report lacks")
+                    value = values[name]
+                    file.write(f"{level},{name},{value:g}\n" if isinstance(value, float) else f"{level},{name},{value}\n")
     return 0
 
 
