@@ -15,11 +15,12 @@ specification*. This note gives what an integrator needs on top of those.
 The design is not signed off. Every level routes without a router
 violation. In whole sign-off runs the bank, the crossbar and revision B0's
 bank pass, and both revisions' tops pass every check but their die-area
-goal: the die is larger than the outline at RTL freeze. `Open items`_ lists
-each open item with its figure.
+goal: the die is larger than the outline at RTL freeze. The project's own
+flat timing of the whole top misses hold in the shift mode by 0.4 ps on two
+inputs. `Open items`_ lists each open item with its figure.
 The figures below come from the layouts that one ``make signoff`` built
-from an empty build folder with the scripts of commit ``add64b3`` (record
-*Release 1.2 run*), and the SRAM has a typical timing view only, so every timing
+from an empty build folder with the scripts of commit ``82dbf1b`` (record
+*Release 1.3 run*), and the SRAM has a typical timing view only, so every timing
 figure that passes through it is an estimate.
 
 Views
@@ -65,9 +66,9 @@ take the early one off the setup budget and the late one off the hold budget.
 Input paths then time as they do under the project's constraints. Output
 paths time tighter by the reconvergence credit that the reference register
 shared with the launching register, which an outside register does not share.
-At the top the worst output slack at SS is 18.6 ps less for setup and
-47.2 ps less for hold under the hand-off SDC than under the project's
-(``make check-handoff-timing`` on the layouts of the record *Release 1.2 run*;
+At the top the worst output slack at SS is 22.6 ps less for setup and
+30.4 ps less for hold under the hand-off SDC than under the project's
+(``make check-handoff-timing`` on the layouts of the record *Release 1.3 run*;
 see `Port budgets`_).
 
 For example, the bank's ``stale_update`` output has 636 ps outside for setup
@@ -135,9 +136,9 @@ the M7 straps is not part of that budget and comes on top.
 ==========  ===============  =================================  ===============================
 Level       Drop (VDD)       Where                              Run
 ==========  ===============  =================================  ===============================
-hos_bank    0.330%, 2.3 mV   fed at its M5 pins, 4 mW a SRAM    whole sign-off run of the bank
-hos_xbar    0.941%, 6.6 mV   fed at its M6 pins                 whole sign-off run of the crossbar
-hos_top     1.025%, 7.2 mV   fed at its M7 straps               whole sign-off run of the top
+hos_bank    0.336%, 2.4 mV   fed at its M5 pins, 4 mW a SRAM    whole sign-off run of the bank
+hos_xbar    0.772%, 5.4 mV   fed at its M6 pins                 whole sign-off run of the crossbar
+hos_top     1.144%, 8.0 mV   fed at its M7 straps               whole sign-off run of the top
 ==========  ===============  =================================  ===============================
 
 Clocks
@@ -239,7 +240,7 @@ resets have no budget outside. Each must reach its synchronizer within
 
 The hand-off SDC is written from the project's constraints at each corner
 (``make handoff``), and ``make check-handoff-timing`` compares the port
-slacks under both. On the layouts of the record *Release 1.2 run* it passes
+slacks under both. On the layouts of the record *Release 1.3 run* it passes
 for A0 and B0: no port has more slack under the hand-off SDC than under the project's. The
 top's own port paths pass setup and hold in sign-off.
 
@@ -304,7 +305,7 @@ hos_top    ``hos_top/``          ``b0/hos_top/``           GDS and Liberty hold 
 
 Folders are under ``build/handoff/``. ``make handoff REVISION=B0`` writes
 the B0 views from the ECO's final bank in ``build/eco/b0/layout`` (``make
-eco-b0``), after the A0 views. On the layouts of the record *Release 1.2 run*
+eco-b0``), after the A0 views. On the layouts of the record *Release 1.3 run*
 both revisions' views were written, and ``make check-handoff`` and
 ``make check-handoff-timing`` passed for each.
 
@@ -312,7 +313,7 @@ Open items
 ----------
 
 Each item stands in ``signoff/pending`` or in the README with its figure,
-from the whole sign-off runs of the record *Release 1.2 run* and the project's
+from the whole sign-off runs of the record *Release 1.3 run* and the project's
 own target checks.
 
 .. list-table::
@@ -327,17 +328,18 @@ own target checks.
        the outline at RTL freeze, after three attempts; the two outlines of
        145,011 um2 fail at the top's detailed route or in the crossbar's
        timing, area and hold cells (design specification, section Attempts
-       at the area goal). Releases 1.1 and 1.2 keep release 1.0's outline and
+       at the area goal). Releases 1.1 to 1.3 keep release 1.0's outline and
        pins.
      - sign-off goals check
    * - Top setup at SS and hold at FF
-     - +8.1 ps and +6.5 ps at sign-off, both on ``commit_data`` inputs into
-       the commit buffers
+     - +8.6 ps and +9.4 ps at sign-off, setup on ``commit_valid[0]`` into
+       the commit front end
      - whole sign-off run of the top
    * - Flat timing hold at FF
-     - +5.4 ps in the functional mode and +3.6 ps in the shift mode (B0:
-       +1.9 ps)
+     - fails in the shift mode by 0.4 ps (B0: 0.2 ps) on two inputs of
+       ``u_commit.g_lane[0].u_alloc_buffer`` behind ``commit_update[0]``;
+       +4.2 ps in the functional mode (B0: +5.4 ps)
      - ``make flat-timing``
    * - Crossbar hold cells
-     - 2,475 against at most 2,500 (the bank's 784 against 1,500)
+     - 2,475 against at most 2,500 (the bank's 887 against 1,500)
      - ``make check-hold-cells``

@@ -460,14 +460,14 @@ Attempts at the area goal
 The die-area goal is 145,116 um2, and three layouts have tried it. Each is
 built by the commit named here and has its run record (*Release 1.1: three
 attempts at the die area*). The released layout is the first, the only one
-that passes every check but the die area; the goal stays open in sign-off's
-pending list.
+that passes every sign-off check but the die area; the goal stays open in
+sign-off's pending list.
 
 =======  =======  =========================================  ====================  =============================================
 Attempt  Commit   Crossbar and channels                      Die                   Result
 =======  =======  =========================================  ====================  =============================================
-1        28f2f9d  196.56 x 85.32 um core; bank 0 enters the  571.968 x 273.78 um,  releases 1.0 to 1.2: every check passes but
-                  north edge under its pins, banks 1 to 3    156,593 um2           the die area
+1        28f2f9d  196.56 x 85.32 um core; bank 0 enters the  571.968 x 273.78 um,  releases 1.0 to 1.3: every sign-off check
+                  north edge under its pins, banks 1 to 3    156,593 um2           passes but the die area
                   the east edge; every spread inside
 2        f4782fe  270.0 x 65.07 um core; the top spreads     571.968 x 253.53 um,  crossbar closed (50.3%, 2,395 hold cells,
                   banks 0 and 1 onto the north edge, banks   145,011 um2           +7.7 ps); top global route one overflowed

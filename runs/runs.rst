@@ -546,3 +546,48 @@ typical timing view only, so every figure is an estimate.
      - 0
      - not checked
      - not measured
+   * - *Release 1.3 run*
+     - bank B0
+     - ECO as in release 1.2 on the new bank (flow's extraction; sign-off slack check +7.4)
+     - -3.3
+     - -3.3
+     - +10.3 FF
+     - not checked
+     - not checked
+     - not measured
+   * - *Release 1.3 run*
+     - top
+     - release 1.2's post-route ECO on the new bank's views, sign-off slack and electrical checks
+     - +8.5 (flat +5.8)
+     - 0
+     - +7.2 FF (flat +1.1 FF, -3.0 FF in the shift mode)
+     - not checked
+     - not checked
+     - not measured
+   * - *Release 1.3 run*
+     - bank
+     - whole sign-off runs of both revisions, one make signoff at 82dbf1b
+     - +12.4 (B0 +10.8)
+     - 0
+     - +9.9 FF (B0 +9.8)
+     - 0
+     - 0 router, DRC and LVS pass
+     - 7,939.9 (B0 7,967.3)
+   * - *Release 1.3 run*
+     - crossbar
+     - whole sign-off run, one make signoff at 82dbf1b
+     - +13.1
+     - 0
+     - +5.3 FF
+     - 0
+     - 0 router, DRC and LVS pass
+     - 8,666.8
+   * - *Release 1.3 run*
+     - top
+     - whole sign-off runs of both revisions, one make signoff at 82dbf1b
+     - +8.6 (flat +8.9)
+     - 0
+     - +9.4 FF (flat +4.2 FF, -0.4 FF in the shift mode)
+     - 0
+     - 0 router, DRC and LVS pass
+     - 5,066.4

@@ -133,7 +133,7 @@
  =========================  ================================================================  ==================================
  
  The release pairs of ``test=workload`` start from 900 allocates after the core
-@@ -351,9 +357,15 @@
+@@ -349,9 +355,15 @@
    free it accepts every allowed outcome and cannot show that a particular
    one occurs. Latency is bounded only without contention
    (``lone_gather_latency``, the workload figure).
