@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Hold the clock reports of each level to the skew limit, and the top's partition pins to the mismatch limit."""
+"""Hold the clock reports of each level to the skew limit, and the top's partition pins to the mismatch limit.
+
+A partition's register mean in the top is read from its slew table (the register mean for each slew at its
+clock port) at the slew that the top gives its pin, since the partition's own report drives that port from
+the SDC's driving cell, which the top does not have there."""
 
 import argparse
 import sys
@@ -10,7 +14,7 @@ GROUPS = ("registers", "srams")
 
 # One report of scripts/clock_report.tcl: "key value [pin]" lines
 def read_result(path):
-    result = {"path": str(path), "partitions": []}
+    result = {"path": str(path), "partitions": [], "slew_table": []}
     for line in Path(path).read_text().splitlines():
         words = line.split()
         if not words or words[0].startswith("#"):
@@ -28,16 +32,29 @@ def read_result(path):
                 result[key] = float(words[1])
                 result[f"{key}_pin"] = " ".join(words[2:])
             elif key == "partition":
-                result["partitions"].append((words[1], words[2], float(words[3])))
+                result["partitions"].append((words[1], words[2], float(words[3]), float(words[4])))
+            elif key == "registers_mean_at_port_slew_ps":
+                result["slew_table"].append((float(words[1]), float(words[2]), int(words[3])))
             else:
                 raise ValueError
         except (IndexError, ValueError):
             raise ValueError(f"{path}: line not understood: {line!r}")
-    missing = [key for key in ("level", "corner", "odb", "parasitics", "unread", "falling", "registers")
-               if key not in result]
+    required = ("level", "corner", "odb", "parasitics")
+    if not result["slew_table"]:
+        required += ("unread", "falling", "registers")
+    missing = [key for key in required if key not in result]
     if missing:
         raise ValueError(f"{path}: no {', '.join(missing)}")
     return result
+
+
+# The register mean at a clock port slew, interpolated in the slew table; None outside it
+def mean_at_slew(table, slew):
+    points = sorted(table)
+    for (low_slew, low_mean, _), (high_slew, high_mean, _) in zip(points, points[1:]):
+        if low_slew <= slew <= high_slew:
+            return low_mean + (high_mean - low_mean) * (slew - low_slew) / (high_slew - low_slew)
+    return None
 
 
 def main():
@@ -67,7 +84,15 @@ def main():
             results.append(read_result(path))
         except ValueError as error:
             verdict(False, str(error))
-    means = {(r["level"], r["corner"]): r.get("registers_mean_ps") for r in results}
+    tables = {(r["level"], r["corner"]): r["slew_table"] for r in results if r["slew_table"]}
+    for result in sorted(results, key=lambda r: (r["level"], r["corner"])):
+        if result["slew_table"]:
+            name = f"{result['level']} {result['corner']}"
+            if result["parasitics"] != "spef":
+                verdict(False, f"{name} slew table parasitics: {result['parasitics']}, not extracted wires")
+            print(f"{name} slew table: {result['path']}: " + ", ".join(
+                f"{mean:.1f} ps at {slew:g} ps" for slew, mean, _ in result["slew_table"]))
+    results = [r for r in results if not r["slew_table"]]
 
     for result in sorted(results, key=lambda r: (r["level"], r["corner"])):
         name = f"{result['level']} {result['corner']}"
@@ -101,16 +126,22 @@ def main():
         if not result["partitions"]:
             verdict(False, f"{name} mismatch: no partition clock pins on clk")
         top_mean = result.get("registers_mean_ps")
-        for instance, master, arrival in result["partitions"]:
-            inner = means.get((master, result["corner"]))
-            if inner is None or top_mean is None:
-                verdict(False, f"{name} {instance} mismatch: no register mean of {master} at {result['corner']} "
-                               f"or of {result['level']}")
+        for instance, master, arrival, slew in result["partitions"]:
+            table = tables.get((master, result["corner"]))
+            if table is None or top_mean is None:
+                verdict(False, f"{name} {instance} mismatch: no slew table of {master} at {result['corner']} "
+                               f"or no register mean of {result['level']}")
+                continue
+            inner = mean_at_slew(table, slew)
+            if inner is None:
+                verdict(False, f"{name} {instance} mismatch: the pin's slew of {slew:.1f} ps lies outside "
+                               f"{master}'s slew table at {result['corner']}")
                 continue
             mismatch = arrival + inner - top_mean
             verdict(abs(mismatch) <= options.mismatch_limit,
                     f"{name} {instance} mismatch: {mismatch:+.1f} ps against at most {options.mismatch_limit:g} ps "
-                    f"(pin {arrival:.1f} + {master} mean {inner:.1f} against the top's mean {top_mean:.1f} ps)")
+                    f"(pin {arrival:.1f} + {master} mean {inner:.1f} at a clock slew of {slew:.1f} against "
+                    f"the top's mean {top_mean:.1f} ps)")
 
     if passes + failures == 0:
         verdict(False, "nothing to check")

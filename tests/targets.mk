@@ -102,11 +102,17 @@ CLOCK_CORNERS := ss ff
 CLOCK_SKEW_LIMIT ?= 60
 CLOCK_MISMATCH_LIMIT ?= 20
 clock_result = $(TARGETS_OUT)/clock_$(1)_$(2).txt
+# A partition's register mean for each of these slews at its clock port (scripts/clock_report.tcl), from
+# which the top's mismatch takes the partition's mean at its pin's slew
+CLOCK_PORT_SLEWS ?= 0 10 20 40 80 160
+clock_slews = $(TARGETS_OUT)/clock_$(1)_$(2)_slews.txt
+CLOCK_PARTITIONS := hos_bank hos_xbar
 clock_libs_hos_top = $(TARGET_VIEWS_hos_bank)/hos_bank_$(1).lib $(TARGET_VIEWS_hos_xbar)/hos_xbar_$(1).lib
 
 # The top's mismatch takes the partitions' means, so they are measured with it
 clock_levels = $(CLOCK_LEVELS) $(if $(filter hos_top,$(CLOCK_LEVELS)),$(filter-out $(CLOCK_LEVELS),hos_bank hos_xbar))
-CLOCK_RESULTS = $(foreach level,$(clock_levels),$(foreach corner,$(CLOCK_CORNERS),$(call clock_result,$(level),$(corner))))
+CLOCK_RESULTS = $(foreach level,$(clock_levels),$(foreach corner,$(CLOCK_CORNERS),$(call clock_result,$(level),$(corner)) \
+  $(if $(filter $(level),$(CLOCK_PARTITIONS)),$(call clock_slews,$(level),$(corner)))))
 
 # The layout files are named in an inputs file with their times, not as
 # prerequisites, so that a check never starts the flow that builds them. The
@@ -128,6 +134,15 @@ $(call clock_result,$(1),ss) $(call clock_result,$(1),ff): $(call clock_result,$
 	  PARTITION_LIBS='$$(call clock_libs_$(1),$$*)' RESULT=$$@ \
 	  $$(call pnr_run,scripts/clock_report.tcl,$(TARGETS_OUT)/logs/clock_$(1)_$$*.log) \
 	  || { rm -f $$@; tail -n 20 $(TARGETS_OUT)/logs/clock_$(1)_$$*.log; exit 1; }
+
+$(call clock_slews,$(1),ss) $(call clock_slews,$(1),ff): $(call clock_slews,$(1),%): $(TARGETS_OUT)/clock_$(1).inputs \
+    constraints/$(1).func.sdc scripts/clock_report.tcl flow/lib/kit.tcl flow/lib/checks.tcl
+	@mkdir -p $(TARGETS_OUT)/logs
+	@echo "clock port slews of $(1) at $$*, log in $(TARGETS_OUT)/logs/clock_$(1)_$$*_slews.log"
+	@LEVEL=$(1) CORNER=$$* ODB=$(TARGET_ODB_$(1)) SPEF=$(TARGET_SPEF_$(1)) SDC=constraints/$(1).func.sdc \
+	  CLOCK_PORT_SLEWS='$(CLOCK_PORT_SLEWS)' RESULT=$$@ \
+	  $$(call pnr_run,scripts/clock_report.tcl,$(TARGETS_OUT)/logs/clock_$(1)_$$*_slews.log) \
+	  || { rm -f $$@; tail -n 20 $(TARGETS_OUT)/logs/clock_$(1)_$$*_slews.log; exit 1; }
 endef
 $(foreach level,$(TARGET_LEVELS),$(eval $(call clock_rules,$(level))))
 
