@@ -67,8 +67,8 @@ $(TOP_BUILD)/5_2_eco.odb: $(TOP_BUILD)/5_2_route.odb $(call stamp,hos_top.eco,fl
 
 # Post-route ECO on the routed database, a stage of the top's own: slew and input hold,
 # and the partitions' clocks matched to the top's on extracted wires,
-# with each partition's register mean from its clock report (tests/targets.mk)
-TOP_CLOCK_REPORTS := $(foreach level,hos_bank hos_xbar,$(foreach corner,ss ff,build/targets/clock_$(level)_$(corner).txt))
+# with each partition's register mean from its clock port slew table (tests/targets.mk)
+TOP_CLOCK_REPORTS := $(foreach level,hos_bank hos_xbar,$(foreach corner,ss ff,build/targets/clock_$(level)_$(corner)_slews.txt))
 $(TOP_BUILD)/5_2_mend.odb: $(TOP_BUILD)/5_2_eco.odb $(call stamp,hos_top.mend,$(TOP_FLOW)/mend.tcl $(TOP_FLOW)/corridor.tcl $(TOP_LIB_SCRIPTS)) \
     $(TOP_CLOCK_REPORTS)
 	$(call top_stage,$(TOP_FLOW)/mend.tcl,5_2_mend,CLOCK_REPORTS='$(abspath $(TOP_CLOCK_REPORTS))')

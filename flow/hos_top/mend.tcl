@@ -15,9 +15,10 @@
 # mend_port_hold_margin rather than mend_hold_margin where its setup allows a
 # whole delay cell, and a port's buffer grows for it only where the port keeps
 # 10 ps more setup than the other repairs leave. Flat timing counts the ports
-# from the mean of every register, the partitions' included, and the
-# partitions' registers lie a few ps before the top's at FF, so it read those
-# paths up to 11 ps below the top alone (median 10 ps in the shift mode).
+# from the mean of every register, the partitions' included. After the clock
+# match below the partitions lie within 6 ps of the top's mean at FF, the
+# crossbar 9 ps early, so that mean lies about 4 ps before the top's own, and
+# the port margin is 3 ps above the register margin.
 #
 # Ports: every input port meets a buffer again where setup repair took it out.
 #
@@ -423,13 +424,32 @@ proc hold_path_input {end setup} {
 # partition's feed on placement estimates, against the latest register of its
 # view; on the extracted top that left the partitions' register means 3 ps
 # early to 21 ps late against the top's mean at SS. Here each partition's
-# mean (its pin's arrival and its own registers' mean at the same corner) is
-# held to the top's at SS and FF, by the sizes of the delay buffers on its
-# own feed, the one change that the routed tree allows without new wires.
+# mean (its pin's arrival, and its own registers' mean at the slew of that
+# pin, both at the same corner) is held to the top's at SS and FF, by the
+# sizes and thresholds of the delay buffers on its own feed, the one change
+# that the routed tree allows without new wires.
+#
+# A partition's own mean comes from its slew table, the register mean for
+# each slew at its clock port. Its clock report alone drives that port from
+# the SDC's driving cell, and read the crossbar 11.4 ps later at SS than the
+# flat timing of the top, and a bank 4 ps later. Matched on those means, the
+# partitions' registers lay up to 15 ps before the top's at FF in flat timing,
+# which counts the ports from the mean of every register. Read from the slew
+# table at the pin's slew, the means fall within 1 ps of flat timing's (2.5
+# ps at the crossbar, whose pin the view loads less than its own wires).
+#
+# A buffer of a lower threshold slows less from FF to SS, so the thresholds
+# move a partition's SS mean against its FF mean, and the sizes move both.
 # Each partition is held within mend_clock_tolerance ps at both corners where
-# the sizes reach, well inside the 20 ps that the specification allows.
-set mend_clock_tolerance 10.0
-set trim_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
+# the buffers reach, well inside the 20 ps that the specification allows.
+set mend_clock_tolerance 2.0
+set mend_clock_rounds 24
+set trim_cells {}
+foreach flavour {R L SL} {
+  foreach size {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f} {
+    lappend trim_cells ${size}_ASAP7_75t_$flavour
+  }
+}
 set partitions [concat [instances_of hos_bank] [instances_of hos_xbar]]
 set to_ps [expr {[sta::unit_scale time] / 1e-12}]
 proc rising_arrival {pin scene} {
@@ -441,27 +461,54 @@ proc rising_arrival {pin scene} {
   return [expr {($early + $late) / 2 * $to_ps}]
 }
 
-# The partitions' register means at each corner, from their own extracted
-# layouts (the clock reports that make check-clock reads)
-set partition_means [dict create]
+# The greatest rising slew at a pin at one corner
+proc rising_slew {pin scene} {
+  global to_ps
+  with_output_to_variable text {report_slews -scenes $scene -digits 3 $pin}
+  if {![regexp {\^ (-?[0-9.]+):(-?[0-9.]+)} $text -> least greatest]} {
+    error "clock: no rising slew at [get_full_name $pin] at $scene"
+  }
+  return [expr {$greatest * $to_ps}]
+}
+
+# The partitions' slew tables at each corner, from their own extracted
+# layouts (the tables that make check-clock reads)
+set partition_tables [dict create]
 foreach path [split [setting CLOCK_REPORTS ""]] {
   if {$path eq ""} {
     continue
   }
   set text [read [set file [open $path]]][close $file]
-  if {![regexp -line {^level (\S+)$} $text -> level] || ![regexp -line {^corner (\S+)$} $text -> corner]
-      || ![regexp -line {^registers_mean_ps ([0-9.]+)$} $text -> mean]} {
-    error "clock: no level, corner or register mean in $path"
+  if {![regexp -line {^level (\S+)$} $text -> level] || ![regexp -line {^corner (\S+)$} $text -> corner]} {
+    error "clock: no level or corner in $path"
   }
-  dict set partition_means $level $corner $mean
+  set table {}
+  foreach {line slew mean} [regexp -all -inline -line {^registers_mean_at_port_slew_ps (\S+) (\S+) \S+$} $text] {
+    lappend table [list $slew $mean]
+  }
+  if {[llength $table] < 2} {
+    error "clock: no slew table in $path"
+  }
+  dict set partition_tables $level $corner [lsort -real -index 0 $table]
 }
-proc view_mean {inst corner} {
-  global partition_means
+
+# A partition's register mean at its pin's slew at one corner
+proc partition_mean {inst corner} {
+  global partition_tables
   set level [[$inst getMaster] getName]
-  if {![dict exists $partition_means $level $corner]} {
-    error "clock: no clock report of $level at $corner (CLOCK_REPORTS)"
+  if {![dict exists $partition_tables $level $corner]} {
+    error "clock: no slew table of $level at $corner (CLOCK_REPORTS)"
   }
-  return [dict get $partition_means $level $corner]
+  set slew [rising_slew [get_pins [$inst getName]/clk] $corner]
+  set table [dict get $partition_tables $level $corner]
+  for {set index 1} {$index < [llength $table]} {incr index} {
+    lassign [lindex $table [expr {$index - 1}]] low_slew low_mean
+    lassign [lindex $table $index] high_slew high_mean
+    if {$slew >= $low_slew && $slew <= $high_slew} {
+      return [expr {$low_mean + ($high_mean - $low_mean) * ($slew - $low_slew) / ($high_slew - $low_slew)}]
+    }
+  }
+  error "clock: the slew of [format %.1f $slew] ps at [$inst getName]/clk lies outside the slew table of $level at $corner"
 }
 
 # The delay buffers that feed only this partition's clock pin, nearest first
@@ -479,19 +526,34 @@ proc feed_buffers {inst} {
   return $chain
 }
 
-proc clock_mismatch {inst top_mean} {
-  set worst 0.0
-  set figures {}
+# The mismatches at SS and FF of one partition, as a pair of numbers
+proc clock_offsets {inst top_mean} {
+  set offsets {}
   foreach corner {ss ff} {
     set pin [get_pins [$inst getName]/clk]
-    set mismatch [expr {[rising_arrival $pin $corner] + [view_mean $inst $corner] - [dict get $top_mean $corner]}]
-    lappend figures $corner [format %+.1f $mismatch]
-    set worst [expr {max($worst, abs($mismatch))}]
+    lappend offsets [expr {[rising_arrival $pin $corner] + [partition_mean $inst $corner] - [dict get $top_mean $corner]}]
   }
-  return [list $worst $figures]
+  return $offsets
 }
 
-proc mend_clock {tolerance} {
+proc worst_of {offsets} {
+  return [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]]
+}
+
+# What a round minimizes: the sum of the squared mismatches. The worst of the
+# two alone stalled where SS and FF stood equal and opposite, since a step
+# that brings one in moves the other out a little first.
+proc cost_of {offsets} {
+  return [tcl::mathop::+ {*}[lmap offset $offsets {expr {$offset * $offset}}]]
+}
+
+# Each round times every other master on every buffer of the feed alone, and
+# takes the best single change or pair of changes, counting a pair's effect
+# as the sum of its parts. One change at a time stalled: a lower threshold
+# brings SS in against FF, but it also makes the partition earlier at both,
+# which only a smaller size in the same step wins back. The search ends once
+# both corners lie within the tolerance, or when no step lowers the cost.
+proc mend_clock {tolerance rounds} {
   global partitions trim_cells block_masters
   set top_mean [dict create]
   foreach corner {ss ff} {
@@ -509,12 +571,15 @@ proc mend_clock {tolerance} {
   puts [format "clock: top registers %.1f ps at SS, %.1f ps at FF" [dict get $top_mean ss] [dict get $top_mean ff]]
   set resized 0
   foreach inst $partitions {
-    lassign [clock_mismatch $inst $top_mean] worst figures
+    set offsets [clock_offsets $inst $top_mean]
+    set worst [worst_of $offsets]
     set chain [feed_buffers $inst]
-    puts "clock: [$inst getName] $figures ps against the top's mean, [llength $chain] delay buffers on its feed"
-    for {set round 0} {$worst > $tolerance && $round < 8} {incr round} {
-      set best ""
-      set best_worst $worst
+    puts [format "clock: %s ss %+.1f ff %+.1f ps against the top's mean, %d delay buffers on its feed" \
+      [$inst getName] {*}$offsets [llength $chain]]
+    set changed {}
+    for {set round 0} {$worst > $tolerance && $round < $rounds} {incr round} {
+      # Effect of each change alone: {buffer master d_ss d_ff}
+      set moves {}
       foreach buffer $chain {
         set master [[$buffer getMaster] getName]
         foreach candidate $trim_cells {
@@ -522,23 +587,63 @@ proc mend_clock {tolerance} {
             continue
           }
           replace_cell [get_cells [$buffer getName]] $candidate
-          lassign [clock_mismatch $inst $top_mean] trial
-          if {$trial < $best_worst - 0.2} {
-            set best [list $buffer $candidate]
-            set best_worst $trial
-          }
+          lassign [clock_offsets $inst $top_mean] ss ff
+          lappend moves [list $buffer $candidate [expr {$ss - [lindex $offsets 0]}] [expr {$ff - [lindex $offsets 1]}]]
           replace_cell [get_cells [$buffer getName]] $master
         }
       }
-      if {$best eq ""} {
+      # Best single change or pair on different buffers, as predicted
+      set best {}
+      set cost [cost_of $offsets]
+      set best_cost [expr {$cost - 0.5}]
+      set count [llength $moves]
+      for {set i 0} {$i < $count} {incr i} {
+        lassign [lindex $moves $i] buffer_i master_i ss_i ff_i
+        set predicted [cost_of [list [expr {[lindex $offsets 0] + $ss_i}] [expr {[lindex $offsets 1] + $ff_i}]]]
+        if {$predicted < $best_cost} {
+          set best [list [lindex $moves $i]]
+          set best_cost $predicted
+        }
+        for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+          lassign [lindex $moves $j] buffer_j master_j ss_j ff_j
+          if {$buffer_j eq $buffer_i} {
+            continue
+          }
+          set predicted [cost_of [list [expr {[lindex $offsets 0] + $ss_i + $ss_j}] \
+            [expr {[lindex $offsets 1] + $ff_i + $ff_j}]]]
+          if {$predicted < $best_cost} {
+            set best [list [lindex $moves $i] [lindex $moves $j]]
+            set best_cost $predicted
+          }
+        }
+      }
+      if {$best eq {}} {
         break
       }
-      lassign $best buffer candidate
-      replace_cell [get_cells [$buffer getName]] $candidate
-      incr resized
-      lassign [clock_mismatch $inst $top_mean] worst figures
-      puts "clock: [$buffer getName] to $candidate, [$inst getName] $figures ps"
+      # Applied and timed again; a step that times worse than it stood ends the search
+      set undo {}
+      foreach move $best {
+        lassign $move buffer candidate
+        lappend undo [list $buffer [[$buffer getMaster] getName]]
+        replace_cell [get_cells [$buffer getName]] $candidate
+      }
+      set trial [clock_offsets $inst $top_mean]
+      if {[cost_of $trial] >= $cost} {
+        foreach step $undo {
+          lassign $step buffer master
+          replace_cell [get_cells [$buffer getName]] $master
+        }
+        break
+      }
+      set offsets $trial
+      set worst [worst_of $offsets]
+      foreach move $best {
+        lassign $move buffer candidate
+        dict set changed [$buffer getName] 1
+        puts [format "clock: %s to %s, %s ss %+.1f ff %+.1f ps" [$buffer getName] $candidate [$inst getName] {*}$offsets]
+      }
     }
+    incr resized [dict size $changed]
   }
   puts "clock: $resized delay buffers resized"
   return $resized
@@ -553,12 +658,12 @@ foreach inst [$block getInsts] {
 # Port buffers first, which the input delays may grow; then hold, since its
 # delay cells can drive long wires themselves
 global_route -start_incremental
-set clock_buffers [mend_clock $mend_clock_tolerance]
+set clock_buffers [mend_clock $mend_clock_tolerance $mend_clock_rounds]
 set port_buffers [mend_port_buffers]
 set delay_cells [get_lib_cells -quiet {*/HB?xp67_ASAP7_75t_R}]
 unset_dont_use $delay_cells
 set cells_before [llength [$block getInsts]]
-set mend_port_hold_margin 17
+set mend_port_hold_margin 14
 delay_inputs $mend_port_hold_margin [expr {$hold_setup_margin + 10}]
 mend_hold $mend_hold_margin $mend_port_hold_margin $hold_setup_margin
 set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
