@@ -16,8 +16,9 @@ The design is not signed off. Every level routes without a router
 violation. In whole sign-off runs the bank, the crossbar and revision B0's
 bank pass, and both revisions' tops pass every check but their die-area
 goal: the die is larger than the outline at RTL freeze. The project's own
-flat timing of the whole top misses hold in the shift mode by 0.4 ps on two
-inputs. `Open items`_ lists each open item with its figure.
+flat timing of the whole top passes in release 1.4 (record *Release 1.4
+run*), with +2.6 ps of hold in the shift mode; the other figures of this note
+are release 1.3's, whose partitions are the same layouts. `Open items`_ lists each open item with its figure.
 The figures below come from the layouts that one ``make signoff`` built
 from an empty build folder with the scripts of commit ``82dbf1b`` (record
 *Release 1.3 run*), and the SRAM has a typical timing view only, so every timing
@@ -336,9 +337,9 @@ own target checks.
        the commit front end
      - whole sign-off run of the top
    * - Flat timing hold at FF
-     - fails in the shift mode by 0.4 ps (B0: 0.2 ps) on two inputs of
+     - passes in release 1.4: +2.6 ps in the shift mode (B0: +2.4 ps) on
        ``u_commit.g_lane[0].u_alloc_buffer`` behind ``commit_update[0]``;
-       +4.2 ps in the functional mode (B0: +5.4 ps)
+       +5.4 ps in the functional mode (B0: +5.4 ps)
      - ``make flat-timing``
    * - Crossbar hold cells
      - 2,475 against at most 2,500 (the bank's 887 against 1,500)

@@ -253,11 +253,18 @@ the partitions' feeds and trees carry more wire than the top's own tree and
 slow less from FF to SS, and regular-threshold delay there left the
 partitions up to 23 ps late at FF once they were matched at SS (record "Top
 clocks at both corners"). Those trims work on placement estimates. On the
-routed top the post-route ECO measures each partition's registers (its pin's
-arrival and its own registers' mean) against the top's mean at SS and FF on
-the extracted wires, and resizes the delay buffers on the feed of any
-partition that lies more than 10 ps off (record "Top post-route ECO: clock
-match on extracted wires, a thin shift-mode hold, a slew"). The ring tree is
+routed top the post-route ECO measures each partition's registers against
+the top's mean at SS and FF on the extracted wires: its pin's arrival, plus
+its own registers' mean at the slew that the top gives that pin, read from a
+table of the partition's mean for each slew at its clock port. It then
+changes the sizes and thresholds of the delay buffers on each partition's
+feed until the partition lies within 2 ps at both corners or no change
+brings it nearer (record "Top post-route ECO: clock match on extracted
+wires, a thin shift-mode hold, a slew", and record "Flat timing: the
+partitions' clocks matched as the top drives them"). The banks come within
+6 ps; the crossbar, with two buffers on its feed, stays about 9 ps early at
+FF. Flat timing, which counts the ports from the mean of every register,
+the partitions' included, depends on this match. The ring tree is
 delayed to the core's mean in the same cells, so that both carry scan_clk
 alike in the shift mode. The 5% derates cost each kind of crossing this
 much of its slack at SS (record "Top clocks"; not measured again since the

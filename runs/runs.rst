@@ -591,3 +591,12 @@ typical timing view only, so every figure is an estimate.
      - 0
      - 0 router, DRC and LVS pass
      - 5,066.4
+   * - *Flat timing: the partitions' clocks matched as the top drives them*
+     - top
+     - post-route ECO (clock match in context, port margin 14 ps) and final stage on release 1.3's partitions and top database; sign-off slack and electrical checks
+     - +9.7 (flat +6.5)
+     - 0
+     - +7.6 FF (flat +5.4 FF, +2.6 FF in the shift mode)
+     - 0
+     - 0 router
+     - not measured

@@ -36,36 +36,36 @@ hos_top,bench_commit_records_per_cycle,2
 hos_top,bench_cycles,2748
 hos_top,bench_gather_latency_cycles,9
 hos_top,bench_gather_records_per_cycle,8
-hos_top,cell_area_um2,5066.4
+hos_top,cell_area_um2,5048.11
 hos_top,core_area_um2,152958
 hos_top,die_area_um2,156593
 hos_top,excepted_endpoints,1038
 hos_top,exceptions,16
-hos_top,hold_slack_ns,0.009369
+hos_top,hold_slack_ns,0.00756
 hos_top,max_delays_ns,0.909
 hos_top,period_ns,0.909
-hos_top,power_mw,261.808
-hos_top,setup_slack_ns,0.008581
+hos_top,power_mw,261.765
+hos_top,setup_slack_ns,0.009714
 hos_top,synth_cells,14497
 hos_top,timed_endpoints,33280
-hos_top,wire_length_um,943621
+hos_top,wire_length_um,943346
 hos_top_b0,bench_commit_records_per_cycle,2
 hos_top_b0,bench_cycles,2748
 hos_top_b0,bench_gather_latency_cycles,9
 hos_top_b0,bench_gather_records_per_cycle,8
-hos_top_b0,cell_area_um2,5066.4
+hos_top_b0,cell_area_um2,5048.11
 hos_top_b0,core_area_um2,152958
 hos_top_b0,die_area_um2,156593
 hos_top_b0,excepted_endpoints,1038
 hos_top_b0,exceptions,16
-hos_top_b0,hold_slack_ns,0.009369
+hos_top_b0,hold_slack_ns,0.00756
 hos_top_b0,max_delays_ns,0.909
 hos_top_b0,period_ns,0.909
-hos_top_b0,power_mw,262.069
-hos_top_b0,setup_slack_ns,0.008581
+hos_top_b0,power_mw,262.026
+hos_top_b0,setup_slack_ns,0.009714
 hos_top_b0,synth_cells,14497
 hos_top_b0,timed_endpoints,33280
-hos_top_b0,wire_length_um,943621
+hos_top_b0,wire_length_um,943346
 hos_xbar,bench_commit_records_per_cycle,2
 hos_xbar,bench_cycles,2748
 hos_xbar,bench_gather_latency_cycles,9
